@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, who worked concrete cases through it and reported only the faults that they
+could show. The plan was then fixed, and this table keeps the result.
+
+R13 and R14 were found in a second reading of the fixed plan. Tests named
+``test=...`` are runs of the testbench, and a status stays open until the named
+test or run has passed in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - With every torus port registered, a registered ``tor_tx_ready`` loses
+       or repeats a word, or sends only every other cycle. On receive, a ready
+       from "not full" at depth 16 first falls in cycle 18, after 18 words.
+     - serious
+     - ``tor_tx_ready`` is the one unregistered input and drives the send
+       register load and the queue pop. ``tor_rx_ready`` is loaded from
+       occupancy, input register and crossing word, less a pop.
+     - ``test=link`` (random gaps in valid and ready, scoreboard, 1,000
+       cycles of sends with no drop), ``tests/rx_depths.sh``
+     - open
+   * - R2
+     - I0 writes r5 in both lanes, I2 writes r5 masked in lane 0, C reads r5
+       at distance 14 from I0. Lane 0 took undefined SRAM data.
+     - serious
+     - Per lane and per read, the newest source whose address matches and
+       whose write is enabled in that lane wins.
+     - ``test=forward`` (distances 11 to 15, masked and unmasked, with swap),
+       ``test=cond``, mutants check (the mutant without the enable term must
+       be caught)
+     - open
+   * - R3
+     - A word at distance 5 from a write reads the old value, but the new one
+       after 8 inserted no-ops, so nodes that wait differently compute
+       different values.
+     - serious
+     - Shadow-read rule: no read of a register that one of the 11 words
+       before writes. The model stops on such a read.
+     - Model stop on every stream of the testbench, ``test=noops`` (random
+       no-op bursts against the same run without them)
+     - open
+   * - R4
+     - A store with one strobe drives a check byte of both halves. After the
+       controller merges, a one-bit difference is miscorrected into the
+       masked half and a two-bit one is reported uncorrectable.
+     - serious
+     - ``mem_wcheck`` is valid only with both strobes set. For a partial
+       write the controller reads, corrects, merges and encodes.
+     - ``test=memport`` (merging memory model, one-lane stores over one- and
+       two-bit differences, loads checked for data and counts)
+     - open
+   * - R5
+     - After a core reset, 9 to 17 words ran under the reset mode depending on
+       the clock phase. ``presetn`` during a MODE write left mixed bits. A
+       pending APB read hung and then returned cleared counts.
+     - serious
+     - The core's copy of MODE and its side of the handshake are cleared only
+       by ``presetn`` (taken into ``clk`` as in R13). A ``pclk`` copy of the
+       core reset ends a waiting access with ``apb_pslverr``.
+     - ``test=resets`` (``clk`` to ``pclk`` offset swept over one ``pclk``
+       period, ``presetn`` during a MODE write), ``test=apb``
+     - open
+   * - R6
+     - A one-lane store or a send of a never-written register drives SRAM
+       power-up data to the ports, and unreset output registers differ from
+       cycle 1, so the two netlists differ.
+     - serious
+     - ``rf_clear`` zeroes every address of the eight copies after each core
+       reset, with READY low until done. Every output register is reset.
+     - ``test=clear`` on both netlists from random and all-ones starts,
+       gatesim check, four-state reset simulation
+     - open
+   * - R7
+     - Taps 3 mm apart on a west-fed clock trunk differ by 0.6 to 1.4 ns,
+       which is the whole skew window before the leaves.
+     - serious
+     - ``clk`` runs untapped to the middle, then a balanced tree with equal
+       arms. An early SRAM offset uses only what the leaves leave and is set
+       after the tree.
+     - Trial clock tree on the placed database (slow-corner spread over every
+       ``clk`` sink with the 16 SRAM clock pins), clocks check
+     - open
+   * - R8
+     - ``RX_DEPTH`` looked like padding, and the count left out about 2,000
+       SRAM ties, clock buffers and repeaters.
+     - serious
+     - The need is derived (two entries of skid and about four receives in
+       flight, so 8 suffices). The depth is set within 8 to 24 nearest
+       32,000 logic cells, with ties and buffers reported apart.
+     - Per-unit cell report of the first synthesis, ``tests/rx_depths.sh`` at
+       the chosen depth
+     - open
+   * - R9
+     - The SRAM inputs need 1.0 to 1.07 ns of hold at the slow corner, not
+       0.85 ns.
+     - minor
+     - Hold repair budgeted per pin, ``A_BM`` tied high, delay cells after the
+       branch to each copy so that the bypass does not carry them.
+     - Post-CTS hold report on every SRAM input at slow and fast, with the
+       hold-cell count
+     - open
+   * - R10
+     - 4,800 scan flip-flops take 300,000 um2, which left under 6 um2 for
+       each other cell.
+     - minor
+     - About 600,000 um2 of cells and a core of about 2.63 mm2, with the
+       outline sized from the placed netlist with scan flip-flops and ties.
+     - Utilization of the first floorplan with scan flip-flops in place
+     - open
+   * - R11
+     - A 4:1 core with equal margins gives a 3.92:1 die.
+     - minor
+     - The die is 4:1 and the core lies inside it with equal margins.
+     - CI floorplan check on the die
+     - open
+   * - R12
+     - N complex multiply-adds over 2N issue cycles plus 15 cycles of drain
+       give 0.496 at N = 1,000, below 0.5.
+     - minor
+     - The figure counts checked results over the issue window of the steady
+       loop, and the run prints that window.
+     - ``test=workload``, goals check
+     - open
+   * - R13
+     - ``rst_n`` falling just before a ``pclk`` edge can hang an APB read
+       that waits on the core, or complete it without ``apb_pslverr``.
+       ``presetn`` clears the core's mode flip-flops at any point of a ``clk``
+       cycle.
+     - serious
+     - The other domain's reset is caught in a flop that it sets
+       asynchronously, passed through a two-flop synchronizer in the
+       receiving clock and used as a synchronous clear or abort.
+     - ``test=resets`` (APB read started 0 to 3 ``pclk`` cycles before
+       ``rst_n`` falls, ``presetn`` during a MODE write), crossings check
+     - open
+   * - R14
+     - A one-bit receive flag meaning "at least four words" strands a
+       one-word message, and one meaning "at least one" lets the sequencer
+       pop an empty buffer.
+     - serious
+     - A flag in one cycle grants one receive in the next, and outstanding
+       grants are subtracted from the occupancy until used or lapsed. The
+       send flag works the same way (doc/interface.rst).
+     - ``test=link`` (a lone one-word message is granted and received,
+       receives on grants at full rate)
+     - open

@@ -1,0 +1,577 @@
+Diopside plan
+=============
+
+Diopside is the floating-point datapath of one node of our lattice-QCD array
+chip. A machine holds 512 to 2,048 node chips in a 3-D torus, and all of them
+execute one statically scheduled microcode stream in lockstep. The datapath
+takes one 96-bit horizontal control word per cycle and runs two FP32 lanes.
+
+The part has so far come only from sky130. This block is its second source on
+IHP SG13G2. A machine is built from one source, but the microcode is common to
+both, so programs must run unchanged on either part. Most choices below that
+would look odd in a fresh design (the fixed latency, the register-file copies,
+the registered ports) follow from that.
+
+The IHP block is flat and closes at 140 MHz (7.14 ns) with about 32,000
+standard cells and eight RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. The same RTL is
+synthesized for sky130hd at 85 MHz as the reference, and the two netlists must
+give the same port values in every cycle of the full testbench. The ports,
+control word, arithmetic, flags and registers are specified in
+doc/interface.rst, and this plan does not repeat its tables. The flow is our
+own Yosys and OpenROAD Tcl, one script per stage with checkpoints, driven by
+make.
+
+Sizes, margins and counts in this plan are estimates of the plan unless they
+are taken from the kit's views or from the specification. In the tables the
+basis of each figure is given, and in the text estimates are marked as such.
+
+Function
+--------
+
+There is no instruction decoder. The fields of the control word drive the
+units directly, and an all-zero word is a no-op. Each lane has the following
+units:
+
+* A register file of 256 registers with one write and four reads per cycle
+  (three operands and one store or send).
+* An operand stage with result forwarding, a lane swap and a sign flip, so a
+  complex multiply-add issues as two words.
+* A fused multiply-add pipe computing a*b+c, and a seed table for reciprocal
+  and inverse square root that delivers in the same result slot.
+* A condition stack whose mask suppresses register writes and memory strobes
+  inside nested conditionals.
+
+The two lanes share a memory port with (72,64) SEC-DED, a torus send and
+receive port with a send queue and a receive buffer, and an APB register block
+for the mode, the status and the corrected-error counts.
+
+The arithmetic follows the earlier node chip described in the MAD reference
+(section 6.1): round to nearest always, denormals taken as zero, and no
+distinction between infinity and NaN. One difference is deliberate. MAD rounds
+after the multiply and again after the add, while our FMA rounds once. The
+seeds have at least 7 correct bits, so two Newton steps, which run as ordinary
+FMA words, reach single precision. MAD used 3-bit seeds and four steps (MAD
+reference, section 6.3). Write masking by a condition stack is taken from the
+MAD reference (section 4), and the corrected memory port from its section 6.4,
+widened to a 64-bit word.
+
+Sends and receives are never masked, because every node must move the same
+words in lockstep. A receive always pops the buffer, and only its register
+write is masked.
+
+The sustained rate is one word per cycle, with either two FMAs or one 64-bit
+load or receive, alongside one 64-bit store or send. That gives one complex
+multiply-add every two cycles, which is the complex "normal" operation of the
+APEmille reference (section 4) split over two words. The workload run of the
+testbench measures it as ``cmac_per_cycle``, which must be at least 0.5,
+counted over the issue window of the steady loop.
+
+Pipeline and timing contract
+----------------------------
+
+Every operation, loads, receives and seeds included, has the same latency and
+writes its result in the same cycle, so each lane's write port has one writer
+in any cycle. The stages are listed cycle by cycle in doc/interface.rst. In
+short, the word is captured in cycle 0, the read addresses reach all eight
+SRAM copies in cycle 1, the SRAMs are read and their data captured beside each
+copy in cycle 2, the operand stage runs in cycle 3, the arithmetic runs in E1
+to E11 (cycles 4 to 14), and the result register drives the bypass and the
+write ports in cycle 15.
+
+A word issued 12 cycles after its producer reaches its operand stage in cycle
+15 and takes the result from the one-cycle bypass. At distances 13 and 14 it
+takes the two write-back registers, and from 15 on it reads the SRAM. This
+distance of 12 is the contract. It counts the SRAM read, its capture register
+and the registered ports, and the microcode of the sky130 part is scheduled
+around it. A deeper pipe would change the distance, and the same programs
+would then read stale operands. We therefore close timing inside the stages
+that exist. The arithmetic needs about five of the eleven E stages at 7.14 ns
+(estimate). The rest are placed where the wires are long, and we take that
+split from placed timing, not from synthesis.
+
+Forwarding works per lane and per read. The newest source whose address
+matches and whose write is enabled in that lane wins, in the order result
+register, write-back 1, write-back 2, capture register. A masked writer never
+matches. At distance 14 the SRAM is written and read at one address in the
+same cycle and returns undefined data, but write-back 2 matches then, so that
+data is never used. The selects are computed from the addresses one cycle
+ahead and registered, so the bypass path is only result register, select mux,
+swap mux, sign flip and operand register.
+
+The microcode never reads a register that one of the 11 words before it
+writes (the shadow-read rule of doc/interface.rst), and the Python model stops
+on such a read. With that rule, no-op words can be inserted anywhere without
+changing a result. This is how the sequencer waits on the flags, and it is why
+nodes that wait for different times still compute the same values.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Planned cells
+   * - ``control``
+     - Issue register, control fields carried down the pipe with each word
+     - 900
+   * - ``regfile`` x2
+     - Four ``rf_sram`` copies, write-data fan-out, capture registers
+     - 600 each
+   * - ``operand_stage``
+     - Forwarding for four reads per lane, swap, sign flip, load and receive
+       data
+     - 1,800
+   * - ``fma`` x2
+     - Fused a*b+c with one rounding, raw pass for loads and receives
+     - 8,500 each
+   * - ``seed_table`` x2
+     - Reciprocal and inverse-root seeds
+     - 600 each
+   * - ``cond_stack`` x2
+     - 16-entry condition stack and mask
+     - 150 each
+   * - ``mem_port``
+     - SEC-DED encode on stores, check and correct on loads, error events
+     - 1,500
+   * - ``torus_port``
+     - Send queue, receive buffer of ``RX_DEPTH`` x 64 flip-flops with gated
+       entry clocks
+     - 2,600 at 16 entries
+   * - ``apb_regs``
+     - MODE, STATUS and error counts, crossings to ``clk``
+     - 700
+   * - ``rf_clear``
+     - Zeroes every register of both lanes after each core reset
+     - 100
+
+All counts are estimates. The table adds up to about 27,300 cells at 16
+receive-buffer entries. The size is counted as the sign-off tool's logic cells,
+with buffers and ties aside. Those come on top and are reported separately.
+About 250 inputs of each SRAM are held constant (BIST inputs, ``A_BM``,
+``B_DIN``, ``B_BM`` and the ``DLY`` pins), which gives about 2,000 ties.
+The kit's only scan flip-flops have a reset pin, so flip-flops without a
+reset need ties as well. About 700 clock buffers, the repeaters on long nets
+and the hold cells on the SRAM inputs are added in the flow (all estimates).
+
+The only sizing parameter is ``RX_DEPTH``. One entry costs 85 to 130 cells
+(estimate), so the allowed range of 8 to 24 entries moves the count by about
+2,000 cells at most. The depth is set from the first synthesis to come nearest
+32,000 cells, and is frozen with the RTL. No logic is added to reach a size.
+
+Register file and memories
+--------------------------
+
+Each lane needs four reads and one write per cycle. The two-port SRAM gives one
+write on port A and one read on port B, so each lane keeps four copies (a, b,
+c and s). All four are written together on port A with the same address and
+data, and each is read on port B by one of the four read addresses. That makes
+eight SRAMs, and both clocks of each come from ``clk``. A register file of
+flip-flops would need 2 x 256 x 32 = 16,384 flip-flops before any read
+multiplexer, more than three times the flip-flops of the rest of the block.
+
+Read data is registered on arrival in a capture register placed beside each
+copy's data pins. ``A_BM`` is tied high, so every write is a full 32-bit write,
+and port B only reads, so ``B_DIN`` and ``B_BM`` are tied. The BIST inputs are
+tied inactive.
+
+After each core reset, ``rf_clear`` writes zero to all 256 addresses of the
+eight copies, one address per cycle, and the READY flag stays low until it is
+done. No SRAM content from before the reset or from power-up can then reach a
+port, and every output register is reset, so the sky130 and IHP netlists agree
+from any start state.
+
+Flow control
+------------
+
+The flag meanings are settled in doc/interface.rst. RX_GRANT set in cycle t
+grants one receive word in cycle t+1, and the block counts outstanding grants
+against the buffer occupancy until they are used or lapse. A single word in
+the buffer is granted, and a buffer holding three or more words grants in
+every cycle. TX_GRANT works the same way against the free space of the send
+queue. A sequencer that issues receives and sends only on grants never pops an
+empty buffer or drops a send, and it can still issue one of each per cycle.
+
+``tor_rx_ready`` is registered. It is loaded from the occupancy plus the word
+in the input register plus the word crossing at this edge, less a pop, so it
+falls while two entries are still free and no word is lost at one word per
+cycle. ``tor_tx_ready`` is the one input that is not registered (see Timing
+budgets).
+
+The receive buffer depth follows from these rules. The registered ready needs
+two entries of skid, for the word in the input register and the word crossing
+at the edge where ready falls. A grant read in cycle t allows a pop in cycle
+t+2, and by then further grants can be outstanding, so about four receives are
+in flight between a flag and the pop it allows. Two entries of skid and four
+in flight come to six, so 8 entries suffice for one receive per cycle with the
+link at full rate. A deeper buffer only absorbs longer bursts from the link
+while the program is not receiving. Throughput does not depend on it, so we
+plan 16 and allow 8 to 24.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are each asserted asynchronously in their own domain
+and released through a two-flop synchronizer there. In ``test_mode`` the
+internal resets follow the two pins directly.
+
+A reset also reaches the other domain, and we handle it as settled in
+doc/interface.rst. The core reset is caught in a flop that it sets
+asynchronously, and the output of that flop passes through a two-flop
+synchronizer in ``pclk``. There it aborts any APB access to a ``clk`` register
+that is waiting or starts during the reset, and the access completes with
+``apb_pslverr``. The APB reset reaches the core the same way through a ``clk``
+synchronizer and clears the core's copy of MODE and its side of the handshake
+as a synchronous clear. Both assertion and release are synchronized in the
+receiving clock, so no running logic sees a reset from the other domain change
+inside a clock cycle. A core reset alone keeps the mode, and an APB reset alone
+clears both copies. The effect of each reset at the ports is listed in
+doc/interface.rst.
+
+Clocking
+--------
+
+``clk`` enters on the west edge and runs untapped, on a non-default rule, to
+the middle of the core. From there a balanced tree with equal arms spreads it
+over the core. The first level runs about 0.8 mm each way to the quarter
+points, the next about 0.4 mm to the eighth points, and so on down to leaf
+clusters of at most 8 sinks. Every sink then sees the same wire length and the
+same number of buffers. A trunk tapped along its 3 mm would spread the
+arrivals by 0.6 to 1.4 ns (estimate), which is the whole skew window or more.
+About 4,800 flip-flops in clusters of 8 give about 600 leaf buffers, and about
+700 clock buffers in all (estimate).
+
+Skew is counted over every sink of ``clk``, including the 16 SRAM clock pins
+(``A_CLK`` and ``B_CLK`` of eight SRAMs), and must be 0.6 ns or less. Whatever
+part of that window the leaves do not use can clock the SRAMs early. An early
+SRAM clock helps both the SRAM read path and the hold on the SRAM inputs, and
+it costs little on the input setup side, because the address and data setup
+times in the slow Liberty are negative (-0.6 to -0.9 ns). The tree builder
+balances every sink to the same arrival, so the offset is set after the tree
+is built. The 16 SRAM clock pins are driven from one level higher in the tree
+and trimmed to the chosen offset with buffers.
+
+``pclk`` clocks only the APB block, which is placed near the west edge, and
+needs a small tree of its own.
+
+The clock gates are ``clock_gate`` wrappers on the kit's latch gate
+(``sg13g2_slgcp_1`` on IHP, ``sky130_fd_sc_hd__sdlclkp`` on sky130), with the
+test enable driven by ``scan_en``. They gate the receive-buffer entries, the
+send queue, the capture registers and idle pipe stages.
+
+Scan
+----
+
+Every flip-flop is on a scan chain. Chains 0 to 7 are in ``clk`` and chain 8
+is in ``pclk``, which gives about 600 flip-flops per core chain (estimate), or
+about 24 us per load at the 25 MHz shift clock. No chain ends on the first
+stage of a synchronizer. In the ``shift`` mode both clocks run at 40 ns, and
+``scan_en`` and ``test_mode`` are held at 1 by case analysis. In ``func`` they
+are held at 0. The RTL declares ``scan_in`` and ``scan_out``, and ties
+``scan_out`` low until scan insertion connects the chains.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The outline is set by the SRAMs and by the flip-flops, and we derive it in the
+order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 34 14
+
+   * - Quantity
+     - Value
+     - Derivation
+     - Basis
+   * - Flip-flops
+     - about 4,800
+     - See below
+     - estimate
+   * - Flip-flop area
+     - 305,000 um2
+     - 4,800 x 63.5 um2 (``sg13g2_sdfrbpq_1``)
+     - estimate
+   * - Other cells
+     - about 300,000 um2
+     - About 22,500 logic cells at about 12 um2, with ties, clock buffers
+       and hold cells
+     - estimate
+   * - Cell area
+     - about 600,000 um2
+     - Sum of the two rows above
+     - estimate
+   * - SRAM area
+     - 770,133 um2
+     - 8 x 702.83 x 136.97 um
+     - kit
+   * - Core area
+     - 2.63 mm2
+     - (600,000 + 770,133) um2 / 0.52
+     - estimate
+   * - Die
+     - about 3,304 x 826 um
+     - 4:1 with margins of about 11.3 um
+     - estimate
+   * - Core
+     - about 3,281 x 803 um
+     - Die less the margins
+     - estimate
+   * - Channel between SRAM pairs
+     - about 470 um, 430 um inside the keep-outs
+     - 3,281 - 4 x 702.83, less 20 um on each side
+     - estimate
+   * - Central band height
+     - about 529 um
+     - 803 - 2 x 136.97
+     - estimate
+
+The flip-flop count comes from the data path. The receive buffer holds 1,024
+flip-flops at 16 entries and the send queue 512. The two FMA pipes take about
+1,600, and the port, capture, operand, write-back and control registers make
+up the rest (all estimates). The kit has no scan flip-flop without reset, so
+every flip-flop maps to ``sg13g2_sdfrbpq_1``, and at 63.5 um2 each they alone
+take about 305,000 um2. For the other cells we take an average of about
+12 um2, which is usual for a mix of adders, multiplexers and gates in this
+library. Starting utilization is 52%, counting the placed netlist with scan
+flip-flops and ties and the SRAMs.
+
+The die is a 4:1 rectangle, and the core lies inside it with equal margins on
+all four sides. A 4:1 core would not give a 4:1 die. With a core of 3,246 x 812
+um and margins of 11.3 um (three rows), the die would be 3,269 x 835 um, or
+3.92:1. We therefore fix the die at 4:1 and take the core from it. With a die
+height h and margin m, the core is (4h - 2m) x (h - 2m), and for a core area of
+2.63 mm2 this gives h = 826 um. The core is then about 3,281 x 803 um, or about
+4.09:1. The margin keeps the pin shapes clear of the first row and gives the
+grid stripes room to end, and it is rounded to the site grid in the floorplan
+script. The outline and the channel widths are derived again from the first
+synthesis and frozen with the RTL.
+
+Placement
+~~~~~~~~~
+
+Each SRAM is 702.83 x 136.97 um and blocks Metal1 to Metal4. Its pins lie on
+one long edge, with the address and clock pins in the middle and the data bits
+spread over the full width. The eight SRAMs form two rows of four along the
+long edges of the core:
+
+* The south row holds lane 0 and is flipped about the x axis, so its pins face
+  north.
+* The north row holds lane 1 in the normal orientation, so its pins face
+  south.
+* Each row is two abutting pairs, flush with the west and east core edges,
+  with the channel between the pairs.
+* From west to east the copies are c, a, channel, b, s, so the operand copies
+  for the multiplier sit nearest the middle.
+
+The space between the rows is the central band, where the logic is placed. The
+capture registers sit beside each copy's data pins. Both FMA pipes and the
+operand stage sit in the middle of the band, lane 0 below lane 1. The memory
+port logic sits at the mouth of the south channel and the torus logic at the
+mouth of the north one. The control, APB and reset logic sit near the west
+edge. With about 600,000 um2 of cells in about 1.85 mm2 of band and channels,
+the logic area is only about a third full (estimate). The length of the SRAM
+rows sets the outline, not the logic.
+
+Metal5 is horizontal in this kit and is not blocked by the SRAMs, so it can
+carry east-west signals over the rows. Metal2 and Metal4 are the vertical
+layers and are blocked there, so north-south wires pass only through the two
+channels.
+
+Pins
+~~~~
+
+The memory port pins lie in the south channel and the torus pins in the north
+channel, each in one contiguous group in bit order. The control word, flags,
+APB, clocks, resets and test pins lie on the west edge within the height of
+the central band, because the SRAM rows are flush with that edge. The east
+edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 16 16 14
+
+   * - Edge
+     - Group
+     - Pins
+     - Room
+     - Pitch
+     - Span
+   * - South
+     - Memory port
+     - 146
+     - 430 um channel
+     - 1.92 um (4 x 0.48)
+     - 280 um
+   * - North
+     - Torus port
+     - 132
+     - 430 um channel
+     - 1.92 um (4 x 0.48)
+     - 253 um
+   * - West
+     - Control word 96, flags 8, APB 77, clocks and resets 4, test 20
+     - 205
+     - 529 um band
+     - 1.68 um (4 x 0.42)
+     - 344 um
+
+North and south pins are on a vertical layer and west pins on a horizontal
+one, placed every fourth track. Every group fits with room to spare.
+
+Power grid
+----------
+
+The grid uses the Metal1 rails of the rows, horizontal Metal5 stripes and
+vertical TopMetal1 stripes. The SRAM supply pins are vertical Metal4 straps
+over the full macro height, so Metal5 stripes run over the SRAMs and connect
+to them. ``VDD`` and ``VDDARRAY`` of each SRAM both go to the block's ``VDD``.
+The Metal5 stripes over the SRAMs are kept narrow and few, because the same
+layer carries the east-west signals across the rows. The block's supply pins
+are on TopMetal1, and TopMetal2 is left to the chip.
+
+Static IR drop must be 3% or less on each rail, which is 36 mV at 1.2 V. The
+limit covers the drop inside the block, from the TopMetal1 pins to the cells.
+The chip's own grid above those pins adds its drop on top and is budgeted at
+chip level.
+
+Timing budgets
+--------------
+
+``clk`` runs at 140 MHz (7.14 ns) and ``pclk`` at 50 MHz, asynchronous to it.
+The uncertainty is 0.21 ns for setup and 50 ps for hold. Setup is met at the
+slow corner (1.08 V, 125 C) with OCV, and hold at the slow and fast corners.
+The SRAM's fast Liberty is characterized at -55 C rather than the cells'
+-40 C, and we use that pair as the nearest the kit offers. Paths between
+``clk`` and ``pclk`` are bounded at one core period by the specification's
+limit, not cut.
+
+Ports
+~~~~~
+
+Every port is registered at the block edge, so each port path is one flip-flop
+and a short wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - Interface
+     - Outside the block
+     - Left in the block
+     - Note
+   * - Memory port (``mem_*``)
+     - 2.5 ns
+     - 4.43 ns
+     - Registers at the south channel mouth
+   * - Torus port (``tor_*``)
+     - 2.9 ns
+     - 4.03 ns
+     - Registers at the north channel mouth
+   * - Sequencer (``seq_*``)
+     - 3.6 ns
+     - 3.33 ns
+     - Registers at the west edge
+   * - APB (``apb_*``)
+     - 8.0 ns
+     - 11.79 ns
+     - ``pclk`` period of 20 ns
+
+The figure left in the block is the period less the outside budget and the
+setup uncertainty. On outputs it includes the clock insertion delay.
+
+``tor_tx_ready`` is the exception. It drives the load enable of the send
+register and the pop of the send queue in the same cycle, without a register.
+With a registered ready the block would see only the previous cycle's ready
+when it loads the next word, so it would lose or repeat a word, or send only
+every other cycle. The requirements ask for one send per cycle. The path has
+the 4.03 ns left after the torus budget, and the send register and queue are
+placed at the north channel mouth next to the pin.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The SRAM read in cycle 2 is among the tightest paths of the design, because
+the SRAM itself takes about 5.3 ns of the 7.14 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ns
+     - Basis
+   * - Period
+     - 7.14
+     - specification
+   * - Setup uncertainty
+     - -0.21
+     - specification
+   * - ``B_CLK`` to ``B_DOUT``, slow corner, 0.1 ns clock slew, 10 fF
+     - -5.32
+     - kit
+   * - 5% late derate on the SRAM access
+     - -0.27
+     - estimate
+   * - Setup of the capture flip-flop, slow corner
+     - -0.34
+     - kit
+   * - Left for the wire to the capture register and clock skew
+     - 1.00
+     -
+
+This is why the capture registers sit beside the data pins and why the SRAM
+clocks may run early. Any early SRAM clock adds directly to the last line.
+
+Hold on the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner and realistic slews, ``A_DIN`` needs 1.03 to 1.07 ns of hold
+and the addresses 0.85 to 0.95 ns, so we budget 1.0 to 1.07 ns for every driven
+SRAM input. With 50 ps of hold uncertainty and about 0.4 ns of clock-to-output
+in the launching flip-flop, each pin needs about 0.7 ns of added delay, or one
+to two delay cells (estimate). About 50 inputs of each SRAM are driven
+(address, data and enables), so about 400 pins need repair. ``A_BM`` is tied
+high and needs none.
+
+The hold cells go after the branch to each copy. The write data of a lane
+leaves the same registers that feed the bypass, and delay on the common part
+of the net would land in the bypass path. At the fast corner the SRAM hold
+is about 0.4 ns, and the cells added for the slow corner are checked there
+too.
+
+The sky130 reference
+--------------------
+
+The sky130 design is the reference and is only synthesized, at its original
+85 MHz (11.76 ns). It uses the same RTL, with per-kit wrappers in
+``rtl/sky130`` for the register-file SRAM and the clock gate. The SRAM is the
+kit's 1RW+1R 256x32 macro (``sky130_sram_1kbyte_1rw1r_32x256_8``), written on
+its read-write port and read on its read port. It takes the address at the
+rising edge and drives read data after the falling edge. The capture register
+takes that data at the next rising edge, so read data is captured at the end
+of cycle 2 on both kits. The synthesis must leave no unmapped cells.
+
+Both netlists run the full testbench, and their port values are compared in
+every cycle. They must match cycle for cycle. Constraints, floorplan and pin
+order are written new for IHP, and nothing from the sky130 layout carries
+over.
+
+Measured
+--------
+
+The measured counterparts of the estimates in this plan (cells by unit,
+utilization, skew, hold repair on the SRAM inputs, slack and IR drop) come
+from the runs recorded in ``runs/``. None of them is available yet.
+
+References
+----------
+
+* MAD reference: "MAD, a floating-point unit for massively parallel
+  processors".
+* APEmille reference: "APEmille".
