@@ -389,7 +389,8 @@ Errors are counted only for load words. A store drives ``mem_wdata`` =
 ``mem_wcheck`` = the check byte of the whole 64-bit ``mem_wdata``. The check
 byte is valid only when both strobes are 1. For a write with one strobe the
 memory controller reads the word, corrects it, merges the strobed half and
-encodes the result itself. A store with both masks 0 drives ``mem_wstrb`` = 0.
+encodes the result itself. A store word with both masks 0 drives ``mem_wstrb``
+= 0 and still loads ``mem_wdata`` and ``mem_wcheck``.
 
 Torus port
 ----------
@@ -439,7 +440,8 @@ Sequencer flags
        cycle t-4.
    * - 6:5
      - TEST
-     - The lanes' result of the newest push, with the same timing as ACTIVE.
+     - The lanes' result of the newest push that was not dropped, with the
+       same timing as ACTIVE.
    * - 7
      - ERROR
      - The OR of STATUS bits 4:0, two cycles after the event.
@@ -450,7 +452,9 @@ entered the send queue (send). RX_GRANT is loaded with
 ``occupancy' - RX_GRANT - RX_GRANT(t-1) >= 1``, where occupancy' is the buffer
 occupancy after the edge, so a single word in the buffer is granted, and a
 buffer holding three or more words grants in every cycle. TX_GRANT is loaded
-with ``8 - queue' - sends in cycles 1 to 4 - TX_GRANT - TX_GRANT(t-1) >= 1``.
+with ``8 - queue' - sends' - TX_GRANT - TX_GRANT(t-1) >= 1``, where queue' is
+the queue occupancy after the edge and sends' counts the executing send words
+that are in cycles 2 to 4 after the edge.
 A sequencer that issues receives and sends only on grants never underflows the
 receive buffer or drops a send, and can issue one of each per cycle.
 
@@ -518,12 +522,15 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - Clears the pipeline, condition stacks, receive buffer, send queue and
-       send register, STATUS, error counts and the flags. ``tor_rx_ready``,
+       send register, STATUS and error counts. READY, the grants, TEST and
+       ERROR are 0, and ACTIVE is 3 (empty stacks). ``tor_rx_ready``,
        ``tor_tx_valid`` and ``mem_wstrb`` are 0. The core's copy of MODE is
        kept. After release the register file is cleared to zero, and READY
        rises when that is done (256 cycles). An APB access to a ``clk``
        register that is waiting when ``rst_n`` falls, or that starts during
-       the reset, completes with ``apb_pslverr`` and read data 0.
+       the reset, completes with ``apb_pslverr`` and read data 0. An access
+       whose acknowledge has already crossed to ``pclk`` when the reset
+       arrives there completes normally.
    * - ``presetn`` alone
      - Clears MODE in ``pclk`` and the core's copy of it, both to their reset
        value, and ends any handshake. ``apb_pready`` is 0 during the reset.

@@ -1,0 +1,206 @@
+Diopside verification
+=====================
+
+The testbench checks the block against a Python model of the interface, cycle
+by cycle, at its ports. The model (``model/diopside_model.py``) is written from
+``doc/interface.rst`` alone. ``tests/gen_cases.py`` runs a program for each
+test through the model and writes what goes in and what must come out into a
+case file in ``tests/cases/``. The bench plays that file against the design,
+so it holds no knowledge of the arithmetic itself and needs no DPI.
+
+Structure
+---------
+
+``tb/diopside_tb.sv`` is the top. It holds the design as ``dut`` with its
+default parameters and the player ``diopside_bench`` from
+``tb/diopside_bench.sv``, connected port to port. The player drives ``clk``
+with the period from ``+period_ns`` (7.14 ns if absent) and ``pclk`` at 20 ns
+with an offset of 3.3 ns, holds both resets low for eight cycles from time 0
+and then reads the case file record by record.
+
+Inputs change 0.2 of a period after the rising edge of ``clk`` and outputs are
+sampled at 0.85 of it. In every cycle the player compares
+
+* ``seq_flags`` with the model, all bits unless the model leaves one open,
+* ``tor_rx_ready`` with the model,
+* ``mem_wstrb``, ``mem_wdata`` and, with both strobes or none, ``mem_wcheck``
+  in the cycle the model gives, ``mem_wstrb`` = 0 in every other cycle, and
+  ``mem_wdata`` and ``mem_wcheck`` held between stores,
+* each word that leaves on the send port with the next one expected, so sends
+  are checked in order and each once.
+
+The first word after a reset stays on ``seq_cw`` until READY is seen, and the
+program's cycle 0 is the first cycle with READY at 1. Words before it are
+taken as no-ops by the design, and the link is kept quiet meanwhile, so the
+model starts from the cleared state.
+During a core reset the player checks that READY, both grants, TEST and ERROR
+are 0 and that ``tor_rx_ready``, ``tor_tx_valid`` and ``mem_wstrb`` are 0.
+During ``presetn`` it checks that ``apb_pready`` is 0.
+
+APB transfers have a setup phase and then wait for ``apb_pready``, sampled 2 ns
+before each ``pclk`` edge. The player checks the read data, ``apb_pslverr`` and
+the number of wait states (exactly one for ID and MODE, at least one for the
+registers kept in ``clk``). A transfer that is not answered within 100 ``pclk``
+cycles fails the run.
+
+The last line the bench prints is ``BENCH PASS`` (Verilator adds its summary
+after it), or ``BENCH FAIL`` with the reason, after at most ten mismatches. The
+case file sets a watchdog of about twice its length in cycles.
+
+How expected values are made
+----------------------------
+
+The model keeps the registers in their architectural form. In each cycle it
+first applies the write of the word in its cycle 15 and then runs the operand
+stage of the word in its cycle 3, so a word issued in cycle n reads the
+registers as written by the words up to n - 12. That is what the bypass gives,
+and shadow reads come out as the interface defines them. The model stops with
+an error when a program reads a register written by one of the 11 words
+before, except at distance 11 in the forward run.
+
+The FMA is computed exactly with Python integers, scaled to units of 2^-300,
+and rounded once. The seed tables are computed from their formulas with exact
+rational arithmetic, and the model refuses an entry that is an exact tie. The
+(72,64) code, the receive buffer with its input register, the send queue and
+send register, both grant formulas, the condition stacks, STATUS and the
+counts all move at the cycles of the interface. The torus link on the bench's
+side is part of the model too: it raises ``tor_rx_valid`` on the cycles the
+case file asks for and then holds its word until it is taken.
+
+Programs that react to grants (the link run) are built by asking the model
+for the flags of the last cycle before choosing the next word, so receives
+and sends are issued only on grants, as a sequencer would.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. ``+seed=N`` seeds the data driven on
+idle ports (1 if absent), ``+cases=DIR`` reads the case files from another
+folder, and ``+trace=1`` prints the ports in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it checks
+   * - workload
+     - 1,008 complex multiply-adds as pairs of FMA words, twelve pairs
+       interleaved, with a store or a send of the result of 12 cycles before
+       in every cycle. It prints the issue window of the loop and
+       ``FIGURE cmac_per_cycle``, the complex results checked on the ports
+       divided by the cycles of the window. The run fails below 0.5.
+   * - arith
+     - FMA on zeros of both signs, denormals, the INF class (NaN patterns
+       included), overflow and underflow at their boundaries, exact and near
+       ties, a tie moved by a far-off addend at each distance, and exact and
+       near cancellation, then 110 random words with random swap and neg bits.
+       Both seeds at every table index and on special inputs, with ``neg_p``
+       set to show that they ignore it. Reciprocal and inverse root of 24
+       inputs each by two Newton steps in FMA words, which the generator
+       checks are within one ulp.
+   * - forward
+     - 1,000 random words writing four registers under changing masks, with
+       reads through a, b, c and s, with and without swap, at distances 11 to
+       15. Then 40 probes in which three or four masked writes, to one register
+       or to several, sit at distances 12 to 15 from one word that reads all
+       four ways. The generator requires every combination of distance, read,
+       masked writer and swap, and adds directed probes for those still
+       missing.
+   * - noops
+     - A program of loads, FMAs, seeds, receives, stores, sends and condition
+       operations, run once plain and once with bursts of no-op words (zero
+       words, op 0 with other fields set, op 6 and 7), also right before sends
+       and receives. The stores and the sends of the two runs are compared with
+       each other and with the model.
+   * - memport
+     - Loads with clean data, with an error in each of the 72 bit positions
+       and with 36 double errors, with MODE.ECC_CORRECT at 1 and at 0, and
+       error-laden data on the port in cycles without a load. The counts and
+       STATUS are read over APB and cleared. Then one-lane stores through a
+       memory controller on the bench, which reads the word, corrects it,
+       merges the strobed half and encodes it. The half that is not strobed
+       differs from memory by one or two bits, and some memory words hold a
+       single error. The words are loaded back and stored in full.
+   * - link
+     - Received words are sent back, receives issued on RX_GRANT and sends on
+       TX_GRANT. First 700 cycles with random gaps in ``tor_rx_valid`` and
+       ``tor_tx_ready``, then the receive buffer is filled to RX_DEPTH and
+       drained. Then 1,060 cycles at full rate, with a send and a receive in
+       every cycle after the first 40, which the generator checks. Last, a
+       lone one-word message must be granted and received. Every word is
+       compared in order, and ERROR must stay 0.
+   * - resets
+     - ``presetn`` during a MODE write and on its own, both in mid-traffic, each
+       followed by an APB read of MODE in the first ``pclk`` cycle after it.
+       ``rst_n`` in mid-traffic with MODE at 0, then a load whose result
+       depends on MODE as the first word after READY. Eight ``rst_n`` pulses
+       at offsets from 0 to 17.5 ns after a ``pclk`` edge, each followed by
+       such a load. APB reads of ``clk`` registers started 0 to 3 ``pclk``
+       cycles before ``rst_n`` falls, and reads started during the reset.
+   * - clear
+     - Stores and sends of never-written registers from the first cycle after
+       READY, a one-lane store among them, then the a, b and c copies of every
+       register through FMA words. A receive on an empty buffer, sends into a
+       full queue with ``tor_tx_ready`` at 0, and the ERROR timing of both.
+   * - cond
+     - All eight tests on zeros, denormals, negatives, positives, both
+       infinities and NaN patterns, with and without swap, with invert and pop
+       and the strobes they give. Nesting to 16, overflow, underflow, invert
+       on an empty stack. Masked loads, receives and FMAs, where the masked
+       receive still pops. ACTIVE and TEST are checked in every cycle.
+   * - apb
+     - ID, MODE with its unused bits, the wait states, eight unmapped
+       addresses with ``apb_pslverr``, a write to ID, STATUS with write 1 to
+       clear, counts cleared by a write, two MODE writes in quick succession
+       in both orders, and both counts saturating after 65,540 events.
+
+``tests/rx_depths.sh`` builds the design with Verilator at RX_DEPTH 8, 16 and 24
+through a top of its own, since the bench may not override parameters, and
+runs the link run at each depth. It fails if any run fails.
+
+Case files
+----------
+
+A case file holds one hexadecimal record per line. Bits 3:0 give the kind and
+the fields start at bit 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Kind
+     - Record
+   * - 1 word
+     - The control word, the link's wish to send, ``tor_tx_ready``, and the
+       expected ``tor_rx_ready`` and flags with the bits left open, and whether
+       to wait for READY
+   * - 2 load
+     - ``mem_rdata`` and ``mem_rcheck`` from the next word on, or a word of the
+       bench's memory
+   * - 3 link
+     - A word for the torus link to deliver
+   * - 4 store
+     - The store expected five cycles after the last word, and where the bench's
+       controller puts it
+   * - 5 send
+     - The next word expected on the send port
+   * - 6 directive
+     - APB transfers, resets, idle cycles, the window of the workload loop,
+       generated link words, the watchdog and the end
+   * - 7 repeat
+     - The next word is repeated this many times
+
+Not covered
+-----------
+
+* Scan, ``test_mode`` and the reserved bits of the control word, which are
+  held at 0.
+* The latency of sends to the send port, which is seen only through
+  TX_GRANT. Sends are checked in order.
+* ACTIVE during a core reset, and TEST after a push that a full stack dropped,
+  which the interface leaves open.
+* Loads and receives with ``we`` at 0, and APB addresses that are not
+  multiples of 4.
+* Gate-level timing. The same bench runs on the netlists with the kit's
+  models, but the runs here use the RTL.
