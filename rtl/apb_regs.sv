@@ -74,6 +74,7 @@ module apb_regs (
   // phase of the first transfer after presetn can fall in the reset.
   logic setup;
   logic answered;
+  logic core_waiting;
   logic select_id;
   logic select_mode;
   logic select_core;
@@ -96,7 +97,6 @@ module apb_regs (
 
   // Response
   logic mode;
-  logic core_waiting;
   logic core_access;
   logic core_request;
   logic core_acknowledge;

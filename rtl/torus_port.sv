@@ -208,10 +208,10 @@ module torus_port #(
   end
 
   // Send register
-  // Its data clock is gated by the pop, which the late link ready reaches
-  // through the gate enable instead of a 64-bit load multiplexer.
+  // A load enable on the free-running clock, not a clock gate: the link ready
+  // arrives late in the cycle and a gate's enable is timed against the
+  // gate's early clock.
   logic [63:0] tx_head_data;
-  logic tx_data_clk;
 
   always_comb begin
     tx_head_data = 64'h0;
@@ -220,17 +220,10 @@ module torus_port #(
     end
   end
 
-  clock_gate tx_data_gate (
-    .clk        (clk),
-    .enable     (tx_pop),
-    .test_enable(scan_en),
-    .gated_clk  (tx_data_clk)
-  );
-
-  always_ff @(posedge tx_data_clk or negedge rst_core_n) begin
+  always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       tor_tx_data <= 64'h0;
-    end else begin
+    end else if (tx_pop) begin
       tor_tx_data <= tx_head_data;
     end
   end
