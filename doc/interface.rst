@@ -405,8 +405,9 @@ sets TX_OVERFLOW.
 
 Received words are taken on every edge at which ``tor_rx_valid`` and
 ``tor_rx_ready`` are both 1, into an input register, and move on into the
-receive buffer of ``RX_DEPTH`` entries (16 by default, 8 to 24 allowed) in the
-next cycle. ``tor_rx_ready`` is loaded at each edge with
+receive buffer of ``RX_DEPTH`` entries in the next cycle. ``RX_DEPTH`` may be
+8 to 24. It is 24 by default, the value chosen at the first synthesis to come
+nearest the planned cell count. ``tor_rx_ready`` is loaded at each edge with
 ``occupancy + input + taken - popped <= RX_DEPTH - 1``, where occupancy counts
 the buffer, input the word in the input register, taken the word crossing at
 this edge and popped a receive that takes the head at this edge. No word is
@@ -507,9 +508,12 @@ several. Unmapped addresses read 0 and answer with ``apb_pslverr``.
      - Uncorrectable errors, 16 bits, saturating. A write clears it.
 
 A MODE write completes after one wait state, and the new value reaches the core
-through a handshake a few cycles later. A second write during the handshake is
-sent when the first has completed, so the core always ends with the last value
-written.
+through a handshake. Every load whose cycle 0 begins at the fourth rising edge
+of ``clk`` after the end of the write's transfer (the ``pclk`` edge at which
+``apb_pready`` is 1 in the access phase), or later, uses the new value, provided
+that the previous MODE write ended at least 10 ``pclk`` cycles before.
+A second write during the handshake is sent when the first has completed, so
+the core always ends with the last value written.
 
 Resets
 ------
@@ -545,7 +549,9 @@ block's view of the core reset, the core's view of the APB reset) is caught in
 a flop that it sets asynchronously, passed through a two-flop synchronizer in
 the receiving clock, and used there as a synchronous clear or abort, so that no
 running logic sees it change inside a clock cycle. In ``test_mode`` the
-internal resets follow ``rst_n`` and ``presetn`` directly.
+internal resets follow ``rst_n`` and ``presetn`` directly, without the two-flop
+synchronizers. With ``scan_en`` at 0 the block then works as in functional
+operation, and each reset has the effects given above.
 
 Requests that meet
 ------------------

@@ -63,9 +63,11 @@ and rounded once. The seed tables are computed from their formulas with exact
 rational arithmetic, and the model refuses an entry that is an exact tie. The
 (72,64) code, the receive buffer with its input register, the send queue and
 send register, both grant formulas, the condition stacks, STATUS and the
-counts all move at the cycles of the interface. The torus link on the bench's
-side is part of the model too: it raises ``tor_rx_valid`` on the cycles the
-case file asks for and then holds its word until it is taken.
+counts all move at the cycles of the interface. A MODE write takes effect in
+the model at once, so the generator places no load before the fourth ``clk``
+edge after the transfer, the earliest the interface allows. The torus link on
+the bench's side is part of the model too: it raises ``tor_rx_valid`` on the
+cycles the case file asks for and then holds its word until it is taken.
 
 Programs that react to grants (the link run) are built by asking the model
 for the flags of the last cycle before choosing the next word, so receives
@@ -117,7 +119,10 @@ folder, and ``+trace=1`` prints the ports in every cycle.
      - Loads with clean data, with an error in each of the 72 bit positions
        and with 36 double errors, with MODE.ECC_CORRECT at 1 and at 0, and
        error-laden data on the port in cycles without a load. The counts and
-       STATUS are read over APB and cleared. Then one-lane stores through a
+       STATUS are read over APB and cleared. Eight MODE writes that toggle
+       ECC_CORRECT are each followed, after three no-ops, by a load with one
+       error, which must use the new value. It starts at the fourth or fifth
+       ``clk`` edge after the transfer. Then one-lane stores through a
        memory controller on the bench, which reads the word, corrects it,
        merges the strobed half and encodes it. The half that is not strobed
        differs from memory by one or two bits, and some memory words hold a
@@ -125,8 +130,8 @@ folder, and ``+trace=1`` prints the ports in every cycle.
    * - link
      - Received words are sent back, receives issued on RX_GRANT and sends on
        TX_GRANT. First 700 cycles with random gaps in ``tor_rx_valid`` and
-       ``tor_tx_ready``, then the receive buffer is filled to RX_DEPTH and
-       drained. Then 1,060 cycles at full rate, with a send and a receive in
+       ``tor_tx_ready``, then the receive buffer is filled to RX_DEPTH (24)
+       and drained. Then 1,060 cycles at full rate, with a send and a receive in
        every cycle after the first 40, which the generator checks. Last, a
        lone one-word message must be granted and received. Every word is
        compared in order, and ERROR must stay 0.
@@ -138,6 +143,9 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        at offsets from 0 to 17.5 ns after a ``pclk`` edge, each followed by
        such a load. APB reads of ``clk`` registers started 0 to 3 ``pclk``
        cycles before ``rst_n`` falls, and reads started during the reset.
+       Last, with ``test_mode`` at 1 and ``scan_en`` at 0, ``presetn`` after
+       a MODE write of 0, then ``rst_n`` in mid-traffic, each followed by the
+       same reads and loads.
    * - clear
      - Stores and sends of never-written registers from the first cycle after
        READY, a one-lane store among them, then the a, b and c copies of every
@@ -155,9 +163,10 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        clear, counts cleared by a write, two MODE writes in quick succession
        in both orders, and both counts saturating after 65,540 events.
 
-``tests/rx_depths.sh`` builds the design with Verilator at RX_DEPTH 8, 16 and 24
-through a top of its own, since the bench may not override parameters, and
-runs the link run at each depth. It fails if any run fails.
+The bench runs the design at its default RX_DEPTH of 24. ``tests/rx_depths.sh``
+builds the design with Verilator at RX_DEPTH 8, 16 and 24 through a top of its
+own, since the bench may not override parameters, and runs the link run at
+each depth. It fails if any run fails.
 
 Case files
 ----------
@@ -186,16 +195,52 @@ the fields start at bit 4.
    * - 5 send
      - The next word expected on the send port
    * - 6 directive
-     - APB transfers, resets, idle cycles, the window of the workload loop,
-       generated link words, the watchdog and the end
+     - APB transfers, resets, ``test_mode``, idle cycles, the window of the
+       workload loop, generated link words, the watchdog and the end
    * - 7 repeat
      - The next word is repeated this many times
+
+Four-state check
+----------------
+
+Verilator has two states only, so ``tests/four_state.sh`` runs the design once
+more in Icarus, with the kit's SRAM model (``FUNCTIONAL`` defined) and its
+clock-gate cell. The harness ``tests/four_state_tb.sv`` holds every input at a
+known value with both clocks running. It starts with the resets inactive, so
+that all state is X, then asserts ``rst_n`` and ``presetn``, releases them,
+waits for READY and runs a few loads, a receive, an FMA, stores, sends and APB
+transfers. From the fall of each reset, the outputs of that domain are sampled
+right after the reset edge and in the middle of every cycle, and any X or Z
+fails the check, on control and data outputs alike. The values the interface
+gives during each reset are checked too. The script takes another source root
+as its argument, so that a modified copy of the RTL can be checked the same way.
+
+Mutants
+-------
+
+The sign-off draw of mutants is caught by the ten runs, except for one
+mutant that no port can show:
+
+* ``control.fma_kind`` without its reset (``rtl/control.sv``). The register only
+  selects what the FMA lanes produce (a sum, a seed or a loaded word), and the
+  lane result reaches the register files and the forwarding compare only with
+  a write enable from ``write_lanes``, which the core reset clears. Without its
+  own reset the register still loads the op of the cleared operand stage at
+  every ``clk`` edge, so it is 0 one cycle into the reset, while the first
+  enabled write comes 15 cycles after READY at the earliest.
+
+Two mutants that the runs used to miss now have tests of their own. A MODE
+write held pending for ever (``apb_regs.mode_pending`` stuck at 1) keeps the
+MODE handshake cycling, and a new value can then wait up to one round trip of
+about eight ``pclk`` cycles, which the MODE probes of the memport run catch.
+The ``presetn`` bypass in ``test_mode`` is checked by the last part of the
+resets run.
 
 Not covered
 -----------
 
-* Scan, ``test_mode`` and the reserved bits of the control word, which are
-  held at 0.
+* Scan and the reserved bits of the control word, which are held at 0.
+  ``test_mode`` is 1 only in the last part of the resets run.
 * The latency of sends to the send port, which is seen only through
   TX_GRANT. Sends are checked in order.
 * ACTIVE during a core reset, and TEST after a push that a full stack dropped,

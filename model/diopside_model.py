@@ -394,7 +394,7 @@ class CycleResult:
 
 
 class Diopside:
-    def __init__(self, rx_depth=16, shadow_allowed_from=SHADOW_DISTANCE):
+    def __init__(self, rx_depth=24, shadow_allowed_from=SHADOW_DISTANCE):
         if not 8 <= rx_depth <= 24:
             raise ValueError("RX_DEPTH out of range")
         self.rx_depth = rx_depth

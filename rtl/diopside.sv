@@ -1,6 +1,6 @@
 // Diopside floating-point datapath, two FP32 lanes.
 module diopside #(
-  parameter int RX_DEPTH = 16
+  parameter int RX_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

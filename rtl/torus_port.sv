@@ -6,7 +6,7 @@
 // The grant flags let the sequencer issue receives and sends that never
 // underflow or overflow.
 module torus_port #(
-  parameter int RX_DEPTH = 16
+  parameter int RX_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_core_n,

@@ -41,6 +41,7 @@ DIR_APB_JOIN = 0x13
 DIR_RESET_SWEEP = 0x14
 DIR_READ_ABORT = 0x15
 DIR_READ_IN_RESET = 0x16
+DIR_TEST_MODE = 0x17
 
 DEFAULT_SEED = 7
 
@@ -106,7 +107,7 @@ class Item:
 
 
 class Case:
-    def __init__(self, name, seed, rx_depth=16, shadow_allowed_from=dm.SHADOW_DISTANCE):
+    def __init__(self, name, seed, rx_depth=24, shadow_allowed_from=dm.SHADOW_DISTANCE):
         self.name = name
         self.rng = random.Random(seed)
         self.model = dm.Diopside(rx_depth, shadow_allowed_from)
@@ -269,11 +270,14 @@ class Case:
     def apb_arguments(self, address, data, error, waits, mask=0xFFFFFFFF):
         return (data & 0xFFFFFFFF) | (address << 32) | ((1 if error else 0) << 40) | (waits << 41) | (mask << 45)
 
-    def apb_write(self, address, data, waits=0):
+    def apb_write(self, address, data, waits=0, idle=None):
         self.settle(0)
         error = self.model.apb_write(address, data)
         self.directive(DIR_APB_WRITE, self.apb_arguments(address, data, error, waits))
-        self.directive(DIR_IDLE, 40 if address == dm.ADDR_MODE else 16)
+        if idle is None:
+            idle = 40 if address == dm.ADDR_MODE else 16
+        if idle:
+            self.directive(DIR_IDLE, idle)
 
     def apb_read(self, address, waits=0, expect=None):
         self.settle(0)
@@ -997,6 +1001,17 @@ def gen_memport(seed):
         case.apb_write(dm.ADDR_UNCORRECTABLE, 0)
         case.apb_read(dm.ADDR_CORRECTED, expect=0)
         case.apb_read(dm.ADDR_UNCORRECTABLE, expect=0)
+
+    # MODE probes. The word after a transfer starts at the first or second clk edge after it, so
+    # each load is at the fourth or fifth edge, the earliest that must see the new value.
+    for step in range(8):
+        case.apb_write(dm.ADDR_MODE, 1 - step % 2, waits=1, idle=0)
+        case.nop(3)
+        data, check = clean(rng.getrandbits(64))
+        case.word(W(op=dm.OP_LOAD, we=1, rd=50 + step), load=(data ^ (1 << rng.randrange(64)), check))
+        case.nop(11)
+        case.word(W(store=1, rs=50 + step))
+    case.apb_write(dm.ADDR_CORRECTED, 0)
     case.set_mode(1)
 
     # One-lane stores through the controller: read, correct, merge, encode
@@ -1054,8 +1069,8 @@ def gen_memport(seed):
 
 # Torus link
 
-def gen_link(seed, rx_depth=16):
-    name = "link" if rx_depth == 16 else "link_rx%d" % rx_depth
+def gen_link(seed, rx_depth=24):
+    name = "link" if rx_depth == 24 else "link_rx%d" % rx_depth
     case = Case(name, seed, rx_depth=rx_depth)
     rng = case.rng
     free = list(range(10, 74))
@@ -1261,6 +1276,26 @@ def gen_resets(seed):
         case.after_core_reset()
         case.nop(1)
         case.apb_read(dm.ADDR_STATUS, expect=0x100)
+
+    # Test mode with scan_en at 0: presetn and rst_n reach the blocks without synchronizers
+    case.settle(0)
+    case.directive(DIR_TEST_MODE, 1)
+    case.set_mode(0)
+    case.directive(DIR_APB_RESET, 1100 | (3 << 48))
+    case.model.apb_reset()
+    case.directive(DIR_APB_JOIN)
+    mode_probe(register=80)
+    case.apb_read(dm.ADDR_CORRECTED, expect=1)
+    case.set_mode(0)
+    traffic(160, reset_at=90)
+    case.core_reset(hold=4, phase=200)
+    mode_probe(register=81)
+    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+    case.apb_read(dm.ADDR_CORRECTED, expect=1)
+    case.apb_read(dm.ADDR_MODE, expect=0)
+    case.set_mode(1)
+    case.settle(0)
+    case.directive(DIR_TEST_MODE, 0)
     case.end()
     return case
 
@@ -1480,9 +1515,9 @@ GENERATORS = {
     "forward": gen_forward,
     "noops": gen_noops,
     "memport": gen_memport,
-    "link": lambda seed: gen_link(seed, 16),
+    "link": lambda seed: gen_link(seed, 24),
     "link_rx8": lambda seed: gen_link(seed, 8),
-    "link_rx24": lambda seed: gen_link(seed, 24),
+    "link_rx16": lambda seed: gen_link(seed, 16),
     "resets": gen_resets,
     "clear": gen_clear,
     "cond": gen_cond,
