@@ -1,0 +1,97 @@
+# Flow settings for Diopside, grouped by stage
+
+# Kits
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SKY130_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SKY130_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+export TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
+export MACRO_LEF := $(IHP_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+export SLOW_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IHP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export RC_SETTINGS := $(IHP_PLATFORM)/setRC.tcl
+export DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export TIE_HIGH := sg13g2_tiehi L_HI
+export TIE_LOW := sg13g2_tielo L_LO
+export SRAM_CELL := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Synthesis, IHP
+export IHP_SYNTH_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export IHP_SYNTH_MACRO_LIB := $(IHP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export IHP_ABC_PERIOD_PS := 7140
+export IHP_ABC_DRIVER := sg13g2_buf_4
+export IHP_ABC_LOAD_FF := 6
+export IHP_PASS_BUFFER := sg13g2_buf_1 A X
+export IHP_DONT_USE := $(DONT_USE)
+export IHP_TIE_HIGH := $(TIE_HIGH)
+export IHP_TIE_LOW := $(TIE_LOW)
+export SYNTH_ADDER_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Yosys inline ABC script (commas become blanks): maps for delay against the period, then sizes.
+export ABC_SCRIPT := +strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c
+
+# Synthesis, sky130hd reference
+export SKY130_SYNTH_LIB := $(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SKY130_SYNTH_MACRO_LIB := $(SKY130_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export SKY130_ABC_PERIOD_PS := 11760
+export SKY130_ABC_DRIVER := sky130_fd_sc_hd__buf_1
+export SKY130_ABC_LOAD_FF := 5
+export SKY130_PASS_BUFFER := sky130_fd_sc_hd__buf_4 A X
+export SKY130_TIE_HIGH := sky130_fd_sc_hd__conb_1 HI
+export SKY130_TIE_LOW := sky130_fd_sc_hd__conb_1 LO
+export SKY130_DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# Floorplan
+export CORE_UTILIZATION := 0.52
+export DIE_ASPECT := 4
+export CORE_MARGIN := 20
+export SRAM_CHANNEL := 430
+export SRAM_HALO := 20
+export CHANNEL_BLOCKAGE_DENSITY := 30
+# SRAM lane and copy from the instance name (Tcl regular expressions), copies a, b, c, s in index order
+export SRAM_LANE_PATTERN := g_regfile\[([01])\]
+export SRAM_COPY_PATTERN := g_copy\[([0-3])\]
+export SRAM_COPY_NAMES := a b c s
+export PIN_LAYER_HORIZONTAL := Metal3
+export PIN_LAYER_VERTICAL := Metal2
+export TIE_SEPARATION := 10
+# Flip-flops and their scan equivalents, pairwise
+export SCAN_CELLS := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+
+# Scan
+export SCAN_CHAINS_CORE := 8
+export SCAN_CHAINS_APB := 1
+
+# Power grid
+export GRID_RAIL_WIDTH := 0.44
+export GRID_TOP_WIDTH := 2.2
+export GRID_TOP_PITCH := 75.6
+export GRID_TOP_OFFSET := 13.6
+export GRID_MACRO_WIDTH := 2.0
+export GRID_MACRO_PITCH := 20.0
+export GRID_MACRO_OFFSET := 10.0
+
+# Placement
+export ROUTING_LAYERS := Metal2-Metal5
+export PORT_BUFFER := sg13g2_buf_4
+export PLACE_DENSITY := 0.62
+export PLACE_TIMING_DRIVEN := 0
+export PLACE_ROUTABILITY_DRIVEN := 1
+export PLACE_REPAIR_TIMING := 1
+export PLACE_REPAIR_TNS := 100
+
+# Clock tree
+export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+# At 100 um the pclk root drove 16 sinks, twice the fanout limit
+export CTS_BUFFER_DISTANCE := 50
+
+SYNTH_SETTINGS := IHP_SYNTH_LIB IHP_SYNTH_MACRO_LIB IHP_ABC_PERIOD_PS IHP_ABC_DRIVER IHP_ABC_LOAD_FF IHP_PASS_BUFFER SYNTH_ADDER_MAP ABC_SCRIPT IHP_DONT_USE IHP_TIE_HIGH IHP_TIE_LOW
+SKY130_SYNTH_SETTINGS := SKY130_SYNTH_LIB SKY130_SYNTH_MACRO_LIB SKY130_ABC_PERIOD_PS SKY130_ABC_DRIVER SKY130_ABC_LOAD_FF SKY130_PASS_BUFFER SKY130_TIE_HIGH SKY130_TIE_LOW SKY130_DONT_USE SYNTH_ADDER_MAP ABC_SCRIPT
+FLOORPLAN_SETTINGS := TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS RC_SETTINGS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_HALO CHANNEL_BLOCKAGE_DENSITY SRAM_LANE_PATTERN SRAM_COPY_PATTERN SRAM_COPY_NAMES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TIE_SEPARATION SCAN_CELLS TIE_HIGH TIE_LOW
+SCAN_SETTINGS := SCAN_CELLS
+PDN_SETTINGS := GRID_RAIL_WIDTH GRID_TOP_WIDTH GRID_TOP_PITCH GRID_TOP_OFFSET GRID_MACRO_WIDTH GRID_MACRO_PITCH GRID_MACRO_OFFSET SRAM_CELL
+PLACE_SETTINGS := SLOW_LIBS RC_SETTINGS DONT_USE ROUTING_LAYERS PORT_BUFFER PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN PLACE_REPAIR_TIMING PLACE_REPAIR_TNS SCAN_CHAINS_CORE SCAN_CHAINS_APB
+CTS_SETTINGS := SLOW_LIBS RC_SETTINGS DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
