@@ -236,16 +236,59 @@ about eight ``pclk`` cycles, which the MODE probes of the memport run catch.
 The ``presetn`` bypass in ``test_mode`` is checked by the last part of the
 resets run.
 
+Own checks
+----------
+
+These run outside the sign-off bench, since the bench may not override
+parameters or hold two designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Script
+     - What it checks
+   * - ``tests/rx_depths.sh``
+     - The link run and a fill-then-drain of the receive buffer at
+       ``RX_DEPTH`` 8, 16 and 24.
+   * - ``tests/four_state.sh``
+     - The RTL in Icarus from an all-X start. No output is X or Z from the
+       cycle in which its domain's reset has acted.
+   * - ``tests/scan_shift.sh``
+     - Traces the nine chains of a placed or routed database from
+       ``scan_out`` back to ``scan_in``, then shifts an alternating and a
+       random pattern through every chain of its netlist in Verilator with
+       both clocks at 40 ns, and checks each ``scan_out`` after exactly the
+       chain's length. Cell models are made from the kit's Liberty
+       (``tests/ihp_cell_models.sh``), the clock gate's by hand.
+   * - ``tests/netlist_compare.sh``
+     - Runs every bench run on the IHP and the sky130 synthesized netlists side
+       by side, from three random starts and from all ones, and compares all
+       outputs in every ``clk`` cycle from cycle 5 on. Both run at 7.14 ns,
+       since the simulation has no delays.
+
+Each script was seen to fail once on a broken input: a copy of the RTL without
+the ``tor_tx_valid`` reset (four-state), two swapped scan connections and a
+cut one (scan shift), and one gate changed in the sky130 netlist (netlist
+compare).
+
+The kit's sky130 flip-flop and latch primitives update in place under
+Verilator 5.046, so a chain of flops shifts through in one edge. The netlist
+comparison replaces those seven primitives with its own models in
+``tests/models/``, and keeps the kit's cell models otherwise. The sky130 SRAM
+model reports a write and a read of one address in one cycle several hundred
+times over the runs, and the outputs stay equal, as the forwarding rule
+requires.
+
 Not covered
 -----------
 
-* Scan and the reserved bits of the control word, which are held at 0.
-  ``test_mode`` is 1 only in the last part of the resets run.
+* The reserved bits of the control word, which are held at 0. ``test_mode``
+  is 1 only in the last part of the resets run and in the scan shift check.
+* Capture through the scan chains. The shift check flushes the chains only.
 * The latency of sends to the send port, which is seen only through
   TX_GRANT. Sends are checked in order.
-* ACTIVE during a core reset, and TEST after a push that a full stack dropped,
-  which the interface leaves open.
 * Loads and receives with ``we`` at 0, and APB addresses that are not
   multiples of 4.
 * Gate-level timing. The same bench runs on the netlists with the kit's
-  models, but the runs here use the RTL.
+  models, but with no delays.

@@ -1,4 +1,5 @@
-"""Hold a placed Diopside database to the floorplan and scan targets of flow/settings.mk.
+"""Hold a placed Diopside database to the floorplan and scan targets of flow/settings.mk,
+with legal macros and every supply pin connected.
 
 Run inside OpenROAD: openroad -python -exit flow/check_floorplan.py build/diopside/place.odb
 The start utilization is read from scan.odb beside it (the netlist before placement adds buffers).
@@ -361,6 +362,30 @@ def check_chains(block, config):
         fail(f"{len(missing)} flip-flops are on no chain, e.g. {missing[:3]}")
 
 
+def check_macros_and_supplies(block, die):
+    grid = block.getTech().getManufacturingGrid()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for inst in macros:
+        box = inst.getBBox()
+        if not (die.xMin() <= box.xMin() and box.xMax() <= die.xMax() and die.yMin() <= box.yMin() and box.yMax() <= die.yMax()):
+            fail(f"macro {inst.getName()} is not inside the die")
+        if box.xMin() % grid or box.yMin() % grid:
+            fail(f"macro {inst.getName()} is off the manufacturing grid")
+    for first, second in ((a, b) for index, a in enumerate(macros) for b in macros[index + 1:]):
+        one, two = first.getBBox(), second.getBBox()
+        if one.xMin() < two.xMax() and two.xMin() < one.xMax() and one.yMin() < two.yMax() and two.yMin() < one.yMax():
+            fail(f"macros {first.getName()} and {second.getName()} overlap")
+
+    # Supply pins of every instance on a supply net
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or not net.isSpecial() or net.getSigType() not in ("POWER", "GROUND"):
+                fail(f"supply pin {inst.getName()}/{iterm.getMTerm().getName()} is on no supply net")
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: openroad -python -exit flow/check_floorplan.py PLACED.odb")
@@ -384,6 +409,7 @@ def main():
     check_pins(block, die, core, srams, config)
     check_layers(block, config)
     check_chains(block, config)
+    check_macros_and_supplies(block, die)
 
     for messages in findings.values():
         for message in messages[:SHOWN]:

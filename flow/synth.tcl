@@ -34,8 +34,9 @@ read_slang --top $top --keep-hierarchy --ignore-assertions {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
-# Coarse and fine generic synthesis with the hierarchy kept
-synth -top $top -run :fine
+# Coarse and fine generic synthesis with the hierarchy kept. State registers keep
+# the RTL's encoding, so the netlist compares register by register with the RTL.
+synth -top $top -nofsm -run :fine
 synth -top $top -run fine:check -noabc -extra-map $::env(SYNTH_ADDER_MAP)
 opt_clean -purge
 
