@@ -1,4 +1,5 @@
-# Diopside implementation flow, one target a stage (synth, floorplan, scan, pdn, place, cts), plus synth_sky130 and check
+# Diopside implementation flow, one target a stage (synth, floorplan, scan, pdn, place, cts, grt, route, final, gds),
+# the views and own timing of the final layout, plus synth_sky130 and check
 THREADS ?= 4
 PYTHON ?= python3
 YOSYS ?= yosys
@@ -12,13 +13,14 @@ export THREADS
 IHP ?= build/diopside
 SKY130 ?= build/diopside_sky130
 STAMP := $(PYTHON) flow/stamp.py
-OPENROAD_RUN := $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+KLAYOUT ?= klayout
 settings = $(foreach name,$($(1)),'=$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth_sky130 floorplan scan pdn place cts check clean FORCE
+.PHONY: all synth synth_sky130 floorplan scan pdn place cts grt route final gds parasitics timing views check clean FORCE
 
-all: cts synth_sky130
+all: gds views timing synth_sky130
 
 synth: $(IHP)/synth.v
 synth_sky130: $(SKY130)/synth.v
@@ -27,6 +29,13 @@ scan: $(IHP)/scan.odb
 pdn: $(IHP)/pdn.odb
 place: $(IHP)/place.odb
 cts: $(IHP)/cts.odb
+grt: $(IHP)/grt.odb
+route: $(IHP)/route.odb
+final: $(IHP)/final.odb
+gds: $(IHP)/final.gds
+parasitics: $(IHP)/parasitics/slow.spef
+timing: $(IHP)/reports/final_slow_summary.rpt $(IHP)/reports/final_fast_summary.rpt
+views: $(IHP)/views/diopside_slow.lib
 
 # Stamps hold a hash of each stage's inputs and change only with their content
 $(IHP)/stamps/synth.sha: flow/synth.tcl flow/reports/synth_cells.py FORCE
@@ -47,8 +56,29 @@ $(IHP)/stamps/pdn.sha: flow/pdn.tcl flow/common.tcl $(IHP)/scan.odb FORCE
 $(IHP)/stamps/place.sha: flow/place.tcl flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PLACE_SETTINGS)
 
-$(IHP)/stamps/cts.sha: flow/cts.tcl flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/place.odb FORCE
+$(IHP)/stamps/cts.sha: flow/cts.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,CTS_SETTINGS)
+
+$(IHP)/stamps/grt.sha: flow/grt.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/cts.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,GRT_SETTINGS)
+
+$(IHP)/stamps/route.sha: flow/route.tcl flow/common.tcl $(IHP)/grt.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ROUTE_SETTINGS)
+
+$(IHP)/stamps/final.sha: flow/eco.tcl flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
+
+$(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,GDS_SETTINGS)
+
+$(IHP)/stamps/parasitics.sha: flow/extract.tcl $(IHP)/final.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PARASITICS_SETTINGS)
+
+$(IHP)/stamps/views.sha: flow/views.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc $(IHP)/parasitics/slow.spef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,VIEWS_SETTINGS)
+
+$(IHP)/stamps/timing.sha: flow/sta.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/parasitics/slow.spef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,VIEWS_SETTINGS)
 
 # Synthesis
 $(IHP)/synth.v: $(IHP)/stamps/synth.sha
@@ -68,6 +98,45 @@ $(IHP)/%.odb: $(IHP)/stamps/%.sha
 	@mkdir -p $(IHP)/logs $(IHP)/reports
 	OUT_DIR=$(IHP) $(OPENROAD_RUN) -log $(IHP)/logs/$*.log flow/$*.tcl
 
+# Routing stages run on more threads
+$(IHP)/grt.odb $(IHP)/route.odb $(IHP)/final.odb: THREADS = $(ROUTE_THREADS)
+
+# The routed ECO writes final.odb from route.odb
+$(IHP)/final.odb: $(IHP)/stamps/final.sha
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	OUT_DIR=$(IHP) $(OPENROAD_RUN) -log $(IHP)/logs/eco.log flow/eco.tcl
+
+# GDS and a picture of it, streamed from the DEF with the kit's layouts
+$(IHP)/final.gds: $(IHP)/stamps/gds.sha
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	echo 'read_db $(IHP)/final.odb; write_def $(IHP)/final.def' | $(OPENROAD) -exit -no_init -no_splash > $(IHP)/logs/def.log
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(IHP)/final.def -rd gds_file=$(IHP)/final_partial.gds \
+		-rd png_file=$(IHP)/reports/layout.png -rd top=diopside > $(IHP)/logs/gds.log 2>&1 || (tail $(IHP)/logs/gds.log; false)
+	mv $(IHP)/final_partial.gds $@
+	@grep -E 'ERROR|wrote' $(IHP)/logs/gds.log
+
+# Parasitics of the final layout, one SPEF a corner
+$(IHP)/parasitics/slow.spef: $(IHP)/stamps/parasitics.sha
+	@mkdir -p $(IHP)/logs
+	EXTRACT_ODB=$(IHP)/final.odb EXTRACT_DIR=$(IHP)/parasitics $(OPENROAD_RUN) -log $(IHP)/logs/parasitics.log flow/extract.tcl
+
+# Own timing of the final layout, a session a corner
+$(IHP)/reports/final_slow_summary.rpt $(IHP)/reports/final_fast_summary.rpt: $(IHP)/stamps/timing.sha
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	for corner in slow fast; do \
+		OUT_DIR=$(IHP) STA_CORNER=$$corner STA_SPEF_DIR=$(IHP)/parasitics \
+			$(OPENROAD_RUN) -log $(IHP)/logs/sta_$$corner.log flow/sta.tcl || exit 1; \
+	done
+
+# Hand-off views, a session a corner
+$(IHP)/views/diopside_slow.lib: $(IHP)/stamps/views.sha
+	@mkdir -p $(IHP)/logs $(IHP)/views
+	cp $(IHP)/parasitics/slow.spef $(IHP)/parasitics/typ.spef $(IHP)/parasitics/fast.spef $(IHP)/views/
+	for corner in fast typ slow; do \
+		OUT_DIR=$(IHP) VIEW_CORNER=$$corner VIEW_DIR=$(IHP)/views \
+			$(OPENROAD_RUN) -log $(IHP)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
 # Floorplan and scan targets, held by a check that CI can run on the placed database
 check: $(IHP)/place.odb
 	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(IHP)/place.odb
@@ -76,3 +145,6 @@ clean:
 	rm -rf $(IHP) $(SKY130)
 
 FORCE:
+
+include flow/ci.mk
+include flow/signoff.mk

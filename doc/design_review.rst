@@ -7,7 +7,7 @@ could show. The plan was then fixed, and this table keeps the result.
 
 R13 and R14 were found in a second reading of the fixed plan. Tests named
 ``test=...`` are runs of the testbench, and a status stays open until the named
-test or run has passed in full.
+test or run has passed in full. Commit hashes name the state that was run.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ test or run has passed in full.
        occupancy, input register and crossing word, less a pop.
      - ``test=link`` (random gaps in valid and ready, scoreboard, 1,000
        cycles of sends with no drop), ``tests/rx_depths.sh``
-     - open
+     - passed at b0aba64 (link run, rx_depths at 8, 16 and 24)
    * - R2
      - I0 writes r5 in both lanes, I2 writes r5 masked in lane 0, C reads r5
        at distance 14 from I0. Lane 0 took undefined SRAM data.
@@ -39,7 +39,7 @@ test or run has passed in full.
      - ``test=forward`` (distances 11 to 15, masked and unmasked, with swap),
        ``test=cond``, mutants check (the mutant without the enable term must
        be caught)
-     - open
+     - passed at b0aba64; the enable-term mutant, planted by hand, fails the forward run
    * - R3
      - A word at distance 5 from a write reads the old value, but the new one
        after 8 inserted no-ops, so nodes that wait differently compute
@@ -49,7 +49,7 @@ test or run has passed in full.
        before writes. The model stops on such a read.
      - Model stop on every stream of the testbench, ``test=noops`` (random
        no-op bursts against the same run without them)
-     - open
+     - passed at b0aba64
    * - R4
      - A store with one strobe drives a check byte of both halves. After the
        controller merges, a one-bit difference is miscorrected into the
@@ -59,7 +59,7 @@ test or run has passed in full.
        write the controller reads, corrects, merges and encodes.
      - ``test=memport`` (merging memory model, one-lane stores over one- and
        two-bit differences, loads checked for data and counts)
-     - open
+     - passed at b0aba64
    * - R5
      - After a core reset, 9 to 17 words ran under the reset mode depending on
        the clock phase. ``presetn`` during a MODE write left mixed bits. A
@@ -70,7 +70,7 @@ test or run has passed in full.
        core reset ends a waiting access with ``apb_pslverr``.
      - ``test=resets`` (``clk`` to ``pclk`` offset swept over one ``pclk``
        period, ``presetn`` during a MODE write), ``test=apb``
-     - open
+     - passed at b0aba64
    * - R6
      - A one-lane store or a send of a never-written register drives SRAM
        power-up data to the ports, and unreset output registers differ from
@@ -80,7 +80,7 @@ test or run has passed in full.
        reset, with READY low until done. Every output register is reset.
      - ``test=clear`` on both netlists from random and all-ones starts,
        gatesim check, four-state reset simulation
-     - open
+     - passed at b0aba64 (gatesim, four-state check, netlist comparison in 40 runs)
    * - R7
      - Taps 3 mm apart on a west-fed clock trunk differ by 0.6 to 1.4 ns,
        which is the whole skew window before the leaves.
@@ -100,7 +100,7 @@ test or run has passed in full.
        32,000 logic cells, with ties and buffers reported apart.
      - Per-unit cell report of the first synthesis, ``tests/rx_depths.sh`` at
        the chosen depth
-     - open
+     - done: 26,020 logic cells at depth 16, so ``RX_DEPTH`` is 24 (27,401)
    * - R9
      - The SRAM inputs need 1.0 to 1.07 ns of hold at the slow corner, not
        0.85 ns.
@@ -117,13 +117,13 @@ test or run has passed in full.
      - About 600,000 um2 of cells and a core of about 2.63 mm2, with the
        outline sized from the placed netlist with scan flip-flops and ties.
      - Utilization of the first floorplan with scan flip-flops in place
-     - open
+     - done: 51.9% on the first floorplan (die 3417.12 x 854.28 um)
    * - R11
      - A 4:1 core with equal margins gives a 3.92:1 die.
      - minor
      - The die is 4:1 and the core lies inside it with equal margins.
      - CI floorplan check on the die
-     - open
+     - passed: die 4.000:1, margins 30.24 um (flow/check_floorplan.py)
    * - R12
      - N complex multiply-adds over 2N issue cycles plus 15 cycles of drain
        give 0.496 at N = 1,000, below 0.5.
@@ -131,7 +131,7 @@ test or run has passed in full.
      - The figure counts checked results over the issue window of the steady
        loop, and the run prints that window.
      - ``test=workload``, goals check
-     - open
+     - passed at b0aba64: 0.500 over cycles 496 to 2511
    * - R13
      - ``rst_n`` falling just before a ``pclk`` edge can hang an APB read
        that waits on the core, or complete it without ``apb_pslverr``.
@@ -143,7 +143,7 @@ test or run has passed in full.
        receiving clock and used as a synchronous clear or abort.
      - ``test=resets`` (APB read started 0 to 3 ``pclk`` cycles before
        ``rst_n`` falls, ``presetn`` during a MODE write), crossings check
-     - open
+     - passed at b0aba64 (resets run, crossings check)
    * - R14
      - A one-bit receive flag meaning "at least four words" strands a
        one-word message, and one meaning "at least one" lets the sequencer
@@ -154,4 +154,4 @@ test or run has passed in full.
        send flag works the same way (doc/interface.rst).
      - ``test=link`` (a lone one-word message is granted and received,
        receives on grants at full rate)
-     - open
+     - passed at b0aba64

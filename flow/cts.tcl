@@ -1,28 +1,185 @@
-# Trial clock tree with the stock builder, then the port budgets again against the built tree
+# Clock tree: register tree from the middle of the core, SRAM clocks hung on it early, then repair at both corners
 source flow/common.tcl
+source flow/corners.tcl
 source flow/reports/timing.tcl
+source flow/reports/clock_spread.tcl
+source flow/reports/sram_hold.tcl
 
-load_stage place
+load_corners place
 read_constraints
+set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 
-# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+# Long clock wires end up on the upper layers, whose resistance is a quarter of the platform's clock estimate.
+# The tree is balanced, and the SRAM clocks trimmed, on that layer's values to match the routed tree.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# SRAM clock pins off the clock net. The tree builder would give them a macro tree of their own with its own
+# latency, so they are hung on the register tree once it is built.
+foreach inst [sram_instances] {
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/$pin is not connected"
+        }
+        $iterm disconnect
+    }
+}
+
+# Register tree. The builder puts its root buffer in the middle of the sinks and feeds it over one untapped
+# net from the port, which repair_clock_nets then buffers.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
-global_connect
-detailed_placement
-check_placement -verbose
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
+report_cts -out_file $report_dir/cts_builder.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers' arrival window on the ungated tree and under the gates
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set register_min [lindex $arrivals 0]
+set register_max [lindex $arrivals end]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# The SRAM clocks run ahead of the registers' mean by the offset, as far as the skew window allows
+set sram_target [expr {max($register_mean - $::env(SRAM_CLOCK_OFFSET), $register_max - $::env(CLOCK_SKEW_TARGET))}]
+puts [format "Clock tree: registers %.3f to %.3f ns, mean %.3f ns, SRAM clock target %.3f ns" \
+    $register_min $register_max $register_mean $sram_target]
+
+# Clock buffers from a register's clock pin up to the root, nearest first; empty behind a clock gate
+proc clock_ancestors {iterm} {
+    set chain {}
+    while {1} {
+        set net [$iterm getNet]
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $chain
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        lappend chain $inst
+        set iterm $input
+    }
+}
+
+proc pin_arrival {inst pin} {
+    return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$pin] arrival_max_rise]
+}
+
+# Ungated register clock pins with their locations
+set registers {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[$clock getNet] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend registers [list $x $y $clock]
+}
+
+# Each SRAM gets one buffer beside its clock pins, fed from the ancestor of its nearest ungated register whose
+# arrival leaves room for that buffer. Later or earlier ancestors are tried until the pins land on the target.
+set sram_buffer [lindex $::env(CTS_BUFFERS) 0]
+set tolerance 0.04
+set index 0
+foreach inst [sram_instances] {
+    lassign [[$inst findITerm A_CLK] getAvgXY] ok x y
+    set by_distance {}
+    foreach entry $registers {
+        lassign $entry rx ry clock
+        lappend by_distance [list [expr {abs($rx - $x) + abs($ry - $y)}] $clock]
+    }
+    set ancestors {}
+    foreach entry [lsort -integer -index 0 $by_distance] {
+        set ancestors [clock_ancestors [lindex $entry 1]]
+        if {[llength $ancestors] > 0} break
+    }
+    if {[llength $ancestors] == 0} {
+        error "no ungated register near [$inst getName]"
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    [$inst findITerm A_CLK] connect $net
+    [$inst findITerm B_CLK] connect $net
+    incr index
+
+    # Start two levels above the leaf and walk up or down the chain
+    set level [expr {min(2, [llength $ancestors] - 1)}]
+    set tried {}
+    while {1} {
+        set tap [lindex $ancestors $level]
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [[$tap findITerm X] getNet]
+        estimate_parasitics -placement
+        set arrival [pin_arrival $inst A_CLK]
+        lappend tried $level
+        if {$arrival > $sram_target + $tolerance && $level + 1 < [llength $ancestors] && ($level + 1) ni $tried} {
+            incr level
+        } elseif {$arrival < $sram_target - $tolerance && $level > 0 && ($level - 1) ni $tried} {
+            incr level -1
+        } else {
+            break
+        }
+    }
+
+    # An early arrival is trimmed with a weaker buffer
+    foreach master [lrange $::env(CTS_BUFFERS) 1 end] {
+        if {$arrival >= $sram_target - $tolerance} break
+        set previous [[$buffer getMaster] getName]
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set trimmed [pin_arrival $inst A_CLK]
+        if {$trimmed > $sram_target + $tolerance} {
+            $buffer swapMaster [[ord::get_db] findMaster $previous]
+            break
+        }
+        set arrival $trimmed
+    }
+    puts [format "SRAM %s: clock from %s through %s, %.3f ns" [$inst getName] [$tap getName] \
+        [[$buffer getMaster] getName] $arrival]
+}
 
 # Port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+report_clock_spread clk $report_dir/cts_tree_spread.rpt
+
+# Repair at both corners, setup first
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns $::env(CTS_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
 report_stage cts
-source flow/reports/clock_spread.tcl
+report_corner_slack cts
 report_clock_spread clk $report_dir/cts_clock_spread.rpt
 report_clock_spread pclk $report_dir/cts_pclk_spread.rpt
+report_sram_hold $report_dir/cts_sram_hold.rpt
 write_stage cts

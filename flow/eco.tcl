@@ -1,0 +1,171 @@
+# Routed ECO: repair the last setup and hold misses on extracted parasitics, route only what changed
+source flow/common.tcl
+source flow/corners.tcl
+source flow/reports/timing.tcl
+
+load_corners route
+set_layer_capacitance $::env(ROUTED_CAPACITANCE)
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+extract_corners $out_dir/route.odb $out_dir/eco_before
+
+report_stage eco_before
+report_corner_slack eco_before
+
+# Everything that the edits could change, to find the nets to route again
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
+set slow_setup [worst_path_slack_corner max slow]
+set hold_worst [expr {min([worst_path_slack_corner min slow], [worst_path_slack_corner min fast])}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$slow_setup >= 0 && $hold_worst >= 0 && $electrical == 0} {
+    puts "ECO: setup, hold, slew and capacitance are met, nothing to change"
+    write_stage final
+    exit
+}
+
+remove_fillers
+set before [snapshot]
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# The global router's state is built afresh, since its database callbacks crash on a cell swap without it.
+# The routes that the database holds are stale after the antenna rounds (GRT-0121), and rebuffering on them
+# stops with RSZ-0074, so edited nets are estimated from placement. Every other net keeps its extracted
+# parasitics, read again over the estimate.
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report_dir/eco_congestion_start.rpt
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_parasitics $out_dir/eco_before/$corner.spef $corner
+}
+
+# Chains of four or more rebuffer cells in series, which repair strings on side paths and which then land
+# on critical ones, go first
+set chained {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} continue
+    set length 1
+    set cell $inst
+    while {$length < 4} {
+        set driver NULL
+        foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match rebuffer* [$driver getName]]} break
+        set cell $driver
+        incr length
+    }
+    if {$length >= 4} {
+        lappend chained $name
+    }
+}
+puts "ECO: [llength $chained] rebuffer cells in long chains removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+}
+
+# Edits on signal nets only, without pin swaps, so that every changed net shows in the pins it holds.
+# Slew and capacitance first: long nets from the SRAM outputs break the SRAM's 0.064 pF limit once extracted.
+# Plain buffering is left out, since it strings the rebuffer chains again.
+repair_design
+repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_last_gasp -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set after [snapshot]
+
+# Nets on new, resized or moved cells, and nets whose pins changed
+set touched {}
+dict for {name cell} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $cell} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+set changed [expr {[dict size $after] - [dict size $before]}]
+puts "ECO: [dict size $touched] nets touched, $changed cells added"
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Fresh guides for every net. The router keeps the wires that are left and routes the rest.
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report_dir/eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+
+# Rerouted nets can break the antenna rule again
+set round 0
+while {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] > 0 && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
+    incr round
+    remove_fillers
+    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+}
+set markers 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set report [open $report_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+puts "ECO: $markers router markers, $antennas antenna violations, $round antenna rounds"
+write_stage final
+
+extract_corners $out_dir/final.odb $out_dir/eco_after
+report_stage eco
+report_corner_slack eco

@@ -1,0 +1,8 @@
+run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_utilization,notes
+001-cts-sram-offset,2026-12-20,uncommitted,cts,-0.032,-0.080,0.038,,,55.7% of 2.66 mm2,"placement parasitics; spread 0.526 ns over 5633 clk sinks; SRAM clocks 2.857-2.915 ns; 454 hold buffers"
+002-grt-clock-groups,2026-12-20,uncommitted,route,-0.122,-1.333,0.039,0,0,56.2% of 2.66 mm2,"run 001 tree; global-route parasitics; spread 0.749 ns at global route; detailed route 10.5 min with 0 markers; 2 antenna nets left after one round"
+003-routed-capacitance,2026-12-20,uncommitted,grt,-0.067,-0.553,0.040,0,,55.8% of 2.66 mm2,"Metal4 clock estimate and fitted layer capacitance; spread 0.461 ns after 12 trim buffers; 25 hold buffers at global route"
+003-eco-trial,2026-12-20,uncommitted,final,-0.097,-0.380,0.050,0,0,56.2% of 2.66 mm2,"ECO on the run 002 route with extracted parasitics: -0.969 ns before; 159 nets rerouted; 10 antenna nets left, so the ECO got antenna rounds"
+004-routed-eco,2026-12-20,uncommitted,final,-0.428,-0.899,0.022,0,0,55.9% of 2.66 mm2,"build/diopside; one ECO round from -1.221 ns extracted; 25-cell rebuffer chain on the worst path; spread 0.478 ns at global route"
+004-eco-second-round,2026-12-20,uncommitted,final,0.009,0.000,0.040,0,0,55.9% of 2.66 mm2,"frozen netlist; second ECO round from -0.054 ns; sign-off read -0.0537 ns on the first round; SRAM B_DOUT capacitance and scan_out buffers open"
+004-eco-chain-removal,2026-12-20,uncommitted,final,-0.076,-0.281,0.022,0,0,55.9% of 2.66 mm2,"scratch copy of the run 004 route with the chain removal and no plain buffering; not streamed or signed off"
