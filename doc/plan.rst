@@ -565,9 +565,51 @@ over.
 Measured
 --------
 
-The measured counterparts of the estimates in this plan (cells by unit,
-utilization, skew, hold repair on the SRAM inputs, slack and IR drop) come
-from the runs recorded in ``runs/``. None of them is available yet.
+The first synthesis and the first routed layout (runs 004 and 005 in
+``runs/``) set the figures that the plan estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Measured
+   * - Logic cells, buffers and ties aside
+     - about 29,000
+     - 27,401 at ``RX_DEPTH`` 24 (26,020 at 16)
+   * - Flip-flops
+     - about 4,800
+     - 5,677
+   * - fma, each lane
+     - 8,500
+     - 8,349 and 8,317
+   * - torus_port
+     - 2,600 at depth 16
+     - 5,190 at depth 24
+   * - operand_stage
+     - 1,800
+     - 2,447
+   * - Cell area at the start, scan flip-flops and ties included
+     - about 600,000 um2
+     - 611,525 um2
+   * - Die and core
+     - about 3,250 x 810 um core
+     - die 3417.12 x 854.28 um, core 3356.64 x 793.80 um
+   * - SRAM channel
+     - about 430 um
+     - 545 um, since the cells grew
+   * - ``clk`` latency spread over every sink, SRAM pins included
+     - 0.6 ns or less
+     - 0.518 ns at slow
+   * - Static IR drop
+     - 3% or less
+     - 0.15%
+
+The receive buffer and the operand stage came out larger than planned. The
+buffer's head multiplexer and the eight forwarded reads map to NAND trees, and
+the depth was raised to 24 to come nearest the planned cell count. The SRAM
+channel widened to 545 um with the cell area.
 
 References
 ----------
