@@ -136,6 +136,7 @@ $(IHP)/views/diopside_slow.lib: $(IHP)/stamps/views.sha
 		OUT_DIR=$(IHP) VIEW_CORNER=$$corner VIEW_DIR=$(IHP)/views \
 			$(OPENROAD_RUN) -log $(IHP)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	$(OPENROAD) -python -no_init -no_splash -exit flow/pin_order.py $(IHP)/final.odb $(IHP)/views
 
 # Floorplan and scan targets, held by a check that CI can run on the placed database
 check: $(IHP)/place.odb

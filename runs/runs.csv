@@ -6,3 +6,5 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 004-routed-eco,2026-12-20,uncommitted,final,-0.428,-0.899,0.022,0,0,55.9% of 2.66 mm2,"build/diopside; one ECO round from -1.221 ns extracted; 25-cell rebuffer chain on the worst path; spread 0.478 ns at global route"
 004-eco-second-round,2026-12-20,uncommitted,final,0.009,0.000,0.040,0,0,55.9% of 2.66 mm2,"frozen netlist; second ECO round from -0.054 ns; sign-off read -0.0537 ns on the first round; SRAM B_DOUT capacitance and scan_out buffers open"
 004-eco-chain-removal,2026-12-20,uncommitted,final,-0.076,-0.281,0.022,0,0,55.9% of 2.66 mm2,"scratch copy of the run 004 route with the chain removal and no plain buffering; not streamed or signed off"
+005-full-signoff,2026-12-20,0c7a9af,final,-0.428,-0.899,0.020,0,see README,55.9% of 2.66 mm2,"full signoff run of the run 004 layout: slack and electrical fail, all else that ran passes; LVS pass; power 125 mW; IR 0.15%"
+006-eco-second-script,2026-12-20,0c7a9af,final,-0.076,-0.281,,0,,,"make final with the current eco.tcl from the run 004 route; own extracted timing; clock spread 0.512 ns"

@@ -24,7 +24,7 @@ proc report_clock_spread {clock file} {
     set low [lindex $rows 0 0]
     set high [lindex $rows end 0]
     set out [open $file w]
-    puts $out "Clock $clock, slow corner, late rising arrival at each sink (ns)"
+    puts $out "Clock $clock, late rising arrival at each sink (ns), at the corner loaded"
     puts $out [format "sinks %d, SRAM clock pins %d" [llength $rows] [llength $macro_rows]]
     puts $out [format "min %.3f  mean %.3f  max %.3f  spread %.3f" $low [expr {$sum / [llength $rows]}] $high [expr {$high - $low}]]
     if {[llength $macro_rows] > 0} {
