@@ -90,7 +90,7 @@ test or run has passed in full. Commit hashes name the state that was run.
        after the tree.
      - Trial clock tree on the placed database (slow-corner spread over every
        ``clk`` sink with the 16 SRAM clock pins), clocks check
-     - open
+     - passed: 0.512 ns at slow over 5,625 sinks with the 16 SRAM pins on the routed layout (runs/006); trunk without a non-default rule
    * - R8
      - ``RX_DEPTH`` looked like padding, and the count left out about 2,000
        SRAM ties, clock buffers and repeaters.
@@ -109,7 +109,7 @@ test or run has passed in full. Commit hashes name the state that was run.
        branch to each copy so that the bypass does not carry them.
      - Post-CTS hold report on every SRAM input at slow and fast, with the
        hold-cell count
-     - open
+     - passed: SRAM input hold 0.177 ns slow and 0.057 ns fast after the tree, 35 to 47 delay stages per SRAM after the branch (runs/004); sign-off hold positive (runs/006)
    * - R10
      - 4,800 scan flip-flops take 300,000 um2, which left under 6 um2 for
        each other cell.
