@@ -29,10 +29,9 @@ pin, because the capture registers were placed 100 to 830 um from their copy.
 The ``scan_out`` ports have no buffer, since the chains are stitched after
 ``buffer_ports``. All three stand in ``signoff/pending``.
 
-DRC: the main deck's front-end, back-end and well parts gave 0 markers on the
-same GDS (``--only decks``, started from run 004), and so did the extra rules
-that finished; the rest of the extra rules was still running when this record
-was written, and the README gives the outcome.
+DRC: the main deck's front-end, back-end and well parts and four of the six
+extra-rule parts gave 0 markers. The other two extra-rule parts had run for an
+hour without a result when this record was written, so drc is not judged.
 
 The ECO stage with the current ``flow/eco.tcl`` (rebuffer chains removed
 before repair), run again from the routed database of run 004 (run 006 in the
