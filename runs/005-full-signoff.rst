@@ -29,9 +29,10 @@ pin, because the capture registers were placed 100 to 830 um from their copy.
 The ``scan_out`` ports have no buffer, since the chains are stitched after
 ``buffer_ports``. All three stand in ``signoff/pending``.
 
-DRC: the main deck's front-end, back-end and well parts and four of the six
-extra-rule parts gave 0 markers. The other two extra-rule parts had run for an
-hour without a result when this record was written, so drc is not judged.
+DRC: the main deck's front-end, back-end and well parts and five of the six
+extra-rule parts, gave 0 markers. The last extra-rule part had
+run for 75 minutes without a result when this record was written, so drc is
+not judged.
 
 The ECO stage with the current ``flow/eco.tcl`` (rebuffer chains removed
 before repair), run again from the routed database of run 004 (run 006 in the

@@ -33,7 +33,7 @@ have changed since.
 | static IR drop 3% or less per rail | 0.15% (fed at the TopMetal1 block pins) at 125 mW on the workload | 006 |
 | sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | bench |
 | slew, capacitance, fanout | 19 SRAM `B_DOUT` pins up to 91.9 fF against 64 fF, 2 pins at 2.72 ns slew, 9 `scan_out` ports unbuffered (**open**) | 006 |
-| DRC and LVS clean | LVS passes; DRC: the main deck (front end, back end, wells) and 4 of the 6 extra-rule parts give 0 markers; the other 2 parts had run for an hour without a result when this table was written (**open**) | 005 |
+| DRC and LVS clean | LVS passes; DRC: the main deck (front end, back end, wells) and 5 of the 6 extra-rule parts give 0 markers; the last part had run for 75 minutes without a result when this table was written (**open**) | 005 |
 | sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,810 logic cells, nothing unmapped; sign-off's bench, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | tests/netlist_compare.sh |
 
 Closed in run 005: the function group (bench, coverage 99.9% of lines and
@@ -48,7 +48,7 @@ IHP/sky130 netlist comparison and the clock spread.
 Open: setup at the slow corner (a second ECO round is not yet part of the
 flow), the SRAM read-data capacitance (the capture registers must be placed
 beside their SRAM pins), the two slew pins, the `scan_out` port buffers, the
-verdict of the two slowest DRC extra-rule parts, and runs/signoff.csv for the
+verdict of the slowest DRC extra-rule part, and runs/signoff.csv for the
 record check. `make signoff` has not yet run end to
 end in one invocation; its parts ran one by one as listed above.
 
