@@ -30,7 +30,7 @@ The ``scan_out`` ports have no buffer, since the chains are stitched after
 ``buffer_ports``. All three stand in ``signoff/pending``.
 
 DRC: the main deck's front-end, back-end and well parts and five of the six
-extra-rule parts, gave 0 markers. The last extra-rule part had
+extra-rule parts gave 0 markers. The last extra-rule part had
 run for 75 minutes without a result when this record was written, so drc is
 not judged.
 
