@@ -1,4 +1,4 @@
-# Diopside implementation flow, one target a stage (synth, floorplan, scan, pdn, place, cts, grt, route, final, gds),
+# Diopside implementation flow, one target a stage (synth, floorplan, scan, pdn, place, cts, grt, route, eco1, final, gds),
 # the views and own timing of the final layout, plus synth_sky130 and check
 THREADS ?= 4
 PYTHON ?= python3
@@ -18,7 +18,7 @@ KLAYOUT ?= klayout
 settings = $(foreach name,$($(1)),'=$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth_sky130 floorplan scan pdn place cts grt route final gds parasitics timing views check clean FORCE
+.PHONY: all synth synth_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check clean FORCE
 
 all: gds views timing synth_sky130
 
@@ -31,6 +31,7 @@ place: $(IHP)/place.odb
 cts: $(IHP)/cts.odb
 grt: $(IHP)/grt.odb
 route: $(IHP)/route.odb
+eco1: $(IHP)/eco1.odb
 final: $(IHP)/final.odb
 gds: $(IHP)/final.gds
 parasitics: $(IHP)/parasitics/slow.spef
@@ -65,7 +66,10 @@ $(IHP)/stamps/grt.sha: flow/grt.tcl flow/common.tcl flow/corners.tcl flow/diopsi
 $(IHP)/stamps/route.sha: flow/route.tcl flow/common.tcl $(IHP)/grt.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ROUTE_SETTINGS)
 
-$(IHP)/stamps/final.sha: flow/eco.tcl flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
+$(IHP)/stamps/eco1.sha: flow/eco.tcl flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
+
+$(IHP)/stamps/final.sha: flow/eco.tcl flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/eco1.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
 
 $(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
@@ -99,12 +103,17 @@ $(IHP)/%.odb: $(IHP)/stamps/%.sha
 	OUT_DIR=$(IHP) $(OPENROAD_RUN) -log $(IHP)/logs/$*.log flow/$*.tcl
 
 # Routing stages run on more threads
-$(IHP)/grt.odb $(IHP)/route.odb $(IHP)/final.odb: THREADS = $(ROUTE_THREADS)
+# private, so that the stages before them, built as their prerequisites, keep their own count
+$(IHP)/grt.odb $(IHP)/route.odb $(IHP)/eco1.odb $(IHP)/final.odb: private THREADS = $(ROUTE_THREADS)
 
-# The routed ECO writes final.odb from route.odb
+# Two rounds of the routed ECO: eco1.odb from route.odb, then final.odb from eco1.odb
+$(IHP)/eco1.odb: $(IHP)/stamps/eco1.sha
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	OUT_DIR=$(IHP) ECO_IN=route ECO_OUT=eco1 $(OPENROAD_RUN) -log $(IHP)/logs/eco1.log flow/eco.tcl
+
 $(IHP)/final.odb: $(IHP)/stamps/final.sha
 	@mkdir -p $(IHP)/logs $(IHP)/reports
-	OUT_DIR=$(IHP) $(OPENROAD_RUN) -log $(IHP)/logs/eco.log flow/eco.tcl
+	OUT_DIR=$(IHP) ECO_IN=eco1 ECO_OUT=final $(OPENROAD_RUN) -log $(IHP)/logs/final.log flow/eco.tcl
 
 # GDS and a picture of it, streamed from the DEF with the kit's layouts
 $(IHP)/final.gds: $(IHP)/stamps/gds.sha

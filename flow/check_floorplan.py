@@ -1,5 +1,5 @@
 """Hold a placed Diopside database to the floorplan and scan targets of flow/settings.mk,
-with legal macros and every supply pin connected.
+with legal macros, every supply pin connected, capture registers beside their SRAM pins and scan_out buffered.
 
 Run inside OpenROAD: openroad -python -exit flow/check_floorplan.py build/diopside/place.odb
 The start utilization is read from scan.odb beside it (the netlist before placement adds buffers).
@@ -362,6 +362,36 @@ def check_chains(block, config):
         fail(f"{len(missing)} flip-flops are on no chain, e.g. {missing[:3]}")
 
 
+def check_capture(block, config):
+    """Each SRAM read-data pin reaches its capture register over a short net, and every scan_out
+    port has a port buffer."""
+    limit = float(config["CAPTURE_WIRE_LIMIT"])
+    pins = 0
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("B_DOUT") or iterm.getNet() is None:
+                continue
+            pins += 1
+            boxes = [iterm.getBBox()] + [other.getInst().getBBox() for other in iterm.getNet().getITerms()
+                                          if other.getInst().getName() != inst.getName()]
+            width = max(b.xMax() for b in boxes) - min(b.xMin() for b in boxes)
+            height = max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)
+            wire = microns(block, width + height)
+            if wire > limit:
+                fail(f"{plain(inst.getName())}/{iterm.getMTerm().getName()} spans {wire:.0f} um to its loads (limit {limit:.0f} um)")
+    if pins == 0:
+        fail("no SRAM read-data pin is connected")
+    print(f"capture: {pins} SRAM read-data nets checked against {limit:.0f} um")
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_out"):
+            continue
+        source = driver(bterm.getNet()) if bterm.getNet() is not None else None
+        if source is None or isinstance(source, odb.dbBTerm) or not BUFFER.match(source.getInst().getMaster().getName()):
+            fail(f"{bterm.getName()} has no port buffer")
+
+
 def check_macros_and_supplies(block, die):
     grid = block.getTech().getManufacturingGrid()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -409,6 +439,7 @@ def main():
     check_pins(block, die, core, srams, config)
     check_layers(block, config)
     check_chains(block, config)
+    check_capture(block, config)
     check_macros_and_supplies(block, die)
 
     for messages in findings.values():

@@ -1,9 +1,12 @@
-# Routed ECO: repair the last setup and hold misses on extracted parasitics, route only what changed
+# Routed ECO: repair the last setup and hold misses on extracted parasitics, route only what changed.
+# One round reads the database ECO_IN and writes ECO_OUT; the flow runs two rounds, route -> eco1 -> final.
 source flow/common.tcl
 source flow/corners.tcl
 source flow/reports/timing.tcl
 
-load_corners route
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+load_corners $eco_in
 set_layer_capacitance $::env(ROUTED_CAPACITANCE)
 set ::clock_tree_built 1
 read_constraints
@@ -13,10 +16,10 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-extract_corners $out_dir/route.odb $out_dir/eco_before
+extract_corners $out_dir/$eco_in.odb $out_dir/${eco_out}_before
 
-report_stage eco_before
-report_corner_slack eco_before
+report_stage ${eco_out}_before
+report_corner_slack ${eco_out}_before
 
 # Everything that the edits could change, to find the nets to route again
 proc snapshot {} {
@@ -39,8 +42,8 @@ set slow_setup [worst_path_slack_corner max slow]
 set hold_worst [expr {min([worst_path_slack_corner min slow], [worst_path_slack_corner min fast])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$slow_setup >= 0 && $hold_worst >= 0 && $electrical == 0} {
-    puts "ECO: setup, hold, slew and capacitance are met, nothing to change"
-    write_stage final
+    puts "ECO $eco_out: setup, hold, slew and capacitance are met, nothing to change"
+    write_stage $eco_out
     exit
 }
 
@@ -55,10 +58,10 @@ foreach net [$block getNets] {
 # The routes that the database holds are stale after the antenna rounds (GRT-0121), and rebuffering on them
 # stops with RSZ-0074, so edited nets are estimated from placement. Every other net keeps its extracted
 # parasitics, read again over the estimate.
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report_dir/eco_congestion_start.rpt
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report_dir/${eco_out}_congestion_start.rpt
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_parasitics $out_dir/eco_before/$corner.spef $corner
+    read_parasitics $out_dir/${eco_out}_before/$corner.spef $corner
 }
 
 # Chains of four or more rebuffer cells in series, which repair strings on side paths and which then land
@@ -84,7 +87,7 @@ foreach inst [$block getInsts] {
         lappend chained $name
     }
 }
-puts "ECO: [llength $chained] rebuffer cells in long chains removed"
+puts "ECO $eco_out: [llength $chained] rebuffer cells in long chains removed"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
 }
@@ -131,7 +134,7 @@ foreach net [$block getNets] {
     }
 }
 set changed [expr {[dict size $after] - [dict size $before]}]
-puts "ECO: [dict size $touched] nets touched, $changed cells added"
+puts "ECO $eco_out: [dict size $touched] nets touched, $changed cells added"
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -140,32 +143,32 @@ foreach name [dict keys $touched] {
 }
 
 # Fresh guides for every net. The router keeps the wires that are left and routes the rest.
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report_dir/${eco_out}_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 
 # Rerouted nets can break the antenna rule again
 set round 0
-while {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] > 0 && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
+while {[check_antennas -report_file $report_dir/${eco_out}_antennas_$round.rpt] > 0 && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
     incr round
     remove_fillers
     repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
     filler_placement $::env(FILL_CELLS)
     global_connect
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+    detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 }
 set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set report [open $report_dir/eco_drc.rpt]
+if {[file exists $report_dir/${eco_out}_drc.rpt]} {
+    set report [open $report_dir/${eco_out}_drc.rpt]
     set markers [regexp -all -line {^violation type} [read $report]]
     close $report
 }
-set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
-puts "ECO: $markers router markers, $antennas antenna violations, $round antenna rounds"
-write_stage final
+set antennas [check_antennas -report_file $report_dir/${eco_out}_antennas.rpt]
+puts "ECO $eco_out: $markers router markers, $antennas antenna violations, $round antenna rounds"
+write_stage $eco_out
 
-extract_corners $out_dir/final.odb $out_dir/eco_after
-report_stage eco
-report_corner_slack eco
+extract_corners $out_dir/$eco_out.odb $out_dir/${eco_out}_after
+report_stage $eco_out
+report_corner_slack $eco_out

@@ -16,6 +16,64 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
     {*}[expr {$::env(PLACE_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}] \
     {*}[expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 
+# Capture registers beside their SRAM's read-data pins. Each B_DOUT pin drives one flip-flop, and the
+# SRAM's output limit of 64 fF leaves room for a short wire only. The flip-flops go just outside the halo
+# on the pin side, and their clock gate to the middle of them; legalisation then finds their sites.
+proc place_capture_registers {} {
+    set block [ord::get_db_block]
+    set halo [dbu $::env(SRAM_HALO)]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set core [$block getCoreArea]
+    set moved 0
+    set gates 0
+    foreach sram [sram_instances] {
+        set box [$sram getBBox]
+        set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set gate_sinks {}
+        foreach iterm [$sram getITerms] {
+            if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set pin [$iterm getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            foreach sink [[$iterm getNet] getITerms] {
+                set inst [$sink getInst]
+                if {$inst eq $sram || [[$sink getMTerm] getName] ne "D" || ![is_flop $inst]} continue
+                set width [[$inst getMaster] getWidth]
+                set x [expr {max([$core xMin], min([$core xMax] - $width, $pin_x - $width / 2))}]
+                if {$pin_y > $middle_y} {
+                    set y [expr {[$box yMax] + $halo + $row_height / 2}]
+                } else {
+                    set y [expr {[$box yMin] - $halo - 3 * $row_height / 2}]
+                }
+                $inst setLocation $x $y
+                incr moved
+                set clock [[$inst findITerm CLK] getNet]
+                dict lappend gate_sinks [$clock getName] [list $x $y]
+            }
+        }
+        # The clock gate of each group, when it clocks nothing else
+        dict for {name points} $gate_sinks {
+            set net [$block findNet $name]
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || [string match *dbBTerm $driver]} continue
+            if {[llength [$net getITerms]] - 1 != [llength $points]} continue
+            set sum_x 0
+            foreach point $points {
+                incr sum_x [lindex $point 0]
+            }
+            set y [lindex $points 0 1]
+            set y [expr {$y > $middle_y ? $y + $row_height : $y - $row_height}]
+            [$driver getInst] setLocation [expr {$sum_x / [llength $points]}] $y
+            incr gates
+        }
+    }
+    puts "Capture registers: $moved flip-flops and $gates clock gates placed beside the SRAM read-data pins"
+    if {$moved == 0} {
+        error "no capture register was found on an SRAM read-data pin"
+    }
+}
+
 # Scan chains, stitched by placement
 proc driver_of {net} {
     foreach bterm [$net getBTerms] {
@@ -140,7 +198,7 @@ proc port_net {name} {
     return $net
 }
 
-# Hang an output port on a new driver net, removing the tie that held it low
+# Hang an output port on a new driver net through a port buffer, removing the tie that held it low
 proc move_output {name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -157,7 +215,26 @@ proc move_output {name net} {
             odb::dbNet_destroy $old
         }
     }
-    $bterm connect $net
+    # A port buffer, as on every other output, placed at the port
+    set index [port_bit $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] scan_out_buffer_$index]
+    set port [odb::dbNet_create $block scan_out_port_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port
+    $bterm connect $port
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc port_bit {name} {
+    if {[regexp {\[(\d+)\]$} $name -> bit]} {
+        return $bit
+    }
+    error "port $name has no index"
 }
 
 proc stitch {domain first_chain chains} {
@@ -205,6 +282,8 @@ proc stitch {domain first_chain chains} {
     }
     return $count
 }
+
+place_capture_registers
 
 set stitched [stitch clk 0 $::env(SCAN_CHAINS_CORE)]
 incr stitched [stitch pclk $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_APB)]

@@ -82,6 +82,9 @@ export PLACE_TIMING_DRIVEN := 0
 export PLACE_ROUTABILITY_DRIVEN := 1
 export PLACE_REPAIR_TIMING := 1
 export PLACE_REPAIR_TNS := 100
+# Longest SRAM read-data net at placement (um, half perimeter): its capture register sits beside the pin,
+# since the SRAM drives at most 64 fF
+export CAPTURE_WIRE_LIMIT := 100
 
 # Clock tree
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
