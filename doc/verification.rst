@@ -267,6 +267,15 @@ parameters or hold two designs.
        outputs in every ``clk`` cycle from cycle 5 on. Both run at 7.14 ns,
        since the simulation has no delays.
 
+The flow's own floorplan check (``flow/check_floorplan.py``, in ``make ci``)
+holds a placed database to the outline, SRAM rows and halos, pin edges and
+layers, the nine scan chains (one clock each, none ending on a
+synchronizer's first stage), supply connections, a port buffer on each
+``scan_out``, and each SRAM read-data net within 100 um (half perimeter) of
+its capture register. On the routed database of run 006, made before the
+capture registers were placed by the pins, it reports 159 read-data nets
+over 100 um and 9 unbuffered ``scan_out`` ports (168 findings), and fails.
+
 Each script was seen to fail once on a broken input: a copy of the RTL without
 the ``tor_tx_valid`` reset (four-state), two swapped scan connections and a
 cut one (scan shift), and one gate changed in the sky130 netlist (netlist

@@ -40,9 +40,9 @@ proc net_pins {net} {
 
 set slow_setup [worst_path_slack_corner max slow]
 set hold_worst [expr {min([worst_path_slack_corner min slow], [worst_path_slack_corner min fast])}]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 if {$slow_setup >= 0 && $hold_worst >= 0 && $electrical == 0} {
-    puts "ECO $eco_out: setup, hold, slew and capacitance are met, nothing to change"
+    puts "ECO $eco_out: setup, hold, slew, capacitance and fanout are met, nothing to change"
     write_stage $eco_out
     exit
 }
@@ -93,11 +93,91 @@ if {[llength $chained] > 0} {
 }
 
 # Edits on signal nets only, without pin swaps, so that every changed net shows in the pins it holds.
-# Slew and capacitance first: long nets from the SRAM outputs break the SRAM's 0.064 pF limit once extracted.
+# Slew, capacitance and fanout first. Edited nets are estimated from placement, which ran below the
+# extracted figures after rerouting (run 007: repair left 0 of 14 slew misses, and extraction then read
+# 2.71 ns on a 1.3 mm net), so repair keeps margins below the limits, and setup repair a margin above 0.
 # Plain buffering is left out, since it strings the rebuffer chains again.
-repair_design
-repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_last_gasp -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+proc repair_electrical {} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+repair_electrical
+repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_last_gasp -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(ECO_SETUP_MARGIN)
+# Removing a buffer in setup repair can leave its driver over the fanout or capacitance limit (run 007)
+repair_electrical
 repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+
+# A driver left over the fanout limit is cloned when it is a combinational cell with one output: the clone
+# shares its inputs and takes the loads farthest from it. Antenna diodes are no load here, as at sign-off;
+# OpenSTA counts them (run 007: a buffer with 6 loads and 3 diodes read as fanout 9). This comes last, so
+# the extraction after routing judges it.
+proc split_fanout {limit} {
+    set block [ord::get_db_block]
+    set clones 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+        set driver NULL
+        set loads {}
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+                lappend loads $iterm
+                if {[[$iterm getMTerm] getName] in {CLK GATE}} {
+                    set clock 1
+                }
+            }
+        }
+        if {[llength $loads] <= $limit || $driver eq "NULL" || $clock} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set outputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+                incr outputs
+            }
+        }
+        if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || $outputs != 1} {
+            puts "ECO: [$inst getName] drives [llength $loads] loads and is not split"
+            continue
+        }
+        lassign [$inst getLocation] x0 y0
+        set ranked {}
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+        }
+        set moved {}
+        foreach entry [lrange [lsort -integer -index 0 $ranked] [expr {[llength $loads] / 2}] end] {
+            lappend moved [lindex $entry 1]
+        }
+        set clone [odb::dbInst_create $block $master [$inst getName]_split]
+        set split [odb::dbNet_create $block [$net getName]_split]
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$clone findITerm $name] connect [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                [$clone findITerm $name] connect $split
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $moved {
+            $load disconnect
+            $load connect $split
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $clone setPlacementStatus PLACED
+        puts "ECO: [$inst getName] drove [llength $loads] loads, [llength $moved] now on its clone"
+        incr clones
+    }
+    return $clones
+}
+split_fanout $::env(MAX_FANOUT)
 
 # Only new and resized cells move in legalisation
 set locked {}

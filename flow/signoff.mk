@@ -3,13 +3,15 @@
 # every open item the command ends OPEN with exit 0; any other miss stops make (make -k goes on).
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv from the IHP run: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-ihp signoff-sky130 signoff-own
 
 signoff: signoff-ihp signoff-sky130 signoff-own
 
 signoff-ihp: gds views timing
-	signoff run signoff/diopside.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/diopside
+	signoff run signoff/diopside.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/diopside
 
 # The reference is synthesized only, so its layout checks do not apply
 signoff-sky130: synth_sky130
