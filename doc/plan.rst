@@ -565,8 +565,8 @@ over.
 Measured
 --------
 
-The first synthesis and the first routed layout (runs 004 and 005 in
-``runs/``) set the figures that the plan estimated.
+The first synthesis and the signed-off layout (run 008 in ``runs/``) set
+the figures that the plan estimated.
 
 .. list-table::
    :header-rows: 1
@@ -601,10 +601,13 @@ The first synthesis and the first routed layout (runs 004 and 005 in
      - 545 um, since the cells grew
    * - ``clk`` latency spread over every sink, SRAM pins included
      - 0.6 ns or less
-     - 0.518 ns at slow
+     - 0.479 ns at slow
    * - Static IR drop
      - 3% or less
-     - 0.15%
+     - 0.16%
+   * - Setup slack at slow after the routed ECO
+     - 0 or more
+     - +0.027 ns
 
 The receive buffer and the operand stage came out larger than planned. The
 buffer's head multiplexer and the eight forwarded reads map to NAND trees, and

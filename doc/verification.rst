@@ -276,6 +276,13 @@ its capture register. On the routed database of run 006, made before the
 capture registers were placed by the pins, it reports 159 read-data nets
 over 100 um and 9 unbuffered ``scan_out`` ports (168 findings), and fails.
 
+The kit's antenna deck counts a diode that only an upper metal joins to the
+gate, and sign-off does not check antennas on the SRAM edge. We ran a
+stricter copy of the deck (the diode term removed, as ``signoff help
+closing`` gives it) by hand on the GDS of runs 006 and 007, and it found 0
+markers. It is not part of ``make signoff``, and it has not been seen to fail
+on a bad input.
+
 Each script was seen to fail once on a broken input: a copy of the RTL without
 the ``tor_tx_valid`` reset (four-state), two swapped scan connections and a
 cut one (scan shift), and one gate changed in the sky130 netlist (netlist

@@ -1,8 +1,9 @@
 007 Capture registers at the SRAM pins, scan_out buffers, two ECO rounds
 =========================================================================
 
-``make gds views timing`` from placement on, at commit 85a6e77 (the ECO
-margins of run 008 came later), in ``build/diopside``. Synthesis, floorplan,
+``make gds views timing`` from placement on, at commit 85a6e77, in
+``build/diopside``. The ECO margins below were added while the run went on,
+and committed in 388ecf8. Synthesis, floorplan,
 scan and grid were unchanged from run 004.
 
 Placement now puts each SRAM read-data pin's capture flip-flop just outside

@@ -8,3 +8,8 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 004-eco-chain-removal,2026-12-20,uncommitted,final,-0.076,-0.281,0.022,0,0,55.9% of 2.66 mm2,"scratch copy of the run 004 route with the chain removal and no plain buffering; not streamed or signed off"
 005-full-signoff,2026-12-20,0c7a9af,final,-0.428,-0.899,0.020,0,see README,55.9% of 2.66 mm2,"full signoff run of the run 004 layout: slack and electrical fail, all else that ran passes; LVS pass; power 125 mW; IR 0.15%"
 006-eco-second-script,2026-12-20,0c7a9af,final,-0.076,-0.281,,0,,,"make final with the current eco.tcl from the run 004 route; own extracted timing; clock spread 0.512 ns"
+006-drc-only,2026-12-21,0c7a9af,final,,,,,0,,"signoff --only drc on the run 006 layout: main deck and all six extra-rule parts clean in 5015 s"
+007-capture-placement,2026-12-21,85a6e77,final,-0.044,-0.059,0.027,0,0,55.7% of 2.66 mm2,"capture registers at the SRAM pins, scan_out buffers, two ECO rounds; grt -0.168; extracted before ECO -1.193; first ECO script: one slew net left at 2.71 ns"
+007-eco-margins,2026-12-21,uncommitted,final,0.027,0.000,0.024,0,0,55.8% of 2.66 mm2,"ECO rounds again from the same route with slew/cap margins of 20% and 0.05 ns setup margin (committed in 388ecf8 with the clone step); own timing; one OpenSTA fanout miss counting 3 antenna diodes"
+007-full-signoff,2026-12-21,85a6e77,final,0.027,0.000,0.023,0,0,55.8% of 2.66 mm2,"full signoff run of the run 007 layout: all checks pass, slack and electrical fail only on stale pending rows; record open"
+008-make-signoff,2026-12-21,388ecf8,final,0.027,0.000,0.023,0,0,55.8% of 2.66 mm2,"make signoff: layout byte for byte that of run 007; SIGNOFF PASS diopside with --record; sky130 checks without layout and own checks pass"

@@ -12,45 +12,44 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench and flow are complete at
-full size. A full `signoff run` of the first routed layout (run 005) passes
-every check except slack and electrical, and the current layout (run 006, the
-same route after one round of the current ECO script) misses setup by 76 ps at
-8 endpoints. The misses stand in `signoff/pending`. runs/runs.csv has every
-run, and runs/NNN-*.rst the decisive ones. Figures come from the run named in
-each row. Runs 004 to 006 were made with the flow of commit 0c7a9af; a clean
-`make` rebuilds the same stages from the clock tree on, since the stage inputs
-have changed since.
+The IHP block is **signed off**: `make signoff` at commit 388ecf8 (run 008)
+gave SIGNOFF PASS for `signoff/diopside.toml`, with every check run in both
+modes and at the slow, typical and fast corners, DRC with the kit's extra
+rules included, and the project's own checks of that target passed. The
+sky130 reference is synthesized only. Its sign-off runs the checks that need
+no layout (lock, design, bench, coverage, mutants, size, goals and the early
+check), and all of them pass. A full run of it stops on the missing routed
+database, so that level has no SIGNOFF PASS of its own.
+
+The figures below come from run 008 (`make signoff` at commit 388ecf8),
+whose layout is byte for byte that of run 007, unless a row names another
+run. runs/runs.csv has every run, and runs/NNN-*.rst the decisive ones.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup WNS -0.076 ns at 8 of 11,790 endpoints, TNS -0.28 ns (**open**); -0.428 ns in run 005 | 006 (sign-off timing) |
-| hold met at slow and fast, 50 ps uncertainty | +0.138 ns slow, +0.022 ns fast, both modes | 006 |
-| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.512 ns slow and 0.211 ns fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.282 ns | 006 |
-| about 32,000 cells | 27,401 logic cells (sign-off's count, buffers and ties aside) at RX_DEPTH 24, the depth in 8 to 24 nearest 32,000 | first synthesis |
-| 4:1 outline at 52% starting utilization | die 3417.12 x 854.28 um (2.919 mm2), core 3356.64 x 793.80 um with 30.24 um margins, 51.9% at the start, 55.9% routed | 004 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 0 antenna nets | 005, 006 |
-| static IR drop 3% or less per rail | 0.15% (fed at the TopMetal1 block pins) at 125 mW on the workload | 006 |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | bench |
-| slew, capacitance, fanout | 19 SRAM `B_DOUT` pins up to 91.9 fF against 64 fF, 2 pins at 2.72 ns slew, 9 `scan_out` ports unbuffered (**open**) | 006 |
-| DRC and LVS clean | LVS passes; DRC: the main deck (front end, back end, wells) and 5 of the 6 extra-rule parts give 0 markers; the last part had run for 75 minutes without a result when this table was written (**open**) | 005 |
-| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,810 logic cells, nothing unmapped; sign-off's bench, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | tests/netlist_compare.sh |
+| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.027 ns (func), +1.190 ns (shift) | 008 (sign-off) |
+| hold met at slow and fast, 50 ps uncertainty | +0.023 ns fast, +0.146 ns slow, both modes | 008 (sign-off) |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.479 ns at slow and 0.203 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.310 ns, clock slew 65 ps | 008 |
+| about 32,000 cells | 27,338 logic cells (sign-off's count, buffers and ties aside) at RX_DEPTH 24, the depth in 8 to 24 nearest 32,000; 42,449 placed instances, fill cells aside | 008 |
+| 4:1 outline at 52% starting utilization | die 3417.12 x 854.28 um (2.919 mm2), core 3356.64 x 793.80 um with 30.24 um margins, 51.9% at the start, 55.8% routed | 008 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 0 antenna nets, 2.99 m of wire | 008 |
+| static IR drop 3% or less per rail | 0.16% (fed at the TopMetal1 block pins) at 125 mW on the workload | 008 |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 008 (bench) |
+| slew, capacitance, fanout, port buffers | all met at every corner (antenna diodes are not counted as fanout) | 008 |
+| DRC and LVS clean | DRC: the kit's main deck and all six extra-rule parts give 0 markers (density rules not run: the block has no metal fill); LVS passes with the SRAMs as the kit's black boxes | 008 |
+| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 008 (tests/netlist_compare.sh) |
 
-Closed in run 005: the function group (bench, coverage 99.9% of lines and
-99.8% of branches, mutants 30 of 30 and 19 of 20, gatesim), equiv, rtl,
-structure, crossings, placement, macros, grid, routing, antenna, power, ir,
-clocks, sdc, constrained, exceptions, corners, parasitics and lvs. Run 006
-repeated the timing and layout checks and equiv on the current layout. The
-own checks pass: scan shift through all nine chains of the routed database,
-four-state reset simulation, receive buffer at depths 8, 16 and 24, the
-IHP/sky130 netlist comparison and the clock spread.
+`signoff/pending` is empty. runs/signoff.csv holds the figures of run 008,
+and later full runs are held to them by the record check.
 
-Open: setup at the slow corner (a second ECO round is not yet part of the
-flow), the SRAM read-data capacitance (the capture registers must be placed
-beside their SRAM pins), the two slew pins, the `scan_out` port buffers, the
-verdict of the slowest DRC extra-rule part, and runs/signoff.csv for the
-record check. `make signoff` has not yet run end to
-end in one invocation; its parts ran one by one as listed above.
+Not covered, as sign-off's notes of run 008 say: the kit's density rules
+(the block carries no metal fill), the SRAMs' insides (the kit's black
+boxes), glitch power, equivalence with `scan_en` or `test_mode` at 1, and
+two memory-port check outputs that the rtl check compared on 20,000 random
+cycles without a proof. One control mutant survives (96, the `fma_kind`
+register without reset), which is equivalent and is kept in the draw. The
+own strict antenna probe (`signoff help closing`) was run by hand on the
+GDS of runs 006 and 007 with 0 markers, and is not part of `make signoff`.
 
 RTL freeze: the RTL of commit a8e711b is frozen. The outline is die
 3417.12 x 854.28 um (2,919,177 um2), core 3356.64 x 793.80 um
@@ -105,6 +104,6 @@ the kits is copied into the repository.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement with the floorplan check, early sign-off of both levels, and the short own checks (`.ci/run` calls it) |
 | `make cts`, `make route`, `make gds`, `make views` | the IHP flow up to that stage; each stage is redone when the content of its inputs changes |
 | `make synth_sky130` | the sky130 reference synthesis |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs `signoff` and the own checks |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 `build/` holds every result and is not committed.
