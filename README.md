@@ -21,6 +21,12 @@ no layout (lock, design, bench, coverage, mutants, size, goals and the early
 check), and all of them pass. A full run of it stops on the missing routed
 database, so that level has no SIGNOFF PASS of its own.
 
+That `make signoff` ran in the working build. Synthesis to detailed routing
+were current there (their inputs' content unchanged since run 007), so the
+run rebuilt the two ECO rounds and everything after them. CI rebuilds
+through placement from a clean checkout, and no single clean-checkout run of
+`make signoff` has been made yet.
+
 The figures below come from run 008 (`make signoff` at commit 388ecf8),
 whose layout is byte for byte that of run 007, unless a row names another
 run. runs/runs.csv has every run, and runs/NNN-*.rst the decisive ones.
