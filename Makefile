@@ -4,6 +4,7 @@ THREADS ?= 4
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
+STA ?= sta
 RTL_LIST_IHP ?= flow/rtl_ihp.f
 RTL_LIST_SKY130 ?= flow/rtl_sky130.f
 
@@ -18,7 +19,7 @@ KLAYOUT ?= klayout
 settings = $(foreach name,$($(1)),'=$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check clean FORCE
+.PHONY: all synth synth_sky130 timing_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check correlate clean FORCE
 
 all: gds views timing synth_sky130
 
@@ -54,22 +55,22 @@ $(IHP)/stamps/scan.sha: flow/scan.tcl flow/common.tcl $(IHP)/floorplan.odb FORCE
 $(IHP)/stamps/pdn.sha: flow/pdn.tcl flow/common.tcl $(IHP)/scan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PDN_SETTINGS)
 
-$(IHP)/stamps/place.sha: flow/place.tcl flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
+$(IHP)/stamps/place.sha: flow/place.tcl $(RC_SETTINGS) flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PLACE_SETTINGS)
 
-$(IHP)/stamps/cts.sha: flow/cts.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
+$(IHP)/stamps/cts.sha: flow/cts.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,CTS_SETTINGS)
 
-$(IHP)/stamps/grt.sha: flow/grt.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/cts.odb FORCE
+$(IHP)/stamps/grt.sha: flow/grt.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,GRT_SETTINGS)
 
-$(IHP)/stamps/route.sha: flow/route.tcl flow/common.tcl $(IHP)/grt.odb FORCE
+$(IHP)/stamps/route.sha: flow/route.tcl $(RC_SETTINGS) flow/common.tcl $(IHP)/grt.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ROUTE_SETTINGS)
 
-$(IHP)/stamps/eco1.sha: flow/eco.tcl flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
+$(IHP)/stamps/eco1.sha: flow/eco.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
 
-$(IHP)/stamps/final.sha: flow/eco.tcl flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/eco1.odb FORCE
+$(IHP)/stamps/final.sha: flow/eco.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/eco1.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
 
 $(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
@@ -78,7 +79,7 @@ $(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
 $(IHP)/stamps/parasitics.sha: flow/extract.tcl $(IHP)/final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PARASITICS_SETTINGS)
 
-$(IHP)/stamps/views.sha: flow/views.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc $(IHP)/parasitics/slow.spef FORCE
+$(IHP)/stamps/views.sha: flow/views.tcl flow/pin_order.py flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/diopside_shift.sdc $(IHP)/parasitics/slow.spef FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,VIEWS_SETTINGS)
 
 $(IHP)/stamps/timing.sha: flow/sta.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/parasitics/slow.spef FORCE
@@ -96,6 +97,17 @@ $(SKY130)/synth.v: $(SKY130)/stamps/synth.sha
 	KIT=SKY130 OUT_DIR=$(SKY130) RTL_LIST=$(RTL_LIST_SKY130) $(YOSYS) -q -l $(SKY130)/logs/synth.log -c flow/synth.tcl
 	$(PYTHON) flow/reports/synth_cells.py $(SKY130)/reports/synth_stat.json > $(SKY130)/reports/synth_cells.txt
 	@cat $(SKY130)/reports/synth_cells.txt
+
+# Cells and area per unit of the sky130 netlist, and its timing estimate at the slow corner without wires.
+# Any warning of the timing session fails the target, since one can mean an SDC line that matched nothing.
+timing_sky130: $(SKY130)/synth.v
+	@mkdir -p $(SKY130)/logs $(SKY130)/reports
+	$(PYTHON) flow/reports/cells_by_unit.py $(SKY130)/reports/synth_stat.json $(SKY130)/synth.v $(SKY130_SYNTH_LIB) \
+		--macro $(SKY130_SYNTH_MACRO_LIB) > $(SKY130)/reports/cells_by_unit.txt || (cat $(SKY130)/reports/cells_by_unit.txt; false)
+	OUT_DIR=$(SKY130) $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/sta_sky130.tcl > $(SKY130)/logs/sta.log 2>&1 \
+		|| (tail $(SKY130)/logs/sta.log; false)
+	@! grep -E '^Warning' $(SKY130)/logs/sta.log || (echo 'timing_sky130: warnings in $(SKY130)/logs/sta.log'; false)
+	@cat $(SKY130)/reports/cells_by_unit.txt $(SKY130)/reports/sta_sky130_summary.rpt
 
 # Physical stages on IHP, one OpenROAD session and one database each
 $(IHP)/%.odb: $(IHP)/stamps/%.sha
@@ -137,15 +149,31 @@ $(IHP)/reports/final_slow_summary.rpt $(IHP)/reports/final_fast_summary.rpt: $(I
 			$(OPENROAD_RUN) -log $(IHP)/logs/sta_$$corner.log flow/sta.tcl || exit 1; \
 	done
 
-# Hand-off views, a session a corner
+# Hand-off views, a session for each mode's SDC and for each corner's timing model
 $(IHP)/views/diopside_slow.lib: $(IHP)/stamps/views.sha
-	@mkdir -p $(IHP)/logs $(IHP)/views
+	@mkdir -p $(IHP)/logs
+	rm -rf $(IHP)/views
+	mkdir -p $(IHP)/views
 	cp $(IHP)/parasitics/slow.spef $(IHP)/parasitics/typ.spef $(IHP)/parasitics/fast.spef $(IHP)/views/
+	for mode in func shift; do \
+		OUT_DIR=$(IHP) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(IHP)/views \
+			$(OPENROAD_RUN) -log $(IHP)/logs/views_$$mode.log flow/views.tcl || exit 1; \
+	done
 	for corner in fast typ slow; do \
 		OUT_DIR=$(IHP) VIEW_CORNER=$$corner VIEW_DIR=$(IHP)/views \
 			$(OPENROAD_RUN) -log $(IHP)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	$(OPENROAD) -python -no_init -no_splash -exit flow/pin_order.py $(IHP)/final.odb $(IHP)/views
+
+# Estimated against extracted parasitics on a routed database: CORRELATE_ODB in $(IHP) and its slow-corner SPEF
+CORRELATE_ODB ?= route
+CORRELATE_SPEF ?= $(IHP)/eco1_before/slow.spef
+correlate:
+	@mkdir -p $(IHP)/logs
+	OUT_DIR=$(IHP) CORRELATE_ODB=$(CORRELATE_ODB) CORRELATE_SPEF=$(CORRELATE_SPEF) \
+		$(OPENROAD_RUN) -log $(IHP)/logs/correlate.log flow/reports/correlate.tcl
+	$(OPENROAD) -python -no_init -no_splash -exit flow/reports/layer_fit.py $(IHP)/$(CORRELATE_ODB).odb \
+		$(CORRELATE_SPEF) $(IHP)/reports
 
 # Floorplan and scan targets, held by a check that CI can run on the placed database
 check: $(IHP)/place.odb

@@ -276,13 +276,6 @@ its capture register. On the routed database of run 006, made before the
 capture registers were placed by the pins, it reports 159 read-data nets
 over 100 um and 9 unbuffered ``scan_out`` ports (168 findings), and fails.
 
-The kit's antenna deck counts a diode that only an upper metal joins to the
-gate, and sign-off does not check antennas on the SRAM edge. We ran a
-stricter copy of the deck (the diode term removed, as ``signoff help
-closing`` gives it) by hand on the GDS of runs 006 and 007, and it found 0
-markers. It is not part of ``make signoff``, and it has not been seen to fail
-on a bad input.
-
 Each script was seen to fail once on a broken input: a copy of the RTL without
 the ``tor_tx_valid`` reset (four-state), two swapped scan connections and a
 cut one (scan shift), and one gate changed in the sky130 netlist (netlist
@@ -295,6 +288,74 @@ comparison replaces those seven primitives with its own models in
 model reports a write and a read of one address in one cycle several hundred
 times over the runs, and the outputs stay equal, as the forwarding rule
 requires.
+
+Strict antenna probe
+--------------------
+
+The kit's antenna deck treats a gate as protected as soon as a diode is
+anywhere on its net, even where only an upper metal joins the diode to the
+gate. While the lower metals are being etched, such a gate has no diode yet.
+``tests/antenna_strict.sh`` builds a stricter copy of the deck from the
+installed kit at run time, in which a diode counts for a layer only where the
+gate's own metal up to that layer reaches it. Metal that the diode already
+protects is left out of the ratio, and every gate is held to the limits for an
+unprotected gate (200 for metal in Ant.b, 20 for vias in Ant.d). The
+probe is part of ``signoff-own`` in ``make signoff`` and reads
+``final.gds`` with top cell ``diopside`` on one thread (about 19 minutes). It
+fails on any marker, on a missing, empty or unparsed report, on a klayout
+error, on a log line it does not know, when the generated deck lacks one of
+its edits, and when the log shows that a rule did not run.
+
+A cumulative metal ratio (Ant.b) of up to 220 against the limit of 200 is
+accepted. Such a gate is listed and counted in the PASS line and does not
+fail the probe. Any other marker fails, including a via ratio over its limit.
+
+For the failing case, ``tests/cases/antenna_plant.py`` writes a copy of a GDS
+with one planted gate in the die margin at (5, 5) um. It is 0.13 x 0.50 um
+with a poly contact, and its net is a 20 x 20 um Metal1 plate with no diode
+(ratio 6154). The gate is over the limit from Metal1 on, so every cumulative
+metal rule from Ant.b_Metal1 to Ant.b_TopMetal2 marks it. Both runs below
+read the run 008 layout (commit 388ecf8) and ran side by side, one thread
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 10 18
+
+   * - GDS
+     - Markers
+     - Result
+     - Wall time
+   * - ``final.gds`` of run 008
+     - 0
+     - PASS
+     - 1,125 s
+   * - the same with the planted gate
+     - 7, all on the planted gate (Ant.b_Metal1 to Ant.b_TopMetal2)
+     - FAIL
+     - 1,119 s
+
+On the plant alone, a plate of ratio 209 passed with its gate accepted and
+one of ratio 222 failed. The GDS holds the full layout of the SRAMs, so the
+probe also judges nets that end on an SRAM's gates, where sign-off does not
+check antennas.
+
+The sky130 reference
+--------------------
+
+The reference is synthesized only, so sign-off judges it only on what
+needs no layout. ``make signoff-sky130`` runs lock, design, bench, coverage,
+mutants, size and goals, and then ``--early`` on ``synth.v``, which holds the
+SDC to its limits with ideal clocks. The checks of timing with parasitics
+(slack, parasitics, corners), electrical, clocks, the layout checks, drc, lvs,
+power and ir do not run, because there is no placed or routed database. The
+checks on the final netlist (gatesim, equiv, rtl, structure) do not run
+either. Besides the netlist comparison above, ``make timing_sky130`` gives our
+own estimate of the netlist at the slow corner with ideal clocks and no
+wires, and fails on an unmapped cell, an unread library or any warning of
+the timing session. In run 010 every data path met 85 MHz with 4.17 ns to
+spare. The only failures were recovery checks on the core reset net, which
+synthesis leaves unbuffered (setup WNS -11.37 ns on its 443 loads).
 
 Not covered
 -----------

@@ -20,6 +20,12 @@ proc write_stage {name} {
     write_db $::out_dir/$name.odb
 }
 
+# Extraction reads long nets heavier than any estimate (run 009), so repair keeps margins below the slew and
+# capacitance limits and buffers every long wire
+proc repair_electrical {} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+}
+
 proc read_constraints {} {
     read_sdc flow/diopside.sdc
 }

@@ -59,15 +59,11 @@ proc report_corner_slack {name} {
     puts [exec tail -4 $::report_dir/${name}_summary.rpt]
 }
 
-# Layer capacitances for routed estimates, with the platform's resistances. Its values put Metal5 at half
-# the extracted figure and Metal2 to Metal4 above it.
-proc set_layer_capacitance {capacitances} {
-    set settings [open $::env(RC_SETTINGS)]
-    foreach line [split [read $settings] "\n"] {
-        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer ohms]
-                && [dict exists $capacitances $layer]} {
-            set_layer_rc -layer $layer -resistance $ohms -capacitance [dict get $capacitances $layer]
-        }
+# The final layout at one corner, for its timing, views and their comparison
+proc load_final {corner} {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty $lib
     }
-    close $settings
+    read_db $::out_dir/final.odb
+    set ::clock_tree_built 1
 }

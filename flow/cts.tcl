@@ -168,7 +168,7 @@ estimate_parasitics -placement
 report_clock_spread clk $report_dir/cts_tree_spread.rpt
 
 # Repair at both corners, setup first
-repair_design
+repair_electrical
 repair_timing -setup -skip_last_gasp -repair_tns $::env(CTS_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 detailed_placement

@@ -7,7 +7,6 @@ source flow/reports/timing.tcl
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 load_corners $eco_in
-set_layer_capacitance $::env(ROUTED_CAPACITANCE)
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -97,9 +96,6 @@ if {[llength $chained] > 0} {
 # extracted figures after rerouting (run 007: repair left 0 of 14 slew misses, and extraction then read
 # 2.71 ns on a 1.3 mm net), so repair keeps margins below the limits, and setup repair a margin above 0.
 # Plain buffering is left out, since it strings the rebuffer chains again.
-proc repair_electrical {} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-}
 repair_electrical
 repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_last_gasp -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(ECO_SETUP_MARGIN)
 # Removing a buffer in setup repair can leave its driver over the fanout or capacitance limit (run 007)

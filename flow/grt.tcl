@@ -4,7 +4,6 @@ source flow/corners.tcl
 source flow/reports/timing.tcl
 
 load_corners cts
-set_layer_capacitance $::env(ROUTED_CAPACITANCE)
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -163,7 +162,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 report_clock_spread clk $report_dir/grt_aligned_clock_spread.rpt
 
 # Repair on routed parasitics, with the changed nets routed again
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt

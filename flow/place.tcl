@@ -302,11 +302,11 @@ if {$stitched != $flops} {
 
 # Electrical repair and legal placement
 estimate_parasitics -placement
-repair_design
+repair_electrical
 if {$::env(PLACE_REPAIR_TIMING)} {
     repair_timing -setup -skip_last_gasp -repair_tns $::env(PLACE_REPAIR_TNS)
     # Timing repair removes and resizes buffers, which can leave a long net on a weak driver
-    repair_design
+    repair_electrical
 }
 global_connect
 detailed_placement

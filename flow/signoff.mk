@@ -19,9 +19,10 @@ signoff-sky130: synth_sky130
 		-j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/diopside_sky130
 	signoff run signoff/diopside_sky130.toml --early $(SKY130)/synth.v --out $(SIGNOFF_OUT)/diopside_sky130.early
 
-signoff-own: gds timing synth_sky130
+signoff-own: gds timing synth_sky130 timing_sky130
 	$(PYTHON) tests/check_skew.py
 	BUILD=$(CURDIR)/build/tests/scan_shift bash tests/scan_shift.sh $(IHP)/final.odb
+	BUILD=$(CURDIR)/build/tests/antenna_strict bash tests/antenna_strict.sh $(IHP)/final.gds diopside
 	BUILD=$(CURDIR)/build/tests/netlist_compare bash tests/netlist_compare.sh $(IHP)/synth.v $(SKY130)/synth.v
 	BUILD=$(CURDIR)/build/tests/four_state bash tests/four_state.sh
 	bash tests/rx_depths.sh

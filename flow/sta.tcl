@@ -5,11 +5,7 @@ source flow/reports/timing.tcl
 source flow/reports/clock_spread.tcl
 
 set corner $::env(STA_CORNER)
-foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty $lib
-}
-read_db $out_dir/final.odb
-set ::clock_tree_built 1
+load_final $corner
 read_constraints
 read_parasitics $::env(STA_SPEF_DIR)/$corner.spef
 

@@ -5,11 +5,17 @@ patience = 4
 
 [vars]
 layout = "build/diopside/final"
+views = "build/diopside/views"
 
 [files]
 synth = "build/diopside/synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
+
+# Hand-off views that the neighbouring blocks read, committed in views/
+[[rebuilt]]
+committed = "views/pins_*.csv"
+built = "$views/pins_*.csv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
