@@ -545,6 +545,57 @@ of the net would land in the bypass path. At the fast corner the SRAM hold
 is about 0.4 ns, and the cells added for the slow corner are checked there
 too.
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Placement, the tree and global route repair on estimated wires, and only the
+routed ECO sees extracted ones. The estimates must therefore read like the
+extraction, or the ECO gets the repair that belonged to placement. We fit
+them to the extracted slow-corner SPEF of a routed layout (run 009, on the
+run 008 route). For each net over 20 um, the router's wire length per layer
+and its via count are set against the net's extracted capacitance and its
+summed resistance, and a least-squares fit gives a figure per layer and per
+via (``flow/reports/layer_fit.py``).
+
+.. list-table:: Fit on 20,250 nets of the run 008 route, capacitance at the extraction rules' nominal scale
+   :header-rows: 1
+
+   * - Layer
+     - C (fF/um)
+     - R (ohm/um)
+   * - Metal2
+     - 0.112
+     - 0.435
+   * - Metal3
+     - 0.158
+     - 0.440
+   * - Metal4
+     - 0.123
+     - 0.435
+   * - Metal5
+     - 0.177
+     - 0.440
+   * - Via1 to Via4
+     -
+     - 20 a via
+
+The extraction scales capacitance by 1.12 at the slow corner and 0.88 at the
+fast one, and ``flow/rc.tcl`` scales the estimates the same way in sessions
+that hold both corners. Resistance is the same at every corner. Placement has
+only one figure for all signal wires. It takes the layers in the proportion
+of the routed wire (0.70 mm Metal2, 1.09 Metal3, 0.38 Metal4, 0.82 Metal5,
+in metres), which gives 0.148 fF/um and 0.438 ohm/um. The clock tree's wires
+are estimated as Metal4.
+
+A single fit cannot follow every net. Long nets on Metal5 run in full bundles
+and carry about 10% more capacitance than the fit (0.195 against 0.177 fF/um
+over 600 um), and on an X1 driver at a slew of 2 ns that 10% costs several
+tenths of a nanosecond. Repair therefore keeps 20% below the Liberty slew and
+capacitance limits at every stage. An X1 cell reached the 2.51 ns slew limit
+on about 900 um of extracted Metal5, so every wire over 600 um is buffered.
+The remaining median gap at global route, 0.10 ns, is the setup margin of the
+repair after the tree.
+
 The sky130 reference
 --------------------
 

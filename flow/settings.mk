@@ -84,7 +84,9 @@ export MAX_WIRE_LENGTH := 600
 export ROUTING_LAYERS := Metal2-Metal5
 export PORT_BUFFER := sg13g2_buf_4
 export PLACE_DENSITY := 0.62
-export PLACE_TIMING_DRIVEN := 0
+# Without timing weights the placer pulled registers toward far loads, such as a result register toward its
+# four SRAM copies, and left X1 gates to drive the wire (run 012: -0.326 ns at global route, +0.037 ns with)
+export PLACE_TIMING_DRIVEN := 1
 export PLACE_ROUTABILITY_DRIVEN := 1
 export PLACE_REPAIR_TIMING := 1
 export PLACE_REPAIR_TNS := 100

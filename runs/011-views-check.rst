@@ -187,14 +187,17 @@ APB, scan, clocks and resets). No pin is on the east edge, so no file is
 written for it. The first line of each file names its generator and says not
 to edit it. It has no comma, so a ``csv-table`` with ``:header-rows: 2``
 shows it as a first header row. Run 008's files are committed in ``views/``
-with the abstract, whose first line says the same. Both are held to the build
-by ``[[rebuilt]]`` entries in ``signoff/diopside.toml``. A second build gave
-the same Liberty, LEF, SDC and pin files byte for byte. The Liberty models
-(321 kB each) are not committed, because every layout change moves them and
-they are rebuilt in two minutes.
+and held to the build by a ``[[rebuilt]]`` entry in ``signoff/diopside.toml``.
+A second build gave the same Liberty, LEF, SDC and pin files byte for byte.
+The pins are placed with the floorplan and the files came out the same from
+a later global-routed database (commit 8eff830), so a new route leaves them
+unchanged. The abstract LEF was committed with them at first and then left
+out, because its obstructions follow the routed layers and a new route could
+move them. The Liberty models (321 kB each) are not committed either, because
+every layout change moves them and they are rebuilt in two minutes.
 
 ``signoff run signoff/diopside.toml --only rebuilt -D layout=build/views008/final
--D views=build/views008/views`` passed 4 of 4 items. With one coordinate of
+-D views=build/views008/views`` passed 4 of 4 items (with the LEF entry then in place). With one coordinate of
 ``mem_rdata[0]`` changed in ``views/pins_south.csv`` it failed on that file
 (``differs from build/views008/views/pins_south.csv``), and the file was put
 back.

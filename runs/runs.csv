@@ -13,3 +13,8 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 007-eco-margins,2026-12-21,uncommitted,final,0.027,0.000,0.024,0,0,55.8% of 2.66 mm2,"ECO rounds again from the same route with slew/cap margins of 20% and 0.05 ns setup margin (committed in 388ecf8 with the clone step); own timing; one OpenSTA fanout miss counting 3 antenna diodes"
 007-full-signoff,2026-12-21,85a6e77,final,0.027,0.000,0.023,0,0,55.8% of 2.66 mm2,"full signoff run of the run 007 layout: all checks pass, slack and electrical fail only on stale pending rows; record open"
 008-make-signoff,2026-12-21,388ecf8,final,0.027,0.000,0.023,0,0,55.8% of 2.66 mm2,"make signoff: layout byte for byte that of run 007; SIGNOFF PASS diopside with --record; sky130 checks without layout and own checks pass"
+009-estimate-correlation,2026-12-21,8eff830,route,-1.192,,,,,,"run 008 route.odb against its extracted SPEF; worst 200 endpoints within 0.15 ns at global route: 66 with run 008's estimates, 122 with flow/rc.tcl"
+010-sky130-reference,2026-12-21,8eff830,synth,-11.368,-4777.7,0.039,,,,"sky130 synthesis estimate at 85 MHz, slow corner without wires; all 443 failing endpoints are recovery checks on the unbuffered core reset net; data paths +4.173 ns"
+011-views-check,2026-12-21,8eff830,final,,,,,,,"make views on the run 008 layout; Liberty arcs against flat timing per interface; pin order committed and held by [[rebuilt]]"
+012-clean-untimed,2026-12-21,8eff830,grt,-0.326,-0.360,0.041,0,,56.6% of 2.66 mm2,"clean-checkout make signoff stopped at detailed route for the next run; fitted estimates and repair margins; placement not timing-driven; worst path a result register pulled away from its cone"
+012-timing-driven,2026-12-21,uncommitted,grt,0.037,0.000,0.053,0,,56.1% of 2.66 mm2,"build/exp2: the same flow with timing-driven global placement; grt before repair -0.221 ns against -0.630"
