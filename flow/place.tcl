@@ -12,9 +12,23 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
+# Static test nets get their buffer trees after placement. Timing-driven placement repairs nets while its
+# cells still move, and scan_en ended up behind 110 buffers in series (run 013).
+set test_nets {}
+foreach port {scan_en test_mode} {
+    set port_net [[$block findBTerm $port] getNet]
+    lappend test_nets [$port_net getName]
+    foreach iterm [$port_net getITerms] {
+        lappend test_nets [[[[$iterm getInst] findITerm X] getNet] getName]
+    }
+}
+set test_nets [get_nets $test_nets]
+set_dont_touch $test_nets
+
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
     {*}[expr {$::env(PLACE_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}] \
     {*}[expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+unset_dont_touch $test_nets
 
 # Capture registers beside their SRAM's read-data pins. Each B_DOUT pin drives one flip-flop, and the
 # SRAM's output limit of 64 fF leaves room for a short wire only. The flip-flops go just outside the halo
