@@ -107,6 +107,51 @@ resistance and capacitance per layer as run 009 within 9%.
 Figures reached: extracted WNS before the ECO +0.272 ns (target -0.15 ns or
 better) and 19 nets touched by the ECO (target fewer than 100). Not reached:
 global-route slack within 0.15 ns of extraction at every one of the worst
-200 endpoints (130 of 200, all 70 others pessimistic). A third attempt scaled
-the layer capacitance of global-route estimates by 0.88, the ratio above
-(``build/exp3``, see runs.csv).
+200 endpoints (130 of 200, all 70 others pessimistic).
+
+A third attempt scaled the layer capacitance of global-route estimates by
+0.88, the ratio above, and left placement's estimate as it was. It ran from
+the timing-driven ``cts.odb`` through the first ECO round's extraction in
+``build/exp3``, at four threads and with a copy of ``flow/rc.tcl`` given as
+``RC_SETTINGS`` (not committed):
+
+.. list-table:: Slow corner, worst 200 endpoints on extraction
+   :header-rows: 1
+
+   * - Estimates
+     - grt after repair
+     - Extracted before the ECO
+     - Nets the ECO touched
+     - Median gap at grt
+     - Largest gap
+     - Within 0.15 ns
+   * - ``flow/rc.tcl`` (second attempt)
+     - +0.037
+     - +0.272
+     - 19
+     - -0.132
+     - -0.388
+     - 130
+   * - capacitance x 0.88 (third attempt)
+     - +0.024
+     - +0.089
+     - 35
+     - -0.017
+     - +0.497
+     - 122
+
+The third attempt centred the estimate (median gap -0.017 ns), but the spread
+stayed. With less capacitance in the estimate, repair left more paths near
+zero, and a few nets with bundle coupling read up to 0.5 ns better at global
+route than extracted. Its stage report gave +0.089 ns before the ECO while
+``make correlate`` read +0.170 ns as the worst of its 200 endpoints on the same
+SPEF. The difference is the memory port's ECC path into
+``apb_regs.corrected_count[5]``, which the correlation session times at
++4.849 ns, and it was not explained in the time of this run. The two agreed
+exactly on the second attempt.
+
+None of the three attempts brought every one of the worst 200 endpoints
+within 0.15 ns. The second attempt, which over-repairs a little rather than
+under-repairs, is kept. The remaining spread comes from single nets whose
+neighbours differ from the average that one layer figure stands for, and a
+global route cannot see them.

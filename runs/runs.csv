@@ -18,3 +18,5 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 011-views-check,2026-12-21,8eff830,final,,,,,,,"make views on the run 008 layout; Liberty arcs against flat timing per interface; pin order committed and held by [[rebuilt]]"
 012-clean-untimed,2026-12-21,8eff830,grt,-0.326,-0.360,0.041,0,,56.6% of 2.66 mm2,"clean-checkout make signoff stopped at detailed route for the next run; fitted estimates and repair margins; placement not timing-driven; worst path a result register pulled away from its cone"
 012-timing-driven,2026-12-21,uncommitted,grt,0.037,0.000,0.053,0,,56.1% of 2.66 mm2,"build/exp2: the same flow with timing-driven global placement; grt before repair -0.221 ns against -0.630"
+013-clean-scan-chain-depth,2026-12-21,d8767c4,final,0.272,0.000,0.044,0,,56.1% of 2.66 mm2,"clean-checkout make signoff; layout equal to build/exp2; extracted +0.272 ns before the ECO, 19 nets touched; scan shift check failed: scan_en 110 buffers deep after timing-driven placement; no sign-off verdict"
+012-grt-capacitance-scaled,2026-12-21,uncommitted,eco1,0.089,0.000,0.015,0,,56.1%,"build/exp3 from the timing-driven cts.odb: global-route layer capacitance x 0.88; grt +0.024; 35 nets touched by the ECO; worst 200 within 0.15 ns at grt: 122 (median gap -0.017 ns)"
