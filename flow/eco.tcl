@@ -96,15 +96,20 @@ if {[llength $chained] > 0} {
 # extracted figures after rerouting (run 007: repair left 0 of 14 slew misses, and extraction then read
 # 2.71 ns on a 1.3 mm net), so repair keeps margins below the limits, and setup repair a margin above 0.
 # Plain buffering is left out, since it strings the rebuffer chains again. Long wires were buffered before
-# routing, and the wire limit would make repair build trees from the global routes, which are stale for the
-# nets that an earlier repair changed (RSZ-0074 in run 014's second round).
+# routing, so the wire limit is left out too.
 proc repair_routed {} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 repair_routed
+set before_setup [snapshot]
 repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_last_gasp -repair_tns $::env(ECO_REPAIR_TNS) -setup_margin $::env(ECO_SETUP_MARGIN)
-# Removing a buffer in setup repair can leave its driver over the fanout or capacitance limit (run 007)
-repair_routed
+
+# Removing a buffer in setup repair can leave its driver over the fanout or capacitance limit (run 007).
+# Without a setup miss there is nothing to mend, and the repair would then build its trees from the stale
+# global routes and stop (RSZ-0074, runs 014 and 015).
+if {[snapshot] ne $before_setup} {
+    repair_routed
+}
 repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 
 # A driver left over the fanout limit is cloned when it is a combinational cell with one output: the clone
