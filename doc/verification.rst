@@ -281,6 +281,13 @@ the ``tor_tx_valid`` reset (four-state), two swapped scan connections and a
 cut one (scan shift), and one gate changed in the sky130 netlist (netlist
 compare).
 
+The scan shift trace also requires every flip-flop's ``SCE`` to reach the
+``scan_en`` port through at most 32 buffers. Sign-off holds ``scan_en`` and
+``test_mode`` constant in both modes, so this bound is the only check on
+their trees. It failed on the layout of run 013, where timing-driven
+placement had left ``scan_en`` behind 110 buffers in series, and it passes
+at 13 since the test nets are kept out of repair during global placement.
+
 The kit's sky130 flip-flop and latch primitives update in place under
 Verilator 5.046, so a chain of flops shifts through in one edge. The netlist
 comparison replaces those seven primitives with its own models in

@@ -110,6 +110,63 @@ repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_last
 if {[snapshot] ne $before_setup} {
     repair_routed
 }
+
+# Drivers of the extracted slew and capacitance misses are sized up where repair left them as they were.
+# Repair judges a net on placement estimates and can pass over a small miss (run 016: a buf_2 on 495 um
+# to an SRAM data pin, 0.61 ns against 0.60 ns, kept through both rounds). Hold repair comes after this.
+proc missed_drivers {report} {
+    set drivers {}
+    set section ""
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+        if {$section eq "fanout" || ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            error "the electrical report names $name, which is not one pin"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                dict set drivers [[$candidate getInst] getName] 1
+            }
+        }
+    }
+    close $handle
+    return [dict keys $drivers]
+}
+
+proc size_up {inst} {
+    if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base size]} {
+        return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {[regexp "^${base}_(\\d+)\$" $name -> other] && $other > $size && $name ni $::env(DONT_USE)
+                    && ($best eq "" || $other < [lindex $best 0])} {
+                set best [list $other $candidate]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    $inst swapMaster [lindex $best 1]
+    return [[lindex $best 1] getName]
+}
+
+foreach name [missed_drivers $report_dir/${eco_out}_before_electrical.rpt] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    set master [size_up $inst]
+    puts "ECO $eco_out: $name drove a slew or capacitance miss, [expr {$master eq "" ? "no larger cell" : "now $master"}]"
+}
+
 repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 
 # A driver left over the fanout limit is cloned when it is a combinational cell with one output: the clone
