@@ -121,11 +121,15 @@ proc missed_drivers {report} {
     foreach line [split [read $handle] "\n"] {
         if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
         if {$section eq "fanout" || ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] != 1} {
-            error "the electrical report names $name, which is not one pin"
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
         }
-        set iterm [sta::sta_to_db_pin $pin]
+        if {$slash < 0 || $inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
+            error "the electrical report names $name, which is not a cell pin"
+        }
         foreach candidate [[$iterm getNet] getITerms] {
             if {[$candidate isOutputSignal]} {
                 dict set drivers [[$candidate getInst] getName] 1
