@@ -1,5 +1,5 @@
 009 Estimated against extracted parasitics on the run 008 route
-=============================================================
+===============================================================
 
 Run 007 read -0.168 ns at global route after repair and -1.193 ns (TNS
 -21.2 ns) on the extracted routed database before the ECO, which then rerouted

@@ -1,5 +1,5 @@
 012 Fitted estimates, repair margins and timing-driven placement
-===============================================================
+================================================================
 
 Two runs of the flow with the wire estimates of run 009 (``flow/rc.tcl``),
 20% slew and capacitance margins and 600 um wire buffering at every stage, and

@@ -20,3 +20,7 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 012-timing-driven,2026-12-21,uncommitted,grt,0.037,0.000,0.053,0,,56.1% of 2.66 mm2,"build/exp2: the same flow with timing-driven global placement; grt before repair -0.221 ns against -0.630"
 013-clean-scan-chain-depth,2026-12-21,d8767c4,final,0.272,0.000,0.044,0,,56.1% of 2.66 mm2,"clean-checkout make signoff; layout equal to build/exp2; extracted +0.272 ns before the ECO, 19 nets touched; scan shift check failed: scan_en 110 buffers deep after timing-driven placement; no sign-off verdict"
 012-grt-capacitance-scaled,2026-12-21,uncommitted,eco1,0.089,0.000,0.015,0,,56.1%,"build/exp3 from the timing-driven cts.odb: global-route layer capacitance x 0.88; grt +0.024; 35 nets touched by the ECO; worst 200 within 0.15 ns at grt: 122 (median gap -0.017 ns)"
+014-clean-signoff,2026-12-21,ed0614d,eco1,-0.097,-0.170,0.010,0,,56.2% of 2.66 mm2,"fresh clone, empty build; timing-driven placement with the test nets held; grt +0.047; extracted before the ECO -0.097 ns; 35 nets touched in the first round; second round stopped on RSZ-0074"
+015-eco-no-wire-limit,2026-12-21,4de9cf4,eco1,-0.097,-0.170,0.010,0,,,"run 014's build continued with the wire limit out of the ECO; the second round stopped on the same RSZ-0074"
+016-eco-second-repair,2026-12-21,dd82621,final,0.192,0.000,0.041,0,,,"run 014's build continued; second electrical repair only after a setup change; both rounds finished but one 0.61 ns slew on an SRAM data pin stayed; stopped before sign-off"
+017-eco-sizing,2026-12-21,7e4e56a,final,0.192,0.000,0.031,0,,56.1% of 2.66 mm2,"run 014's build continued: ECO sizes up drivers of extracted slew misses; first round 35 nets, second nothing to change; own checks pass; record run of 8 sign-off checks passes (runs/signoff.csv); placed cells 42,854; 125.5 mW"

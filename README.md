@@ -12,76 +12,167 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ## Status
 
-The IHP block is **signed off**: `make signoff` at commit 388ecf8 (run 008)
-gave SIGNOFF PASS for `signoff/diopside.toml`, with every check run in both
-modes and at the slow, typical and fast corners, DRC with the kit's extra
-rules included, and the project's own checks of that target passed. The
-sky130 reference is synthesized only. Its sign-off runs the checks that need
-no layout (lock, design, bench, coverage, mutants, size, goals and the early
-check), and all of them pass. A full run of it stops on the missing routed
-database, so that level has no SIGNOFF PASS of its own.
+The release sign-off of the IHP block (run 018, `make -j3 signoff
+SIGNOFF_FLAGS=--release` at commit ee1722a) was still running when this was
+committed, so the release is **not yet signed off**. The last complete
+SIGNOFF PASS on record is run 008 (commit 388ecf8), an earlier layout. The
+release layout (run 017, commit 7e4e56a) has passed every sign-off check that
+has run on it so far (bench, size, placement, routing, power, slack,
+constrained and exceptions, in the run that wrote runs/signoff.csv) and all
+of the project's own checks.
 
-That `make signoff` ran in the working build. Synthesis to detailed routing
-were current there (their inputs' content unchanged since run 007), so the
-run rebuilt the two ECO rounds and everything after them. CI rebuilds
-through placement from a clean checkout, and no single clean-checkout run of
-`make signoff` has been made yet.
+Run 014 was `make -j3 signoff SIGNOFF_FLAGS="--record --release"
+SIGNOFF_THREADS=6` from a fresh clone of commit ed0614d with an empty build
+folder. It built both kits and the IHP layout through the first routed ECO
+round and stopped in the second round on a resizer error (RSZ-0074). Three
+fixes to the routed ECO followed (commits 4de9cf4, dd82621 and 7e4e56a,
+runs/014-clean-signoff.rst), and each time the same `make` command continued
+in the same build. make kept synthesis to detailed routing, whose inputs did
+not change in content, and rebuilt the two ECO rounds, the GDS, the views,
+sign-off and the own checks. Run 017 is that continuation at 7e4e56a. Its
+layout and own checks passed, and its sign-off stopped at once, because
+`signoff` takes `--record` and `--release` only in separate runs. A
+`--record` run of the checks that write runs/signoff.csv followed, and the
+record was committed as ee1722a, which changes no flow file. Run 018 is
+`make -j3 signoff SIGNOFF_FLAGS=--release` at ee1722a in the same build.
+Every stage of this flow has repeated byte for byte at fixed thread counts
+(runs 012 and 013), but a single uninterrupted clean-checkout run of the
+release commit has not been made.
 
-The figures below come from run 008 (`make signoff` at commit 388ecf8),
-whose layout is byte for byte that of run 007, unless a row names another
-run. runs/runs.csv has every run, and runs/NNN-*.rst the decisive ones.
+The sky130 reference is synthesized only. Its sign-off runs the checks that
+need no layout (lock, design, bench, coverage, mutants, size, goals and the
+early check), and its own timing estimate comes from `make timing_sky130`. A
+full sign-off of the reference needs a routed database, so that level has no
+SIGNOFF PASS of its own. CI (`.ci/run`, which calls `make ci`) passed in a
+fresh clone of ed0614d with an empty HOME. The later commits change only the
+routed ECO, which CI does not run.
+
+## Release 1.0
+
+Release 1.0 is commit ee1722a: the flow of 7e4e56a and the record of its
+layout. It is signed off only when run 018 (`--release`, nothing may be
+open) ends in SIGNOFF PASS, and the Status above says whether it has. It contains the RTL (frozen at a8e711b),
+the testbench and model, the flow that builds the layout from these files,
+the sign-off configurations with the specification's locked limits, and the
+committed pin order of the three neighbours' edges (`views/`). The layout,
+GDS and timing views are rebuilt, not committed:
+
+    ln -sfn /var/cache/diopside-build build     # any empty folder
+    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
+
+Not signed off or not checked in the release: the items under "Open and not
+covered" below.
+
+## Figures
+
+Every figure below comes from run 017 (the layout of commit 7e4e56a, its own
+checks and its record run, see Status), unless its row names another run. runs/runs.csv lists every
+run, and runs/NNN-*.rst records the decisive ones.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.027 ns (func), +1.190 ns (shift) | 008 (sign-off) |
-| hold met at slow and fast, 50 ps uncertainty | +0.023 ns fast, +0.146 ns slow, both modes | 008 (sign-off) |
-| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.479 ns at slow and 0.203 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.310 ns, clock slew 65 ps | 008 |
-| about 32,000 cells | 27,338 logic cells (sign-off's count, buffers and ties aside) at RX_DEPTH 24, the depth in 8 to 24 nearest 32,000; 42,449 placed instances, fill cells aside | 008 |
-| 4:1 outline at 52% starting utilization | die 3417.12 x 854.28 um (2.919 mm2), core 3356.64 x 793.80 um with 30.24 um margins, 51.9% at the start, 55.8% routed | 008 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 0 antenna nets, 2.99 m of wire | 008 |
-| static IR drop 3% or less per rail | 0.16% (fed at the TopMetal1 block pins) at 125 mW on the workload | 008 |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 008 (bench) |
-| slew, capacitance, fanout, port buffers | all met at every corner (antenna diodes are not counted as fanout) | 008 |
-| DRC and LVS clean | DRC: the kit's main deck and all six extra-rule parts give 0 markers (density rules not run: the block has no metal fill); LVS passes with the SRAMs as the kit's black boxes | 008 |
-| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 008 (tests/netlist_compare.sh) |
+| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.192 ns (func), +3.940 ns (shift) | 017 (sign-off) |
+| hold met at slow and fast, 50 ps uncertainty | +0.031 ns fast, +0.127 ns slow | 017 (sign-off) |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.483 ns at slow and 0.196 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew pending (run 018) ns | 017 |
+| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 42,854 placed cells | 017 |
+| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.1% routed | 017 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.78 m of wire | 017 |
+| static IR drop 3% or less per rail | pending (run 018); 0.16% in run 008% at 125.5 mW on the workload (fed at the TopMetal1 block pins) | 017 |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 017 (bench) |
+| slew, capacitance, fanout, port buffers | own timing of the final layout: no slew, capacitance or fanout miss at slow or fast; sign-off's electrical check pending (run 018) | 017 |
+| DRC and LVS clean | pending (run 018); run 008's layout was clean in both | 017 |
+| antenna, stricter than the kit's deck | 0 markers; 2 gates accepted at ratio 211.8 (up to 220 against the limit of 200 is accepted) | 017 (tests/antenna_strict.sh) |
+| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 017 (tests/netlist_compare.sh) |
+| sky130 reference timing (own figure) | synthesis estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires: every data path meets with 4.17 ns to spare; setup WNS -11.37 ns on the 443 recovery checks of the core reset net, which synthesis leaves unbuffered; hold +0.04 ns | 010 (make timing_sky130, commit 8eff830) |
 
-`signoff/pending` is empty. runs/signoff.csv holds the figures of run 008,
-and later full runs are held to them by the record check.
+Cell counts, each with its source:
 
-Not covered, as sign-off's notes of run 008 say: the kit's density rules
-(the block carries no metal fill), the SRAMs' insides (the kit's black
-boxes), glitch power, equivalence with `scan_en` or `test_mode` at 1, and
-two memory-port check outputs that the rtl check compared on 20,000 random
-cycles without a proof. One control mutant survives (96, the `fma_kind`
-register without reset), which is equivalent and is kept in the draw. The
-own strict antenna probe (`signoff help closing`) was run by hand on the
-GDS of runs 006 and 007 with 0 markers, and is not part of `make signoff`.
+| count | value | definition and source |
+|---|---|---|
+| `synth_cells` | 29,054 | every standard cell of the synthesized netlist `build/diopside/synth.v` (29,062 instances less the 8 SRAMs); sign-off's size check, recorded in runs/signoff.csv |
+| `logic_cells` | 27,338 | the same netlist with its 1,679 buffers and 37 tie cells aside; sign-off's size check, the figure held against "about 32,000 cells" |
+| own synthesis report | 27,338 logic, 1,649 buffers, 37 ties, 8 SRAMs | `reports/synth_cells.txt`, counted on the hierarchical netlist before flattening, so its buffers differ by 30 |
+| `placed_cells` | 42,854 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties and antenna diodes included); sign-off's layout check |
+
+The synthesized netlist is the same file in every run since a8e711b, so the
+first three rows hold for runs 008 to 017.
+
+Estimates against extraction at the slow corner (runs 009, 012 and 014):
+
+| figure | target | run 007 (before) | runs 014 and 017 |
+|---|---|---|---|
+| extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) |
+| nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second |
+| worst 200 endpoints: global-route slack within 0.15 ns of extracted | all 200 | 66 (run 009) | 67; median gap -0.171 ns, largest -0.378 ns (global route pessimistic) |
+
+The last figure was missed in three attempts (runs 009, 012): fitted layer
+resistance and capacitance, timing-driven placement, and a global-route
+capacitance scaled to centre the estimate. The second attempt is kept,
+because it repairs a little too much rather than too little. The spread that
+remains comes from single nets whose neighbours differ from the layer
+average, which a global route cannot see.
+
+## Open and not covered
+
+Open:
+
+- No single uninterrupted clean-checkout run of the release commit: run 014
+  started clean at ed0614d and stopped in the second ECO round, and run 017
+  finished it at 7e4e56a in the same build (see Status).
+- Global-route slack of the worst 200 endpoints is within 0.15 ns of the
+  extracted slack for 67 of them, not all (three attempts, runs 009 and 012).
+- The sky130 reference has no layout, so it has no SIGNOFF PASS of its own
+  and only the checks that need no layout ran on it. Its own timing
+  estimate leaves out wires, the clock tree and the reset buffering, and its
+  SRAM has only a typical view.
+
+Not covered, as sign-off's notes say: the kit's density rules (the block
+carries no metal fill), the SRAMs' insides (the kit's black boxes), glitch
+power (activity from a simulation without delays), equivalence with
+`scan_en` or `test_mode` at 1 and of the `scan_out` ports, and two
+memory-port check outputs (`mem_wcheck[1]`, `mem_wcheck[3]`) that the rtl
+check compared on 20,000 random cycles without a proof. One control mutant
+survives (96, the `fma_kind` register without reset), which is equivalent
+and is kept in the draw.
+
+Not checked by sign-off, and covered only by the project's own checks or not
+at all: `scan_en` and `test_mode` are held by case analysis in both modes,
+so their buffer trees are never timed. The scan shift check bounds their
+depth (it traces at most 32 buffers, and failed on a 110-deep `scan_en`
+string in run 013), but the time for `scan_en` to settle before capture is
+not computed. The Liberty models leave out the clock driver, the derates
+and the clock uncertainty, so their arcs read 0.14 to 0.56 ns below flat
+timing (run 011). No shift-mode timing model is written.
 
 RTL freeze: the RTL of commit a8e711b is frozen. The outline is die
 3417.12 x 854.28 um (2,919,177 um2), core 3356.64 x 793.80 um
-(2,664,501 um2).
+(2,664,501 um2), and the locked limits hold it as a goal on the die area.
 
 ## Documents
 
 | file | contents |
 |---|---|
-| doc/plan.rst | the plan: function, pipeline contract, units, floorplan, clocking, grid, budgets |
+| doc/plan.rst | the plan: function, pipeline contract, units, floorplan, clocking, grid, budgets, wire estimates |
 | doc/interface.rst | ports, control word, cycle of every port action, arithmetic, ECC, flags, registers, resets |
+| doc/integration.rst | the abstract, supply, clocks, resets, pin order, test and what the views leave out, for the chip team |
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
 | doc/verification.rst | the testbench, its runs, the own checks and what is not covered |
-| runs/ | run table (runs.csv) and a record of each run that decided something |
+| runs/ | run table (runs.csv), sign-off's recorded figures (signoff.csv) and a record of each run that decided something |
+| views/ | the pin order of the south, north and west edges, generated from the final layout and held to it by sign-off |
 
 ## Hand-off
 
-`make gds views` leaves in `build/diopside/`: the routed database
-`final.odb`, `final.gds`, and under `views/` the netlist (`diopside.v`, with
-supplies `diopside_power.v`), the SDC as used, an abstract LEF, Liberty timing
-views at the slow, typical and fast corners (each written in a session of its
-own), SPEF at each corner, and the pin order along each edge
-(`pin_order_south.csv` for the memory controller, `pin_order_north.csv` for
-the link block, `pin_order_west.csv` for the sequencer, APB and test). The
-sky130 reference netlist is `build/diopside_sky130/synth.v`, compared with the
-IHP netlist by `tests/netlist_compare.sh`. None of these are committed.
+`make views` leaves in `build/diopside/views/` the netlist (`diopside.v`, with
+supplies `diopside_power.v`), the SDC of each mode (`diopside_func.sdc`,
+`diopside_shift.sdc`), the abstract LEF (`diopside.lef`), Liberty timing
+models at the slow, typical and fast corners (each written in a session of
+its own), SPEF at each corner and the pin order along each edge
+(`pins_south.csv` for the memory controller, `pins_north.csv` for the link
+block, `pins_west.csv` for the sequencer, APB and test). The pin order files
+are committed in `views/`, and sign-off's rebuilt check fails if a new layout
+moves a pin. `make gds` leaves `build/diopside/final.gds` and `final.odb`.
+The sky130 reference netlist is `build/diopside_sky130/synth.v`, compared with
+the IHP netlist cycle by cycle by `tests/netlist_compare.sh`.
 
 ## Layout of the repository
 
@@ -91,8 +182,9 @@ IHP netlist by `tests/netlist_compare.sh`. None of these are committed.
 | model/ | Python reference model and the seed-table generator |
 | tb/ | the self-checking testbench (top `diopside_tb`) |
 | tests/ | case generator, generated cases (tests/cases) and the own checks |
-| flow/ | Yosys and OpenROAD scripts, one per stage, constraints by mode, settings by stage |
+| flow/ | Yosys and OpenROAD scripts, one per stage, constraints by mode, settings by stage, wire estimates (flow/rc.tcl) |
 | signoff/ | sign-off configurations, the specification's limits and the open items (pending) |
+| views/ | committed hand-off views (pin order) |
 | designs/ | design descriptions for both levels |
 
 ## Tools
@@ -109,7 +201,9 @@ the kits is copied into the repository.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement with the floorplan check, early sign-off of both levels, and the short own checks (`.ci/run` calls it) |
 | `make cts`, `make route`, `make gds`, `make views` | the IHP flow up to that stage; each stage is redone when the content of its inputs changes |
-| `make synth_sky130` | the sky130 reference synthesis |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make synth_sky130`, `make timing_sky130` | the sky130 reference synthesis, and its own timing estimate at the slow corner without wires |
+| `make signoff` | rebuilds both levels to GDS and views, runs `signoff` on each and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (in a run of its own) |
+| `make correlate` | placement and global-route estimates against extraction on a routed database (`CORRELATE_ODB`) |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. A clean checkout needs
+about 3 hours for `make -j3 signoff` on this machine (runs 014 and 017).
