@@ -142,7 +142,7 @@ $(IHP)/parasitics/slow.spef: $(IHP)/stamps/parasitics.sha
 	EXTRACT_ODB=$(IHP)/final.odb EXTRACT_DIR=$(IHP)/parasitics $(OPENROAD_RUN) -log $(IHP)/logs/parasitics.log flow/extract.tcl
 
 # Own timing of the final layout, a session a corner
-$(IHP)/reports/final_slow_summary.rpt $(IHP)/reports/final_fast_summary.rpt: $(IHP)/stamps/timing.sha
+$(IHP)/reports/final_slow_summary.rpt $(IHP)/reports/final_fast_summary.rpt &: $(IHP)/stamps/timing.sha
 	@mkdir -p $(IHP)/logs $(IHP)/reports
 	for corner in slow fast; do \
 		OUT_DIR=$(IHP) STA_CORNER=$$corner STA_SPEF_DIR=$(IHP)/parasitics \
