@@ -4,34 +4,38 @@ Diopside integration
 Diopside is delivered as a flat hard block of 3417.12 x 854.28 um with eight
 RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs inside. The memory controller sits
 below it, the link block above it, and the sequencer, APB master and test
-controller to its west. The east edge has no pins. Every figure here was read
-from the signed-off layout of run 008 (commit 388ecf8), and each table says
+controller to its west. The east edge has no pins. This document describes
+the release layout, which ``make signoff`` built in run 017 (commit 7e4e56a).
+Release 1.0 is commit ee1722a, which adds the sign-off record of that layout
+and changes no flow file. Its release sign-off, run 018 (``make signoff``
+with ``--release`` at ee1722a, on the same layout), gave SIGNOFF PASS with
+the release bars applied. The power, IR drop and shift slack come from run
+018 and every other figure from the layout of run 017, and each table says
 where. Ports, cycles and registers are specified in doc/interface.rst and are
 not repeated here.
 
 Abstract
 --------
 
-.. table:: Outline and layers (run 008, commit 388ecf8, from final.odb, final.gds and sign-off's figures)
+.. table:: Outline and layers (run 017, commit 7e4e56a, from final.odb, final.gds and the LEF view)
 
    ========================  ====================================================
    Item                      Value
    ========================  ====================================================
    Size and origin           3417.12 x 854.28 um (2,919,177 um2), origin lower left
    Core                      (30.24, 30.24) to (3386.88, 824.04) um
-   Signal routing            Metal2 to Metal5 (0.71, 1.16, 0.38 and 0.75 m of wire),
+   Signal routing            Metal2 to Metal5 (0.69, 1.09, 0.33 and 0.67 m of wire),
                              Metal1 only inside cells and at their pins
    Supply grid               Metal1 rails, Metal5 straps over the SRAMs, TopMetal1
    Blocked in the abstract   Metal1 to TopMetal1, x 0 to 3386.88 um, full height
    Free for the chip         TopMetal2 over the whole block (no shape in the GDS)
    ========================  ====================================================
 
-The 30.24 um strip along the east edge is empty on every layer, so the
-abstract leaves it open. The supply pins are the TopMetal1 stripes, each the
-full height of the block and 2.2 um wide, with VSS and VDD alternating every
-37.8 um.
+The 30.24 um strip along the east edge holds no metal, so the abstract leaves
+it open. The supply pins are the TopMetal1 stripes, each the full height of
+the block and 2.2 um wide, with VSS and VDD alternating every 37.8 um.
 
-.. table:: Supply pins on TopMetal1 (run 008, commit 388ecf8, from final.odb)
+.. table:: Supply pins on TopMetal1 (run 017, commit 7e4e56a, from final.odb)
 
    =====  =======  ======================  ======================
    Net    Stripes  First stripe, x in um   Last stripe, x in um
@@ -41,7 +45,7 @@ full height of the block and 2.2 um wide, with VSS and VDD alternating every
    =====  =======  ======================  ======================
 
 The LEF gives each stripe as three rectangles (the stripe and a 1.64 um stub
-at each edge), which is why sign-off counts 132 VDD and 135 VSS pin shapes.
+at each edge), which is why the abstract holds 132 VDD and 135 VSS pin shapes.
 The chip's grid should run horizontally on TopMetal2 and drop a TopVia2 array
 onto every stripe. Both SRAM supplies (``VDD`` and ``VDDARRAY``) are tied to the
 block's ``VDD``.
@@ -54,25 +58,25 @@ Sign-off sets no feed points of its own (``signoff/diopside.toml`` has no
 pin shapes as ideal supplies. The load is the power of the testbench's
 workload run on the routed netlist at the typical corner (1.2 V, 25 C).
 
-.. table:: Static drop at the workload (run 008, commit 388ecf8, sign-off's power and ir checks)
+.. table:: Static drop at the workload (run 018, commit ee1722a, sign-off's power and ir checks)
 
-   =========================  ======================================  ================================
-   Item                       VDD                                     VSS
-   =========================  ======================================  ================================
-   Worst drop in the block    1.94 mV (0.162%)                        1.68 mV (0.140%)
-   Where                      ``delaybuf_0_clk`` at (1722.0, 193.3)   ``wire8787`` at (1653.6, 166.6)
-   Limit per rail             36 mV (3%)                              36 mV (3%)
-   Left for the chip's grid   34.06 mV (2.84%)                        34.32 mV (2.86%)
-   =========================  ======================================  ================================
+   ========================  ========================================  ========================================
+   Item                      VDD                                       VSS
+   ========================  ========================================  ========================================
+   Worst drop in the block   1.89 mV (0.157%)                          1.53 mV (0.128%)
+   Where                     ``clkbuf_leaf_9_clk`` at (1716.9, 193.2)  ``clkbuf_leaf_9_clk`` at (1716.9, 196.3)
+   Limit per rail            36 mV (3%)                                36 mV (3%)
+   Left for the chip's grid  34.11 mV (2.84%)                          34.47 mV (2.87%)
+   ========================  ========================================  ========================================
 
-The block draws 125.2 mW on the workload, of which the SRAMs take 55.7 mW,
-or about 104 mA per rail at 1.2 V. The drop of the chip's grid adds to the
-block's, so the chip keeps its own within the last row. Note that the
+In run 018 the block draws 125.5 mW on the workload, of which the SRAMs take
+55.7 mW, or about 105 mA per rail at 1.2 V. The drop of the chip's grid adds
+to the block's, so the chip keeps its own within the last row. Note that the
 block's figure holds every TopMetal1 stripe at the supply over its whole
-length. The drop along the stripes between the chip's TopMetal2 straps, and
-in the TopVia2 arrays, therefore falls in the chip's share, and the straps
-should be close enough to keep the stripes nearly equipotential. The drop is
-static, from activity without glitches, and current density was not checked.
+length. The drop along the stripes between the chip's TopMetal2 straps, and in
+the TopVia2 arrays, therefore falls in the chip's share, and the straps should
+be close enough to keep the stripes nearly equipotential. The drop is static,
+from activity without glitches, and current density was not checked.
 
 Clocks
 ------
@@ -82,28 +86,32 @@ at y = 434.28 and 436.38 um. They are asynchronous to each other, and every
 crossing inside the block ends in a synchronizer or a handshake. ``clk``
 drives 5,625 sinks, 16 of them the SRAM clock pins, and ``pclk`` drives 59.
 
-.. table:: Clock insertion delay in ns (run 008, commit 388ecf8)
+.. table:: Clock insertion delay in ns (run 017, commit 7e4e56a)
 
    ====================  ==========  ===============  ==========  ===============
    Corner                ``clk``     ``clk``, late    ``pclk``    ``pclk``, late
                          mean        min to max       mean        min to max
    ====================  ==========  ===============  ==========  ===============
-   slow (1.08 V, 125 C)  2.789       2.614 to 3.093   0.598       0.624 to 0.632
-   typ (1.20 V, 25 C)    1.748       1.635 to 1.926   0.375       0.392 to 0.396
-   fast (1.32 V, -40 C)  1.170       1.094 to 1.297   0.248       0.260 to 0.262
+   slow (1.08 V, 125 C)  3.330       3.163 to 3.647   0.592       0.618 to 0.624
+   typ (1.20 V, 25 C)    2.051       1.938 to 2.235   0.371       0.387 to 0.392
+   fast (1.32 V, -40 C)  1.338       1.257 to 1.453   0.247       0.257 to 0.261
    ====================  ==========  ===============  ==========  ===============
 
-The means are sign-off's ``clock_arrival`` figures at the registers, each
-midway between the early and late arrival. The late ranges cover every sink
-and include the 5% late derate. The slow and fast ``clk`` ranges come from
-the run's ``final_*_clock_spread.rpt``. No report of the run holds the others,
-so we read them with the flow's spread report in a separate timing session
-on the same database, SDC and SPEF, which reproduced the run's two reports
-exactly. All figures count from the edge at the input of the SDC's driving
-cell (``sg13g2_buf_2``), which takes 0.22 to 0.25 ns at slow, 0.14 to 0.15 ns
-at typ and 0.09 ns at fast to reach the pin. The SRAM clock pins are the
-earliest sinks on purpose (2.614 to 2.712 ns at slow), since an early SRAM
-clock helps the read path.
+The means are taken at the registers, each midway between the early and late
+arrival, and the late ranges cover every sink and include the 5% late derate.
+The slow and fast ``clk`` ranges come from the run's
+``final_*_clock_spread.rpt``. We read the rest in a separate timing session on
+the same database, SDC and SPEF, which reproduced those two reports exactly.
+It takes the means with the procedure that the SDC loads from sign-off, which
+gives run 018's sign-off ``clock_arrival`` figures exactly, and the ranges
+with the flow's spread report. All figures count from the edge at the input of
+the SDC's driving cell (``sg13g2_buf_2``), which takes 0.78 to 0.86 ns at
+slow, 0.47 to 0.52 ns at typ and 0.29 to 0.32 ns at fast to reach the pin, a
+load of 0.340 pF at slow. The Liberty views count from the pin itself, with no
+input transition and no derate, so their ``min_clock_tree_path`` and
+``max_clock_tree_path`` for ``clk`` at slow are lower, 2.127 and 2.587 ns. The
+SRAM clock pins are the earliest sinks on purpose (3.163 to 3.264 ns at slow),
+since an early SRAM clock helps the read path.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -116,45 +124,45 @@ neighbors' registers to the block's, taking the insertion delays above at the
 ``clk`` pin. Each side then has its own budget, and the setup uncertainty of
 0.21 ns comes off the block's side.
 
-.. table:: Budget outside the block and worst slack inside, in ns (run 008, commit 388ecf8, separate session)
+.. table:: Budget outside the block and worst slack inside, in ns (run 017, commit 7e4e56a, separate session)
 
    ========================================================  ======  ===========  ==========  ==========
    Ports                                                     Budget  Setup, slow  Hold, slow  Hold, fast
    ========================================================  ======  ===========  ==========  ==========
-   ``mem_rdata``, ``mem_rcheck`` in                          2.5     2.533        0.259       0.049
-   ``mem_wdata``, ``mem_wcheck``, ``mem_wstrb`` out          2.5     3.561        0.372       0.135
-   ``tor_rx_data``, ``tor_rx_valid`` in                      2.9     1.329        0.214       0.036
-   ``tor_tx_ready`` in                                       2.9     0.482        0.493       0.156
-   ``tor_tx_data``, ``tor_tx_valid``, ``tor_rx_ready`` out   2.9     2.460        0.440       0.157
-   ``seq_cw`` in                                             3.6     1.516        0.277       0.061
-   ``seq_flags`` out                                         3.6     1.822        0.408       0.149
-   ``apb_*`` in, ``pclk``                                    8.0     11.222       0.242       0.069
-   ``apb_*`` out, ``pclk``                                   8.0     11.034       0.413       0.143
+   ``mem_rdata``, ``mem_rcheck`` in                          2.5     2.296        0.264       0.070
+   ``mem_wdata``, ``mem_wcheck``, ``mem_wstrb`` out          2.5     3.576        0.379       0.134
+   ``tor_rx_data``, ``tor_rx_valid`` in                      2.9     1.047        0.189       0.048
+   ``tor_tx_ready`` in                                       2.9     0.224        0.606       0.210
+   ``tor_tx_data``, ``tor_tx_valid``, ``tor_rx_ready`` out   2.9     2.698        0.499       0.176
+   ``seq_cw`` in                                             3.6     1.459        0.328       0.079
+   ``seq_flags`` out                                         3.6     2.303        0.378       0.131
+   ``apb_*`` in, ``pclk``                                    8.0     11.226       0.238       0.069
+   ``apb_*`` out, ``pclk``                                   8.0     11.024       0.414       0.141
    ========================================================  ======  ===========  ==========  ==========
 
 The budget is the maximum external delay, and the minimum is 0 on every port.
 The scan ports take the memory port's 2.5 ns in functional mode. ``rst_n`` and
 ``presetn`` have no budget, since their release is synchronized inside.
 
-Take the worst memory input at slow, ``mem_rdata[41]``. The reference
-register's clock arrives 3.004 ns after the edge (late), so the controller's
-2.5 ns end at 5.504 ns. A hold delay cell (0.869 ns) and the input buffer
-(0.280 ns) take the bit on to ``mem_port.read_data[41]_reg``, which it reaches
-at 6.721 ns. The next edge arrives there at 9.784 ns, and less 0.21 ns of
-uncertainty and 0.320 ns of setup the bit is required at 9.254 ns, which
-leaves 2.533 ns. Seen from the controller, its registers clocked with the
-block's have 2.5 ns at slow for clock-to-output and wire, and their outputs
-must not change before that same edge, since the block has only 0.049 ns of
-hold margin at fast.
+Take the worst memory input at slow, ``mem_rdata[19]``. The reference
+register's clock arrives 3.565 ns after the edge (late), so the controller's
+2.5 ns end at 6.065 ns. The SDC's driving cell (0.071 ns), a hold delay cell
+(1.024 ns) and the input buffer (0.355 ns) take the bit on to
+``mem_port.read_data[19]_reg``, which it reaches at 7.514 ns. The next edge
+arrives there at 10.347 ns, and less 0.21 ns of uncertainty and 0.327 ns of
+setup the bit is required at 9.810 ns, which leaves 2.296 ns. Seen from the
+controller, its registers clocked with the block's have 2.5 ns at slow for
+clock-to-output and wire, and their outputs must not change before that same
+edge, since the block has only 0.070 ns of hold margin at fast.
 
-Take the worst link output at slow, ``tor_tx_data[4]``. Its register is
-clocked at 2.957 ns, and clock-to-output (1.079 ns) and the port buffer
-(0.536 ns) put the bit on the pin at 4.574 ns, 1.57 ns after the block's
+Take the worst link output at slow, ``tor_tx_data[9]``. Its register is
+clocked at 3.544 ns, and clock-to-output (0.880 ns) and the port buffer
+(0.471 ns) put the bit on the pin at 4.897 ns, 1.33 ns after the block's
 registers took the edge. The next edge at the reference register is at
-10.144 ns, and less 0.21 ns and the link's 2.9 ns the bit is required at the
-pin at 7.034 ns, which leaves 2.460 ns. Seen from the link block, it has
+10.705 ns, and less 0.21 ns and the link's 2.9 ns the bit is required at the
+pin at 7.595 ns, which leaves 2.698 ns. Seen from the link block, it has
 2.9 ns from the pin to the setup of its own register, and the bit holds for
-at least 0.157 ns after the edge at fast.
+at least 0.176 ns after the edge at fast.
 
 Resets
 ------
@@ -206,7 +214,7 @@ west to east and south to north. The south and north groups fill the 545 um
 channel between the SRAM pairs, and the west group the band between the SRAM
 rows.
 
-.. table:: South edge, memory controller, Metal2 at y = 0.5 um (run 008, commit 388ecf8)
+.. table:: South edge, memory controller, Metal2 at y = 0.5 um (run 017, commit 7e4e56a)
 
    ==========  ====================================  ====================  ==========
    Order       Ports                                 x, um                 Controller
@@ -225,7 +233,7 @@ the data held. ``mem_wcheck`` is valid only with both strobes set, so for a
 one-lane store the controller reads, corrects, merges and encodes the word
 itself.
 
-.. table:: North edge, link block, Metal2 at y = 853.78 um (run 008, commit 388ecf8)
+.. table:: North edge, link block, Metal2 at y = 853.78 um (run 017, commit 7e4e56a)
 
    ==========  ====================================  ====================  ================
    Order       Ports                                 x, um                 Link
@@ -242,7 +250,7 @@ are still free, so the link can hold its word and valid until ready returns.
 ``tor_tx_ready`` loads the send register and pops the send queue in the cycle
 it arrives, without a register, and has the least setup margin of any port.
 
-.. table:: West edge, sequencer, APB and test, Metal3 at x = 0.5 um (run 008, commit 388ecf8)
+.. table:: West edge, sequencer, APB and test, Metal3 at x = 0.5 um (run 017, commit 7e4e56a)
 
    ==========  ================================================  ====================
    Order       Ports                                             y, um
@@ -284,11 +292,17 @@ Test
 ----
 
 Every flip-flop is on one of nine scan chains, and no chain ends on the first
-stage of a synchronizer. In ``make signoff``, ``tests/scan_shift.sh`` traced
-the chains of the routed database and shifted two patterns through each.
-None of them inverts.
+stage of a synchronizer. In run 017 ``tests/scan_shift.sh`` traced the chains
+of the routed database and shifted two patterns through each, and every chain
+passed. None of them inverts. The ``scan_en`` tree is kept out of repair
+during global placement and is built after it, so ``scan_en`` reaches its
+deepest flip-flops through 13 buffers in series. Both SDCs hold ``scan_en`` by
+case analysis, so that tree is not timed. With the case analysis lifted, a
+separate timing session on the run's database and SPEF gives 5.10 ns at slow
+to the last scan enable pin, and the tester must leave at least that long
+between a change of ``scan_en`` and the next clock edge.
 
-.. table:: Scan chains (run 008, commit 388ecf8, tests/scan_shift.sh)
+.. table:: Scan chains (run 017, commit 7e4e56a, tests/scan_shift.sh)
 
    ==========  ========  ===============
    Chains      Clock     Flip-flops each
@@ -305,8 +319,9 @@ gives each side 10 ns. Bit n of a pattern leaves its chain in shift cycle n
 plus the chain's length, so a full load takes 702 cycles, or 28.08 us, and
 the shorter chains take filler bits first. The clock gates take ``scan_en``
 as their test enable, so every gated clock runs during shift. Shift mode met
-setup with 1.190 ns at slow and hold with 0.023 ns at fast (sign-off, run
-008, commit 388ecf8). In functional operation both test pins must be 0.
+setup and recovery with 3.940 ns at slow and hold with 0.031 ns at fast in
+run 018's sign-off (commit ee1722a). In functional operation both test pins
+must be 0.
 
 Capture through the chains has not been simulated, and the project has no
 test patterns. The SRAMs are not on the chains, and their test pins are tied
@@ -334,7 +349,8 @@ What the views leave out
 ------------------------
 
 * LVS and DRC treat the SRAMs as the kit's black boxes, and nothing inside
-  them was checked.
+  them was checked. Run 018's DRC left out the kit's extra rules, which
+  sign-off skips for a release of over 10,000 cells.
 * The block carries no metal fill, and the density rules were not run. The
   chip's fill covers the block, and its capacitance is in none of the SPEF
   files.
@@ -342,10 +358,14 @@ What the views leave out
   by 1.12 at slow and 0.88 at fast. Timing, power and IR drop rest on the
   kit's SRAM models. The fast SRAM
   view is characterized at -55 C and is paired with the cells' -40 C. The
-  SRAMs' 55.7 mW, and their share of the IR drop, come from their Liberty.
+  SRAMs' 55.7 mW (run 018), and their share of the IR drop, come from their
+  Liberty.
 * Power and IR drop come from one workload run without cell delays, so
   glitch power is not counted, and no dynamic drop was analyzed.
-* The Liberty views model the ports only. Paths inside the block and the
-  crossings between ``clk`` and ``pclk`` are signed off at block level.
+* The Liberty views model the ports only. Their arcs start at a pin with no
+  input transition and end at an unloaded pin, without the SDC's driving
+  cells and loads, so the chip's own drivers and loads come on top. Paths
+  inside the block and the crossings between ``clk`` and ``pclk`` are signed
+  off at block level.
 * Sign-off's equivalence covers ``scan_en`` and ``test_mode`` at 0 only, and
   the ``scan_out`` ports are covered by the shift check alone.

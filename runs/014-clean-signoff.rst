@@ -170,6 +170,40 @@ passing::
       hold_slack_ns=0.030646 timed_endpoints=24886 exceptions=16 excepted_endpoints=1266 max_delays_ns=7.14
 
 Run 018 is ``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6`` at
-ee1722a in the same build, started at 08:01.
+ee1722a in the same build. make found every stage current and ran sign-off of
+both levels and the own checks, in 20 minutes (peak process 3.9 GB)::
 
-Its verdict was not in when this record was committed.
+    PASS  electrical   19 of 19 items passed, 199 s
+    PASS  slack        39 of 39 items passed, 200 s
+    PASS  ir           2 of 2 items passed, 576 s
+    PASS  lvs          10 of 10 items passed, 588 s
+    PASS  drc          3 of 3 items passed, 804 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS diopside: 31 passed; not applicable: frozen, levels, faults
+    antenna_strict: PASS (0 markers in 31 rules, 10 accepted on 2 gate(s), 834 s)
+
+.. list-table:: Sign-off's figures, run 018
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, slow / shift, slow
+     - +0.192 ns / +3.940 ns (a recovery path from ``rst_n``)
+   * - Hold slack, fast / slow
+     - +0.031 ns / +0.127 ns
+   * - Clock skew / clock slew / ``clk`` mean arrival, slow
+     - 0.309 ns / 67 ps / 3.33 ns
+   * - Power on the workload / static IR drop
+     - 125.5 mW / 0.157% (VDD), 0.128% (VSS)
+   * - Placed cells / cell area / utilization
+     - 42,854 / 725,940 um2 / 56.1%
+   * - Wire / vias / router markers
+     - 2.78 m / 264,349 / 0
+
+The kit's extra DRC rules did not run on this layout. Sign-off leaves them
+out of a release of over 10,000 cells, and they took 94 minutes on run 008's
+layout, where they passed. A separate ``signoff run --only drc`` of this
+layout was started after run 018.

@@ -12,14 +12,14 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ## Status
 
-The release sign-off of the IHP block (run 018, `make -j3 signoff
-SIGNOFF_FLAGS=--release` at commit ee1722a) was still running when this was
-committed, so the release is **not yet signed off**. The last complete
-SIGNOFF PASS on record is run 008 (commit 388ecf8), an earlier layout. The
-release layout (run 017, commit 7e4e56a) has passed every sign-off check that
-has run on it so far (bench, size, placement, routing, power, slack,
-constrained and exceptions, in the run that wrote runs/signoff.csv) and all
-of the project's own checks.
+The IHP block is **signed off as release 1.0**: `make -j3 signoff
+SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` at commit ee1722a (run 018) gave
+SIGNOFF PASS for `signoff/diopside.toml` with the release bars applied
+(31 passed; not applicable: frozen, levels, faults), and every own check of
+`make signoff` passed, the strict antenna probe among them. In release mode
+sign-off ran the kit's main DRC deck (590 rules, 0 markers) and left out the
+kit's extra rules, which it does not run on a release of over 10,000 cells.
+Those ran on run 008's layout only, clean (see Open).
 
 Run 014 was `make -j3 signoff SIGNOFF_FLAGS="--record --release"
 SIGNOFF_THREADS=6` from a fresh clone of commit ed0614d with an empty build
@@ -44,14 +44,13 @@ need no layout (lock, design, bench, coverage, mutants, size, goals and the
 early check), and its own timing estimate comes from `make timing_sky130`. A
 full sign-off of the reference needs a routed database, so that level has no
 SIGNOFF PASS of its own. CI (`.ci/run`, which calls `make ci`) passed in a
-fresh clone of ed0614d with an empty HOME. The later commits change only the
-routed ECO, which CI does not run.
+fresh clone of 81ca66e, the commit after the release, with an empty HOME.
 
 ## Release 1.0
 
-Release 1.0 is commit ee1722a: the flow of 7e4e56a and the record of its
-layout. It is signed off only when run 018 (`--release`, nothing may be
-open) ends in SIGNOFF PASS, and the Status above says whether it has. It contains the RTL (frozen at a8e711b),
+Release 1.0 is commit ee1722a (tag `v1.0`): the flow of 7e4e56a and the
+record of its layout. Run 018 signed it off with the release bars applied
+(`--release`, nothing open) in 20 minutes on the build of run 017. It contains the RTL (frozen at a8e711b),
 the testbench and model, the flow that builds the layout from these files,
 the sign-off configurations with the specification's locked limits, and the
 committed pin order of the three neighbours' edges (`views/`). The layout,
@@ -65,24 +64,26 @@ covered" below.
 
 ## Figures
 
-Every figure below comes from run 017 (the layout of commit 7e4e56a, its own
-checks and its record run, see Status), unless its row names another run. runs/runs.csv lists every
-run, and runs/NNN-*.rst records the decisive ones.
+Every figure below comes from the release layout, which run 017 built at
+commit 7e4e56a and run 018 signed off at ee1722a in the same build. Each row
+names the run whose report gave it, and where both ran the check they gave
+the same figure. runs/runs.csv lists every run, and runs/NNN-*.rst records
+the decisive ones.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.192 ns (func), +3.940 ns (shift) | 017 (sign-off) |
-| hold met at slow and fast, 50 ps uncertainty | +0.031 ns fast, +0.127 ns slow | 017 (sign-off) |
-| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.483 ns at slow and 0.196 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew pending (run 018) ns | 017 |
-| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 42,854 placed cells | 017 |
-| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.1% routed | 017 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.78 m of wire | 017 |
-| static IR drop 3% or less per rail | pending (run 018); 0.16% in run 008% at 125.5 mW on the workload (fed at the TopMetal1 block pins) | 017 |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 017 (bench) |
-| slew, capacitance, fanout, port buffers | own timing of the final layout: no slew, capacitance or fanout miss at slow or fast; sign-off's electrical check pending (run 018) | 017 |
-| DRC and LVS clean | pending (run 018); run 008's layout was clean in both | 017 |
-| antenna, stricter than the kit's deck | 0 markers; 2 gates accepted at ratio 211.8 (up to 220 against the limit of 200 is accepted) | 017 (tests/antenna_strict.sh) |
-| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 017 (tests/netlist_compare.sh) |
+| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.192 ns (func), +3.940 ns (shift, a recovery path from `rst_n`) | 018 (sign-off) |
+| hold met at slow and fast, 50 ps uncertainty | +0.031 ns fast, +0.127 ns slow, both modes | 018 (sign-off) |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.483 ns at slow and 0.196 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.309 ns, clock slew 67 ps (run 018) | 017, 018 |
+| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 42,854 placed cells | 017, 018 |
+| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.1% routed | 017, 018 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.78 m of wire | 017, 018 |
+| static IR drop 3% or less per rail | 0.157% (1.89 mV) on VDD and 0.128% on VSS at 125.5 mW on the workload (fed at the TopMetal1 block pins) | 017, 018 |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 018 (bench) |
+| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check, run 018); the worst slew is 0.565 ns against 0.595 ns on an SRAM data pin | 017, 018 |
+| DRC and LVS clean | DRC: the kit's main deck gives 0 markers (run 018); the extra rules and density were not run on this layout (see Open). LVS passes with the SRAMs as the kit's black boxes (run 018) | 017, 018 |
+| antenna, stricter than the kit's deck | 0 markers; 2 gates accepted at ratio 211.8 (up to 220 against the limit of 200 is accepted) | 017, 018 (tests/antenna_strict.sh) |
+| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 017, 018 (tests/netlist_compare.sh) |
 | sky130 reference timing (own figure) | synthesis estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires: every data path meets with 4.17 ns to spare; setup WNS -11.37 ns on the 443 recovery checks of the core reset net, which synthesis leaves unbuffered; hold +0.04 ns | 010 (make timing_sky130, commit 8eff830) |
 
 Cell counts, each with its source:
@@ -117,8 +118,13 @@ average, which a global route cannot see.
 Open:
 
 - No single uninterrupted clean-checkout run of the release commit: run 014
-  started clean at ed0614d and stopped in the second ECO round, and run 017
-  finished it at 7e4e56a in the same build (see Status).
+  started clean at ed0614d and stopped in the second ECO round, run 017
+  finished the layout at 7e4e56a in the same build, and run 018 signed it
+  off at ee1722a there (see Status).
+- The kit's extra DRC rules have not run on the release layout. Sign-off
+  leaves them out of a release of this size. They passed on run 008's
+  layout (5,617 s), and a separate `signoff run --only drc` of the release
+  layout was started after run 018.
 - Global-route slack of the worst 200 endpoints is within 0.15 ns of the
   extracted slack for 67 of them, not all (three attempts, runs 009 and 012).
 - The sky130 reference has no layout, so it has no SIGNOFF PASS of its own
