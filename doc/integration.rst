@@ -9,9 +9,10 @@ the release layout, which ``make signoff`` built in run 017 (commit 7e4e56a).
 Release 1.0 is commit ee1722a, which adds the sign-off record of that layout
 and changes no flow file. Its release sign-off, run 018 (``make signoff``
 with ``--release`` at ee1722a, on the same layout), gave SIGNOFF PASS with
-the release bars applied. The power, IR drop and shift slack come from run
-018 and every other figure from the layout of run 017, and each table says
-where. Ports, cycles and registers are specified in doc/interface.rst and are
+the release bars applied, and run 019 gave the same from a clean checkout of
+ee1722a with a byte-identical layout. The power, IR drop and shift slack
+come from run 018 and every other figure from the layout of run 017, and
+each table says where. Ports, cycles and registers are specified in doc/interface.rst and are
 not repeated here.
 
 Abstract

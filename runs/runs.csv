@@ -25,3 +25,4 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 016-eco-second-repair,2026-12-21,dd82621,final,0.192,0.000,0.041,0,,,"run 014's build continued; second electrical repair only after a setup change; both rounds finished but one 0.61 ns slew on an SRAM data pin stayed; stopped before sign-off"
 017-eco-sizing,2026-12-21,7e4e56a,final,0.192,0.000,0.031,0,,56.1% of 2.66 mm2,"run 014's build continued: ECO sizes up drivers of extracted slew misses; first round 35 nets, second nothing to change; own checks pass; record run of 8 sign-off checks passes (runs/signoff.csv); placed cells 42,854; 125.5 mW"
 018-release-signoff,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,0,56.1% of 2.66 mm2,"make -j3 signoff SIGNOFF_FLAGS=--release on run 017's build: SIGNOFF PASS diopside (31 passed; n/a frozen, levels, faults); own checks pass; DRC without the kit's extra rules (release over 10,000 cells); IR 0.157%; 125.5 mW"
+019-release-clean-checkout,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,0,56.1% of 2.66 mm2,"fresh clone of the release commit, empty build, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed); own checks pass; layout byte for byte that of run 017; 1 h 26 min; peak process 4.4 GB"

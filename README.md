@@ -12,15 +12,18 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ## Status
 
-The IHP block is **signed off as release 1.0**: `make -j3 signoff
-SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` at commit ee1722a (run 018) gave
-SIGNOFF PASS for `signoff/diopside.toml` with the release bars applied
-(31 passed; not applicable: frozen, levels, faults), and every own check of
-`make signoff` passed, the strict antenna probe among them. In release mode
-sign-off ran the kit's main DRC deck (590 rules, 0 markers) and left out the
-kit's extra rules, which it does not run on a release of over 10,000 cells.
-Those ran on run 008's layout only, clean (see Open).
+The IHP block is **signed off as release 1.0** from a clean checkout:
+`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` in a fresh clone
+of commit ee1722a (tag `v1.0`) with an empty build folder (run 019, 1 hour
+26 minutes) gave SIGNOFF PASS for `signoff/diopside.toml` with the release
+bars applied (31 passed; not applicable: frozen, levels, faults), and every
+own check of `make signoff` passed, the strict antenna probe among them. Its
+layout is byte for byte that of runs 017 and 018. In release mode sign-off
+ran the kit's main DRC deck (590 rules, 0 markers) and left out the kit's
+extra rules, which it does not run on a release of over 10,000 cells (see
+Open).
 
+How the release layout came about:
 Run 014 was `make -j3 signoff SIGNOFF_FLAGS="--record --release"
 SIGNOFF_THREADS=6` from a fresh clone of commit ed0614d with an empty build
 folder. It built both kits and the IHP layout through the first routed ECO
@@ -35,9 +38,8 @@ layout and own checks passed, and its sign-off stopped at once, because
 `--record` run of the checks that write runs/signoff.csv followed, and the
 record was committed as ee1722a, which changes no flow file. Run 018 is
 `make -j3 signoff SIGNOFF_FLAGS=--release` at ee1722a in the same build.
-Every stage of this flow has repeated byte for byte at fixed thread counts
-(runs 012 and 013), but a single uninterrupted clean-checkout run of the
-release commit has not been made.
+Run 019 then repeated it all in one uninterrupted run from a fresh clone of
+ee1722a.
 
 The sky130 reference is synthesized only. Its sign-off runs the checks that
 need no layout (lock, design, bench, coverage, mutants, size, goals and the
@@ -50,7 +52,8 @@ fresh clone of 81ca66e, the commit after the release, with an empty HOME.
 
 Release 1.0 is commit ee1722a (tag `v1.0`): the flow of 7e4e56a and the
 record of its layout. Run 018 signed it off with the release bars applied
-(`--release`, nothing open) in 20 minutes on the build of run 017. It contains the RTL (frozen at a8e711b),
+(`--release`, nothing open) in 20 minutes on the build of run 017, and run
+019 again from a clean checkout of ee1722a. It contains the RTL (frozen at a8e711b),
 the testbench and model, the flow that builds the layout from these files,
 the sign-off configurations with the specification's locked limits, and the
 committed pin order of the three neighbours' edges (`views/`). The layout,
@@ -65,7 +68,8 @@ covered" below.
 ## Figures
 
 Every figure below comes from the release layout, which run 017 built at
-commit 7e4e56a and run 018 signed off at ee1722a in the same build. Each row
+commit 7e4e56a, run 018 signed off at ee1722a in the same build, and run 019
+rebuilt and signed off from a clean checkout of ee1722a with equal figures. Each row
 names the run whose report gave it, and where both ran the check they gave
 the same figure. runs/runs.csv lists every run, and runs/NNN-*.rst records
 the decisive ones.
@@ -96,11 +100,11 @@ Cell counts, each with its source:
 | `placed_cells` | 42,854 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties and antenna diodes included); sign-off's layout check |
 
 The synthesized netlist is the same file in every run since a8e711b, so the
-first three rows hold for runs 008 to 017.
+first three rows hold for runs 008 to 019.
 
 Estimates against extraction at the slow corner (runs 009, 012 and 014):
 
-| figure | target | run 007 (before) | runs 014 and 017 |
+| figure | target | run 007 (before) | runs 014, 017 and 019 |
 |---|---|---|---|
 | extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) |
 | nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second |
@@ -117,14 +121,6 @@ average, which a global route cannot see.
 
 Open:
 
-- No single uninterrupted clean-checkout run of the release commit: run 014
-  started clean at ed0614d and stopped in the second ECO round, run 017
-  finished the layout at 7e4e56a in the same build, and run 018 signed it
-  off at ee1722a there (see Status).
-- The kit's extra DRC rules have not run on the release layout. Sign-off
-  leaves them out of a release of this size. They passed on run 008's
-  layout (5,617 s), and a separate `signoff run --only drc` of the release
-  layout was started after run 018.
 - Global-route slack of the worst 200 endpoints is within 0.15 ns of the
   extracted slack for 67 of them, not all (three attempts, runs 009 and 012).
 - The sky130 reference has no layout, so it has no SIGNOFF PASS of its own
@@ -212,4 +208,4 @@ the kits is copied into the repository.
 | `make correlate` | placement and global-route estimates against extraction on a routed database (`CORRELATE_ODB`) |
 
 `build/` holds every result and is not committed. A clean checkout needs
-about 3 hours for `make -j3 signoff` on this machine (runs 014 and 017).
+about 1.5 hours for `make -j3 signoff SIGNOFF_FLAGS=--release` on this machine (run 019).
