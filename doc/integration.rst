@@ -351,7 +351,8 @@ What the views leave out
 
 * LVS and DRC treat the SRAMs as the kit's black boxes, and nothing inside
   them was checked. Run 018's DRC left out the kit's extra rules, which
-  sign-off skips for a release of over 10,000 cells.
+  sign-off skips for a release of over 10,000 cells, and run 020 ran all
+  862 rules on the same layout with 0 markers.
 * The block carries no metal fill, and the density rules were not run. The
   chip's fill covers the block, and its capacitance is in none of the SPEF
   files.

@@ -203,7 +203,6 @@ both levels and the own checks, in 20 minutes (peak process 3.9 GB)::
    * - Wire / vias / router markers
      - 2.78 m / 264,349 / 0
 
-The kit's extra DRC rules did not run on this layout. Sign-off leaves them
-out of a release of over 10,000 cells, and they took 94 minutes on run 008's
-layout, where they passed. A separate ``signoff run --only drc`` of this
-layout was started after run 018.
+Sign-off leaves the kit's extra DRC rules out of a release of over 10,000
+cells. A separate ``signoff run --only drc`` of this layout (run 020) ran all
+862 rules, the extra ones included, in 5,163 s with 0 markers.

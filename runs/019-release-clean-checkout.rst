@@ -82,6 +82,6 @@ receive buffer at depths 8, 16 and 24. The sky130 reference's checks without
 layout and its timing estimate gave the results of run 010. The figures
 equal run 018's, so the README's table holds for this run too.
 
-Not covered by this run: the kit's extra DRC rules and density, which
-sign-off leaves out of a release of this size, and the items of the
-README's "Open and not covered".
+Not covered by this run: the kit's extra DRC rules, which sign-off leaves
+out of a release of this size (run 020 ran them on the same layout, 0
+markers), density, and the items of the README's "Open and not covered".

@@ -26,3 +26,4 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 017-eco-sizing,2026-12-21,7e4e56a,final,0.192,0.000,0.031,0,,56.1% of 2.66 mm2,"run 014's build continued: ECO sizes up drivers of extracted slew misses; first round 35 nets, second nothing to change; own checks pass; record run of 8 sign-off checks passes (runs/signoff.csv); placed cells 42,854; 125.5 mW"
 018-release-signoff,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,0,56.1% of 2.66 mm2,"make -j3 signoff SIGNOFF_FLAGS=--release on run 017's build: SIGNOFF PASS diopside (31 passed; n/a frozen, levels, faults); own checks pass; DRC without the kit's extra rules (release over 10,000 cells); IR 0.157%; 125.5 mW"
 019-release-clean-checkout,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,0,56.1% of 2.66 mm2,"fresh clone of the release commit, empty build, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed); own checks pass; layout byte for byte that of run 017; 1 h 26 min; peak process 4.4 GB"
+020-drc-extra-rules,2026-12-21,ee1722a,final,,,,,0,,"signoff run --only drc of the release layout (run 017/018 build): all 862 KLayout rules with the kit's extra ones, 0 markers, 5,163 s; density not run"

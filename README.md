@@ -20,8 +20,9 @@ bars applied (31 passed; not applicable: frozen, levels, faults), and every
 own check of `make signoff` passed, the strict antenna probe among them. Its
 layout is byte for byte that of runs 017 and 018. In release mode sign-off
 ran the kit's main DRC deck (590 rules, 0 markers) and left out the kit's
-extra rules, which it does not run on a release of over 10,000 cells (see
-Open).
+extra rules, which it does not run on a release of over 10,000 cells. A
+separate `signoff run --only drc` of the same layout (run 020, 5,163 s) ran
+all 862 rules, the extra ones included, with 0 markers.
 
 How the release layout came about:
 Run 014 was `make -j3 signoff SIGNOFF_FLAGS="--record --release"
@@ -85,7 +86,7 @@ the decisive ones.
 | static IR drop 3% or less per rail | 0.157% (1.89 mV) on VDD and 0.128% on VSS at 125.5 mW on the workload (fed at the TopMetal1 block pins) | 017, 018 |
 | sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 018 (bench) |
 | slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check, run 018); the worst slew is 0.565 ns against 0.595 ns on an SRAM data pin | 017, 018 |
-| DRC and LVS clean | DRC: the kit's main deck gives 0 markers (run 018); the extra rules and density were not run on this layout (see Open). LVS passes with the SRAMs as the kit's black boxes (run 018) | 017, 018 |
+| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 018) and from all 862 rules with the extra ones (run 020, `--only drc`); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 018) | 018, 020 |
 | antenna, stricter than the kit's deck | 0 markers; 2 gates accepted at ratio 211.8 (up to 220 against the limit of 200 is accepted) | 017, 018 (tests/antenna_strict.sh) |
 | sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 017, 018 (tests/netlist_compare.sh) |
 | sky130 reference timing (own figure) | synthesis estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires: every data path meets with 4.17 ns to spare; setup WNS -11.37 ns on the 443 recovery checks of the core reset net, which synthesis leaves unbuffered; hold +0.04 ns | 010 (make timing_sky130, commit 8eff830) |
