@@ -128,6 +128,10 @@ Open:
   and only the checks that need no layout ran on it. Its own timing
   estimate leaves out wires, the clock tree and the reset buffering, and its
   SRAM has only a typical view.
+- In the third estimate attempt, `make correlate` and the ECO's own report
+  read the same SPEF differently on one ECC path into
+  `apb_regs.corrected_count[5]` (+4.849 against +0.089 ns). The cause was not
+  found (runs/012). The two agreed exactly on the kept flow.
 
 Not covered, as sign-off's notes say: the kit's density rules (the block
 carries no metal fill), the SRAMs' insides (the kit's black boxes), glitch
@@ -142,8 +146,9 @@ Not checked by sign-off, and covered only by the project's own checks or not
 at all: `scan_en` and `test_mode` are held by case analysis in both modes,
 so their buffer trees are never timed. The scan shift check bounds their
 depth (it traces at most 32 buffers, and failed on a 110-deep `scan_en`
-string in run 013), but the time for `scan_en` to settle before capture is
-not computed. The Liberty models leave out the clock driver, the derates
+string in run 013), but sign-off does not compute the time for `scan_en` to
+settle before capture (5.1 ns at slow to the last of its 13 buffer levels in
+an own session, doc/integration.rst). The Liberty models leave out the clock driver, the derates
 and the clock uncertainty, so their arcs read 0.14 to 0.56 ns below flat
 timing (run 011). No shift-mode timing model is written.
 
