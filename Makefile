@@ -55,7 +55,7 @@ $(IHP)/stamps/scan.sha: flow/scan.tcl flow/common.tcl $(IHP)/floorplan.odb FORCE
 $(IHP)/stamps/pdn.sha: flow/pdn.tcl flow/common.tcl $(IHP)/scan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PDN_SETTINGS)
 
-$(IHP)/stamps/place.sha: flow/place.tcl $(RC_SETTINGS) flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
+$(IHP)/stamps/place.sha: flow/place.tcl flow/spares.tcl flow/spare_sites.py $(RC_SETTINGS) flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PLACE_SETTINGS)
 
 $(IHP)/stamps/cts.sha: flow/cts.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
@@ -79,7 +79,7 @@ $(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
 $(IHP)/stamps/parasitics.sha: flow/extract.tcl $(IHP)/final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PARASITICS_SETTINGS)
 
-$(IHP)/stamps/views.sha: flow/views.tcl flow/pin_order.py flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/diopside_shift.sdc $(IHP)/parasitics/slow.spef FORCE
+$(IHP)/stamps/views.sha: flow/views.tcl flow/pin_order.py flow/spare_list.py flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/diopside_shift.sdc $(IHP)/parasitics/slow.spef FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,VIEWS_SETTINGS)
 
 $(IHP)/stamps/timing.sha: flow/sta.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/parasitics/slow.spef FORCE
@@ -98,15 +98,18 @@ $(SKY130)/synth.v: $(SKY130)/stamps/synth.sha
 	$(PYTHON) flow/reports/synth_cells.py $(SKY130)/reports/synth_stat.json > $(SKY130)/reports/synth_cells.txt
 	@cat $(SKY130)/reports/synth_cells.txt
 
-# Cells and area per unit of the sky130 netlist, and its timing estimate at the slow corner without wires.
+# Cells and area per unit of the sky130 netlist, and its timing estimate at the slow corner without wires,
+# after an OpenROAD session of its own buffers the high-fanout nets. The netlist file is only read.
 # Any warning of the timing session fails the target, since one can mean an SDC line that matched nothing.
 timing_sky130: $(SKY130)/synth.v
 	@mkdir -p $(SKY130)/logs $(SKY130)/reports
 	$(PYTHON) flow/reports/cells_by_unit.py $(SKY130)/reports/synth_stat.json $(SKY130)/synth.v $(SKY130_SYNTH_LIB) \
 		--macro $(SKY130_SYNTH_MACRO_LIB) > $(SKY130)/reports/cells_by_unit.txt || (cat $(SKY130)/reports/cells_by_unit.txt; false)
-	OUT_DIR=$(SKY130) $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/sta_sky130.tcl > $(SKY130)/logs/sta.log 2>&1 \
+	OUT_DIR=$(SKY130) SKY130_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SKY130_SRAM)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/sta_sky130.tcl > $(SKY130)/logs/sta.log 2>&1 \
 		|| (tail $(SKY130)/logs/sta.log; false)
-	@! grep -E '^Warning' $(SKY130)/logs/sta.log || (echo 'timing_sky130: warnings in $(SKY130)/logs/sta.log'; false)
+	@! grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(SKY130)/logs/sta.log || (echo 'timing_sky130: warnings in $(SKY130)/logs/sta.log'; false)
 	@cat $(SKY130)/reports/cells_by_unit.txt $(SKY130)/reports/sta_sky130_summary.rpt
 
 # Physical stages on IHP, one OpenROAD session and one database each
@@ -164,6 +167,7 @@ $(IHP)/views/diopside_slow.lib: $(IHP)/stamps/views.sha
 			$(OPENROAD_RUN) -log $(IHP)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	$(OPENROAD) -python -no_init -no_splash -exit flow/pin_order.py $(IHP)/final.odb $(IHP)/views
+	$(OPENROAD) -python -no_init -no_splash -exit flow/spare_list.py $(IHP)/final.odb $(IHP)/views/spares.csv
 
 # Estimated against extracted parasitics on a routed database: CORRELATE_ODB in $(IHP) and its slow-corner SPEF
 CORRELATE_ODB ?= route

@@ -357,7 +357,14 @@ def check_chains(block, config):
         if last is not None and first_stage(last, expected):
             fail(f"chain {index} ends on {last.getName()}, which may be a synchronizer's first stage")
         print(f"chain {index}: {length} flip-flops in {expected}")
-    missing = sorted(set(flops) - on_chain)
+
+    # Spare flip-flops stay off the chains, and only their names set them apart
+    spares = {name for name in flops if name.startswith("spare_")}
+    print(f"spares: {len(spares - on_chain)} of {len(spares)} flip-flops off the chains")
+    stitched = sorted(spares & on_chain)
+    if stitched:
+        fail(f"{len(stitched)} spare flip-flops are on a chain, e.g. {stitched[:3]}")
+    missing = sorted(set(flops) - on_chain - spares)
     if missing:
         fail(f"{len(missing)} flip-flops are on no chain, e.g. {missing[:3]}")
 

@@ -1,5 +1,9 @@
 # Session setup shared by the OpenROAD stages
 set_thread_count $::env(THREADS)
+
+# Spare cells are dont_touch, and each global_connect would name every one of them. They are connected when
+# they are created.
+suppress_message ODB 383
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir

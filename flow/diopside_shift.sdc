@@ -6,8 +6,6 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.21 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
-# Shift mode: every flip-flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the internal resets follow rst_n and presetn directly.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -37,6 +35,13 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
 
+# Scan enable from the tester, timed against both clocks since it loads chains and clock gates in each.
+# A delay against one clock alone would make its loads in the other a crossing.
+set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb_clock -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
+
 # Functional ports keep their clocks and a quarter of the shift period
 set core_in [get_ports {seq_cw[*] mem_rdata[*] mem_rcheck[*] tor_rx_data[*] tor_rx_valid tor_tx_ready}]
 set core_out [get_ports {seq_flags[*] mem_wdata[*] mem_wcheck[*] mem_wstrb[*] tor_tx_data[*] tor_tx_valid tor_rx_ready}]
@@ -56,11 +61,14 @@ set_max_delay -ignore_clock_latency 7.14 -from [get_ports {rst_n presetn}]
 # Asynchronous resets have no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# clk and pclk stay asynchronous. No chain crosses between them, and the functional crossings keep their bound.
-set_max_delay -ignore_clock_latency 7.14 -from [get_clocks clk] -to [get_clocks pclk]
+# clk and pclk stay asynchronous between registers. No chain crosses between them, and the functional
+# crossings keep their bound. Paths from ports keep their setup and hold.
+set core_registers [all_registers -clock clk]
+set apb_registers [all_registers -clock pclk]
+set_max_delay -ignore_clock_latency 7.14 -from $core_registers -to $apb_registers
 # A crossing from clk to pclk has no hold relation.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from $core_registers -to $apb_registers
 # The same bound from pclk to clk.
-set_max_delay -ignore_clock_latency 7.14 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.14 -from $apb_registers -to $core_registers
 # A crossing from pclk to clk has no hold relation.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from $apb_registers -to $core_registers

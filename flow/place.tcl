@@ -1,6 +1,7 @@
 # Placement: global placement, scan stitching, electrical repair, detailed placement, timing at the slow corner
 source flow/common.tcl
 source flow/reports/timing.tcl
+source flow/spares.tcl
 
 load_stage pdn
 read_constraints
@@ -12,6 +13,30 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
+# A delay line behind the scan_en port buffer. In shift the port is timed against both clocks, and against
+# the pclk tree's early arrival it reached the clk registers 1.34 ns too soon for hold (run 022).
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set line_input [[$port_buffer findITerm X] getNet]
+set line_output [odb::dbNet_create $block scan_en_delayed]
+foreach iterm [$line_input getITerms] {
+    if {[$iterm getInst] ne $port_buffer} {
+        $iterm disconnect
+        $iterm connect $line_output
+    }
+}
+set line_nets [list [$line_output getName]]
+for {set stage 1} {$stage <= $::env(SCAN_ENABLE_DELAY_STAGES)} {incr stage} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_ENABLE_DELAY_CELL)] scan_en_delay_$stage]
+    [$delay findITerm A] connect $line_input
+    if {$stage == $::env(SCAN_ENABLE_DELAY_STAGES)} {
+        [$delay findITerm X] connect $line_output
+    } else {
+        set line_input [odb::dbNet_create $block scan_en_delay_net_$stage]
+        [$delay findITerm X] connect $line_input
+        lappend line_nets [$line_input getName]
+    }
+}
+
 # Static test nets get their buffer trees after placement. Timing-driven placement repairs nets while its
 # cells still move, and scan_en ended up behind 110 buffers in series (run 013).
 set test_nets {}
@@ -22,6 +47,7 @@ foreach port {scan_en test_mode} {
         lappend test_nets [[[[$iterm getInst] findITerm X] getNet] getName]
     }
 }
+lappend test_nets {*}$line_nets
 set test_nets [get_nets $test_nets]
 set_dont_touch $test_nets
 
@@ -298,12 +324,13 @@ proc stitch {domain first_chain chains} {
 }
 
 place_capture_registers
+insert_spares
 
 set stitched [stitch clk 0 $::env(SCAN_CHAINS_CORE)]
 incr stitched [stitch pclk $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_APB)]
 set flops 0
 foreach inst [$block getInsts] {
-    if {[is_flop $inst]} {
+    if {[is_flop $inst] && ![string match spare_* [$inst getName]]} {
         incr flops
         if {[[$inst findITerm SCD] getNet] eq "NULL"} {
             error "flip-flop [$inst getName] is on no scan chain"

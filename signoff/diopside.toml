@@ -17,6 +17,10 @@ gds = "$layout.gds"
 committed = "views/pins_*.csv"
 built = "$views/pins_*.csv"
 
+[[rebuilt]]
+committed = "views/spares.csv"
+built = "$views/spares.csv"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -84,21 +88,37 @@ names = ["seq_cw[61]", "seq_cw[62]", "seq_cw[63]", "seq_cw[64]", "seq_cw[65]", "
 reason = "reserved bits of the control word, which the specification says are 0 and not read"
 
 # Crossings between clk and pclk
+# In test mode each reset bypasses its synchronizer, so shift takes these two first
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n reaches the clk flip-flops and the pclk reset catch directly; the tester asserts and releases it with both clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["shift"]
+reason = "in test mode presetn reaches the pclk flip-flops and the clk reset catch directly; the tester asserts and releases it with both clocks stopped"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["core_reset_sync.stages[*]_reg"]
+modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["apb_reset_sync.stages[*]_reg"]
+modes = ["func"]
 reason = "the APB reset is asserted asynchronously and released through a two-flop synchronizer in pclk"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_reset_sync.stages[1]_reg", "apb_reset_sync.stages[1]_reg"]
+modes = ["func"]
 reason = "each domain's reset is caught in the other domain by a flop that it sets, followed by a two-flop synchronizer there"
 
 [[crossing]]

@@ -59,9 +59,14 @@ proc source_port {net} {
     return ""
 }
 
+# Spare flip-flops stay off the chains, and only their names set them apart
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
-    if {[is_flop $inst]} {
+    if {![is_flop $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares [$inst getName]
+    } else {
         lappend flops $inst
     }
 }
@@ -100,6 +105,9 @@ for {set chain 0} {$chain < 9} {incr chain} {
         if {[is_flop $inst] && $pin in {Q Q_N}} {
             if {[dict exists $on_chain [$inst getName]]} {
                 error "chain $chain: [$inst getName] is met twice"
+            }
+            if {[string match spare_* [$inst getName]]} {
+                error "chain $chain holds the spare flip-flop [$inst getName]"
             }
             dict set on_chain [$inst getName] $chain
             if {[source_port [pin_net $inst SCE]] ne "scan_en"} {
@@ -146,6 +154,6 @@ foreach inst $flops {
 if {[llength $missing] > 0} {
     error "[llength $missing] of $flop_count flip-flops are on no chain: [lrange $missing 0 4]"
 }
-puts "All $flop_count flip-flops are on the nine chains"
+puts "All $flop_count flip-flops are on the nine chains, the [llength $spares] spare flip-flops on none"
 
 write_verilog $::env(SCAN_NETLIST)
