@@ -35,6 +35,45 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
 report_cts -out_file $report_dir/cts_builder.rpt
+
+# A buffer at each clock pin, so that the chip's clock driver sees one buffer input and not the trunk to
+# the root. Where the port drives a single root buffer (pclk, whose root the builder put about 100 um from
+# the pin), that root moves to the pin: a second buffer in series would add its own delay and give the root
+# a real input slew, 0.11 ns of insertion delay at slow against 0.085 ns for the buffer alone. Elsewhere
+# (clk, with two roots in the middle of the core) a new buffer drives the trunk: the port's net keeps the pin
+# and the buffer, and the trunk moves to a net of its own.
+foreach port {clk pclk} {
+    set bterm [$block findBTerm $port]
+    set pin_net [$bterm getNet]
+    set loads [$pin_net getITerms]
+    set root [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+    if {$root ne "NULL" && [[$root getMaster] getName] eq $::env(CTS_ROOT_BUFFER)} {
+        set buffer $root
+        $buffer rename clkbuf_pin_$port
+    } else {
+        set trunk [odb::dbNet_create $block ${port}_trunk]
+        $trunk setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $trunk
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_pin_$port]
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $trunk
+    }
+    puts "Clock pin $port: [$buffer getName] ([expr {$buffer eq $root ? "the tree's root, moved" : "new, before [llength $loads] roots"}])"
+
+    # First free sites of the core beside the pin, which the legaliser then settles
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax] - $width) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax] - $height) / 2))}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $height) * $height}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
