@@ -6,9 +6,9 @@ SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv from the IHP run: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-ihp signoff-sky130 signoff-own
+.PHONY: signoff signoff-ihp signoff-sky130 signoff-own signoff-density
 
-signoff: signoff-ihp signoff-sky130 signoff-own
+signoff: signoff-ihp signoff-sky130 signoff-own signoff-density
 
 signoff-ihp: gds views timing
 	signoff run signoff/diopside.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/diopside
@@ -19,10 +19,18 @@ signoff-sky130: synth_sky130
 		-j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/diopside_sky130
 	signoff run signoff/diopside_sky130.toml --early $(SKY130)/synth.v --out $(SIGNOFF_OUT)/diopside_sky130.early
 
-signoff-own: gds timing synth_sky130 timing_sky130
+signoff-own: gds views timing synth_sky130 timing_sky130
 	$(PYTHON) tests/check_skew.py
+	CLOCK_PINS_LAYOUT=$(IHP) CLOCK_PINS_OUT=$(CURDIR)/build/tests/clock_pins CLOCK_PINS_BASE=tests/cases/clock_pins_1.0.txt \
+		$(OPENROAD) -exit -no_init -no_splash tests/clock_pins.tcl
 	BUILD=$(CURDIR)/build/tests/scan_shift bash tests/scan_shift.sh $(IHP)/final.odb
+	$(OPENROAD) -python -no_init -no_splash -exit tests/spare_distance.py $(IHP)/final.odb
 	BUILD=$(CURDIR)/build/tests/antenna_strict bash tests/antenna_strict.sh $(IHP)/final.gds diopside
 	BUILD=$(CURDIR)/build/tests/netlist_compare bash tests/netlist_compare.sh $(IHP)/synth.v $(SKY130)/synth.v
 	BUILD=$(CURDIR)/build/tests/four_state bash tests/four_state.sh
 	bash tests/rx_depths.sh
+
+# Supply grid current density from the IR check's segment and via currents, against the technology LEF's DC limits
+signoff-density: signoff-ihp
+	$(OPENROAD) -python -no_init -no_splash -threads 1 -exit tests/current_density.py $(SIGNOFF_OUT)/diopside/ir \
+		--lef $(TECH_LEF) --report $(CURDIR)/build/tests/current_density/report.txt
