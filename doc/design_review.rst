@@ -155,3 +155,123 @@ test or run has passed in full. Commit hashes name the state that was run.
      - ``test=link`` (a lone one-word message is granted and received,
        receives on grants at full rate)
      - passed at b0aba64
+
+Release 1.1
+-----------
+
+Release 1.1 was read as the chip team that takes the block into a chip, and
+five faults stood in the way (rows 1.1-1 to 1.1-5). R15 to R19 are the
+findings of the review of the job of mending them, which was given with the
+requirements, the plan and the released project to one reviewer with no part
+in it. Each was fixed before the release layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 27 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1.1-1
+     - The 1.0 layout holds no spare cells, so any logic fix after tape-out
+       needs a new set of every mask.
+     - serious
+     - Clusters of two scan flip-flops and eleven gates, inputs tied low,
+       added after global placement so that every register has a complete
+       cluster within 150 um (doc/plan.rst, Spare cells). The list is
+       generated into ``views/spares.csv``.
+     - ``tests/spare_distance.py`` in ``make signoff`` (failed on the 1.0
+       layout, which has no spares), sign-off's ``rebuilt`` on
+       ``views/spares.csv``
+     - passed (run 025): 64 clusters, worst register 142.2 um from a complete cluster; ``rebuilt`` passes
+   * - 1.1-2
+     - The ``clk`` pin's net ran 1.56 mm to the tree's root with nothing on
+       it, a load of 0.340 pF, so the block's insertion delay depended on
+       the chip's clock driver.
+     - serious
+     - A ``sg13g2_buf_16`` at each clock pin in the core's first sites: a new
+       one before the ``clk`` trunk, and the ``pclk`` tree's single root moved
+       to its pin.
+     - ``tests/clock_pins.tcl`` in ``make signoff`` against the 1.0 layout's
+       figures (runs 023 and 025), ``tests/check_skew.py``
+     - passed (run 025): pin loads 0.021 and 0.022 pF at slow; ``clk`` from the pin +0.073 and +0.053 ns against the buffer's 0.100 ns; skew 0.462 ns. Failed first on ``pclk`` (run 024)
+   * - 1.1-3
+     - Both SDCs held ``scan_en`` by case analysis, so no sign-off check
+       timed its tree, and its settle time came from a separate session.
+     - serious
+     - The shift SDC times ``scan_en`` as an input against each clock with
+       the shift budget. A delay line behind its port buffer mends the hold
+       on cross-clock launches (run 022).
+     - sign-off's slack check in shift at every corner (runs 022 and 025)
+     - passed (run 025): worst ``scan_en`` hold +0.377 ns at fast, setup +21.576 ns at slow
+   * - 1.1-4
+     - The grid's current density was not checked, and sign-off judges only
+       the static drop.
+     - minor
+     - An own check of the IR check's segment and via currents against the
+       technology LEF's DC limits, per layer and via layer.
+     - ``tests/current_density.py`` in ``make signoff`` (failed on a planted
+       lower Metal1 limit)
+     - passed (run 025): worst ratio 0.258, a VSS Metal1 cell pin; rails 0.190, vias 0.048
+   * - 1.1-5
+     - The reference's timing estimate read -11.37 ns, all on recovery
+       checks of an unbuffered core reset net, which reads as a miss of the
+       reference.
+     - minor
+     - The estimate buffers high-fanout nets to a fanout of 8 in an OpenROAD
+       session of its own, and reports data paths and reset recovery apart.
+     - ``make timing_sky130`` (run 021)
+     - passed: data paths +3.513 ns, recovery +7.912 ns, removal +0.266 ns
+   * - R15
+     - With ``scan_en`` free in shift, capture is live, and in test mode both
+       resets bypass their synchronizers, while the reset crossings named no
+       modes.
+     - serious
+     - The reset entries under ``[[crossing]]`` name ``func``, and shift has
+       an entry of its own for each bypassed reset, with its reason.
+     - sign-off's crossings check in both modes (runs 022 and 025)
+     - passed (run 025): crossings 13 of 13 in both modes
+   * - R16
+     - ``scan_en`` loads chains and clock gates in both domains, so a delay
+       against one clock makes its other loads a crossing, judged by the
+       7.14 ns bound below the 10 ns budget.
+     - serious
+     - A delay against each clock (``-add_delay``), and the shift SDC's
+       clock-to-clock bounds limited to paths between registers. Run 022
+       showed that the launches against ``pclk`` then miss hold at the
+       ``clk`` registers by up to 1.34 ns, which the delay line mends.
+     - sign-off's slack check in shift, setup and hold at the scan enable
+       pins of both domains and the clock-gate test enables (run 025)
+     - passed (run 025): hold +1.323, +0.690 and +0.377 ns at slow, typ and fast; first attempt failed hold by 1.342 ns (run 022)
+   * - R17
+     - A dont_touch flip-flop stops the tree builder, and the stitching step
+       and the CI floorplan check stop on any flip-flop off a chain.
+     - serious
+     - Spare gates and ties are dont_touch and spare flip-flops are free,
+       clock pins tied. Every chain check passes over ``spare_*`` by name.
+     - each chain check (``flow/place.tcl``, ``flow/check_floorplan.py``,
+       ``tests/scan_chains.tcl``) failed on one functional flip-flop taken
+       off its chain, and passes with the spares
+     - passed (run 025): 5,668 flip-flops on the chains, the 128 spares on none
+   * - R18
+     - The 1.0 insertion delay counts the SDC's driving cell, whose 0.78 to
+       0.86 ns at slow falls with the pin's load, so about 0.6 ns of new
+       delay inside the block would still pass.
+     - serious
+     - The insertion delay from the pin, as the Liberty views state it, may
+       exceed 1.0's by no more than the pin buffer's own delay, and the
+       figure with the driving cell must fall.
+     - ``tests/clock_pins.tcl`` and the views, old and new (run 025)
+     - passed at every corner (run 025); the first layout failed on ``pclk`` (run 024)
+   * - R19
+     - An ideal reset net in the reference's estimate breaks sign-off's sdc
+       check, whose early run reads the same SDC, and the standalone timer
+       cannot buffer.
+     - minor
+     - The estimate buffers in an OpenROAD session of its own, and the
+       committed SDC stays as it was.
+     - ``make timing_sky130`` (run 021), the reference's early sign-off
+     - passed (run 021)

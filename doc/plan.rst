@@ -256,6 +256,20 @@ and trimmed to the chosen offset with buffers.
 ``pclk`` clocks only the APB block, which is placed near the west edge, and
 needs a small tree of its own.
 
+Each clock pin drives one ``sg13g2_buf_16`` in the core's first sites beside
+it (``clkbuf_pin_clk``, ``clkbuf_pin_pclk``). Without it the chip's clock
+driver would see the whole trunk as the pin's load, 0.340 pF for ``clk`` in
+release 1.0, and the block's insertion delay would depend on that driver.
+The buffer's input and the 30 um from the pin to the core edge come to about
+0.02 pF. The buffers are placed once the tree is built, so the tree and the
+SRAM clock offset are balanced as before and every sink of a clock sees the
+same extra delay. ``clk`` has two roots in the middle of the core, so its pin
+buffer is a new cell that drives the 1.5 mm trunk to both. ``pclk`` has a
+single root, which the tree builder put about 100 um from the pin. A second
+buffer in front of it added 0.113 ns of insertion delay at slow against its
+own 0.086 ns, since the root then sees a real input slew (run 024), so the
+root itself moves to the pin and takes the pin buffer's name.
+
 The clock gates are ``clock_gate`` wrappers on the kit's latch gate
 (``sg13g2_slgcp_1`` on IHP, ``sky130_fd_sc_hd__sdlclkp`` on sky130), with the
 test enable driven by ``scan_en``. They gate the receive-buffer entries, the
@@ -271,6 +285,27 @@ stage of a synchronizer. In the ``shift`` mode both clocks run at 40 ns, and
 ``scan_en`` and ``test_mode`` are held at 1 by case analysis. In ``func`` they
 are held at 0. The RTL declares ``scan_in`` and ``scan_out``, and ties
 ``scan_out`` low until scan insertion connects the chains.
+
+``scan_en`` loads every scan flip-flop and every clock gate's test enable in
+both clock domains, through a buffer tree about 4.6 ns deep at slow. The func
+SDC holds it at 0. The shift SDC leaves it free and gives it an input delay of
+up to 10 ns and at least 0 against each clock (``-add_delay``), a quarter of
+the 40 ns shift period, so that sign-off's slack check times its setup and
+hold at every scan enable pin and clock-gate test enable, in both domains and
+at every corner. The clock-to-clock bound of that SDC (7.14 ns, no hold)
+applies only between registers, so the port's paths into the other clock's
+registers keep their setup and hold. With ``scan_en`` free, capture is live in
+shift, and in ``test_mode`` the resets bypass their synchronizers: the reset
+crossings are judged in ``func`` only, and the shift mode has entries of its
+own for the bypassed resets (``signoff/diopside.toml``).
+
+Timed that way on the release 1.0 layout, the launch against ``pclk``, whose
+tree is 0.44 ns deep, reached ``clk`` registers, whose clock arrives about
+3 ns later, 1.34 ns too soon for hold at slow (run 022). A delay line of
+four ``sg13g2_dlygate4sd3_1`` cells behind the port buffer
+(``scan_en_delay_1`` to ``_4``) holds the tree back. It costs
+setup nothing that matters, since the 10 ns budget leaves the tree over
+20 ns.
 
 Floorplan
 ---------
@@ -423,6 +458,76 @@ edge has no pins.
 
 North and south pins are on a vertical layer and west pins on a horizontal
 one, placed every fourth track. Every group fits with room to spare.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stay in the base layers so that a logic fix after tape-out can be
+made in the metal and via layers alone. A typical fix adds or changes a few
+registers and their next-state logic, so each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register or a pair, with reset, the cell of every register in the block
+   * - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - adding or masking a term of a condition
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one cell
+   * - ``mux2_1``
+     - 1
+     - a select or a bypass
+   * - ``xor2_1``, ``xnor2_1``
+     - 1 each
+     - a compare or a check bit of the (72,64) code
+   * - ``inv_1``, ``inv_4``
+     - 1 each
+     - a polarity, or a longer net
+   * - ``buf_4``, ``buf_8``
+     - 1 each
+     - the drive strengths that repair uses most
+
+A fix larger than one cluster takes cells from the next one, which is at most
+about 300 um away. Every input, the flip-flops' clock, reset and scan pins
+included, is tied low through ``sg13g2_tielo`` cells, eight inputs each at
+most, so the 31 inputs take four ties. With the clock tied and the reset held,
+the spare flip-flops stay at 0, draw no clock power, and get no clock tree.
+They are on no scan chain, and the chain checks pass over them by their
+``spare_`` names. The gates and ties are dont_touch, so that repair leaves them
+alone, and the flip-flops are not, because the tree builder stops on a
+dont_touch flip-flop.
+
+Every register must have a complete cluster within 150 um, taken from the
+register's centre to the cluster's farthest cell. At that distance a fix adds
+little wire, and an X1 spare drives it well inside the slew limit. The
+clusters are added in placement, after global placement and after the capture
+registers are moved to their SRAM pins, so the sites follow the registers as
+placed. The candidate centres lie on a 10 um grid wherever a whole cluster
+fits clear of the SRAM halos. The flow takes the fewest centres that bring
+every register within 125 um of one (a greedy cover, ``flow/spare_sites.py``)
+and then drops any centre whose registers all have another in reach. The
+remaining 25 um covers the cluster's own extent, about 30 x 11 um in three
+rows, and the moves of later legalisation. Since registers fill the whole
+band, the clusters spread over both lanes' halves, the middle and the two
+channel mouths.
+
+The count follows from that cover rather than from a share of the logic.
+The release 1.1 layout (run 025) has 64 clusters: 832 spare gates and
+flip-flops (128 flip-flops, 704 gates) and 256 ties, 1,088 cells in all. The
+832 are 3.0% of the 27,338 logic cells, a little above the usual 2 to 3%,
+because registers are spread along the whole 3.4 mm band. They take
+18,580 um2, 2.5% of the placed cell area and 0.7% of the core: 8,129 um2 of
+flip-flops, 8,593 of gates and 1,858 of ties. ``tests/spare_distance.py``
+holds the bound on the final database, and ``views/spares.csv`` lists every
+spare with its cell and place.
 
 Power grid
 ----------

@@ -266,6 +266,24 @@ parameters or hold two designs.
        by side, from three random starts and from all ones, and compares all
        outputs in every ``clk`` cycle from cycle 5 on. Both run at 7.14 ns,
        since the simulation has no delays.
+   * - ``tests/spare_distance.py``
+     - Every register of the final database has a complete spare cluster
+       (all of ``SPARE_MIX``) whose farthest cell lies within
+       ``SPARE_BOUND`` (150 um) of the register, between cell centres.
+   * - ``tests/current_density.py``
+     - Each segment and via current of sign-off's IR check on ``VDD`` and
+       ``VSS`` against the technology LEF's DC limit for its layer or cut,
+       times the width or cut count that the database gives at that place.
+       Reports the worst ratio per layer and via layer with its place.
+   * - ``tests/clock_pins.tcl``
+     - Each clock pin's load (its Liberty capacitance and its net's extracted
+       capacitance, 0.03 pF at most), the insertion delay from the pin as the
+       Liberty views state it, the arrival with the SDC's driving cell and the
+       pin buffer's own delay, at each corner, one session a corner. It fails
+       where a view's insertion delay differs from the layout's by over 1 ps,
+       where the delay from the pin exceeds release 1.0's by more than the pin
+       buffer's delay, and where the figures with the driving cell do not fall
+       below 1.0's (``tests/cases/clock_pins_1.0.txt``).
 
 The flow's own floorplan check (``flow/check_floorplan.py``, in ``make ci``)
 holds a placed database to the outline, SRAM rows and halos, pin edges and
@@ -280,13 +298,34 @@ Each script was seen to fail once on a broken input: a copy of the RTL without
 the ``tor_tx_valid`` reset (four-state), two swapped scan connections and a
 cut one (scan shift), and one gate changed in the sky130 netlist (netlist
 compare).
+The spare distance check failed on the release 1.0 layout, which has no
+spares, on a copy with one cluster short of its multiplexer and on one with a
+single cluster left (worst register 1,830 um away). The current density check
+failed on a copy of the technology LEF with the Metal1 limit lowered from 1 to
+0.2 mA/um (worst ratio 1.379), and also on a missing limit, a limit it cannot
+read, two corrupted lines of the current file and an empty folder. The clock
+pin check failed on the release 1.0 layout judged against its own figures
+(42 figures: a pin load of 0.340 pF, and no fall of the figures with the
+driving cell, run 023), and on the first release 1.1 layout, whose ``pclk``
+insertion delay from the pin grew by 0.113 ns behind a pin buffer of
+0.086 ns (run 024).
+
+Spare flip-flops are on no chain. The three chain checks, the end of the
+stitching in ``flow/place.tcl``, ``flow/check_floorplan.py`` and
+``tests/scan_chains.tcl``, pass over them by their ``spare_`` names. Each
+failed on a copy of the database with one functional flip-flop
+(``apb_regs.acknowledge_sync.data_out_reg``) taken off chain 8, and the last
+two also fail on a spare spliced into a chain.
 
 The scan shift trace also requires every flip-flop's ``SCE`` to reach the
-``scan_en`` port through at most 32 buffers. Sign-off holds ``scan_en`` and
-``test_mode`` constant in both modes, so this bound is the only check on
-their trees. It failed on the layout of run 013, where timing-driven
-placement had left ``scan_en`` behind 110 buffers in series, and it passes
-at 13 since the test nets are kept out of repair during global placement.
+``scan_en`` port through at most 32 buffers and delay cells. It failed on
+the layout of run 013, where timing-driven placement had left ``scan_en``
+behind 110 buffers in series, and it passes since the test nets are kept out
+of repair during global placement. Since release 1.1 the shift SDC times
+``scan_en`` against both clocks, so sign-off's slack check covers its setup
+and hold at every scan enable pin and clock-gate test enable. ``test_mode``
+is still held by case analysis in both modes, and its tree is bounded by
+this trace alone.
 
 The kit's sky130 flip-flop and latch primitives update in place under
 Verilator 5.046, so a chain of flops shifts through in one edge. The netlist
@@ -361,8 +400,12 @@ either. Besides the netlist comparison above, ``make timing_sky130`` gives our
 own estimate of the netlist at the slow corner with ideal clocks and no
 wires, and fails on an unmapped cell, an unread library or any warning of
 the timing session. In run 010 every data path met 85 MHz with 4.17 ns to
-spare. The only failures were recovery checks on the core reset net, which
-synthesis leaves unbuffered (setup WNS -11.37 ns on its 443 loads).
+spare, and the recovery checks on the core reset net, which synthesis leaves
+unbuffered, failed (-11.37 ns on its 443 loads). Since run 021 the estimate
+first buffers every net to a fanout of 8 in an OpenROAD session of its own,
+as a layout would, and leaves the netlist file and the committed SDC as they
+are. Data paths then meet with 3.513 ns to spare, reset recovery with
+7.912 ns and removal with 0.266 ns (runs/021-sky130-estimate.rst).
 
 Not covered
 -----------

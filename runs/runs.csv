@@ -27,3 +27,8 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 018-release-signoff,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,0,56.1% of 2.66 mm2,"make -j3 signoff SIGNOFF_FLAGS=--release on run 017's build: SIGNOFF PASS diopside (31 passed; n/a frozen, levels, faults); own checks pass; DRC without the kit's extra rules (release over 10,000 cells); IR 0.157%; 125.5 mW"
 019-release-clean-checkout,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,0,56.1% of 2.66 mm2,"fresh clone of the release commit, empty build, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed); own checks pass; layout byte for byte that of run 017; 1 h 26 min; peak process 4.4 GB"
 020-drc-extra-rules,2026-12-21,ee1722a,final,,,,,0,,"signoff run --only drc of the release layout (run 017/018 build): all 862 KLayout rules with the kit's extra ones, 0 markers, 5,163 s; density not run"
+021-sky130-estimate,2026-12-21,uncommitted,synth,3.513,0.000,0.039,,,,"make timing_sky130 with the OpenROAD buffering session: 1,794 buffers in 1,370 nets; data paths +3.513 ns, reset recovery +7.912 ns, removal +0.266 ns; before buffering -11.368 ns on the core reset net (run 010's figure)"
+022-scan-enable-shift,2026-12-21,uncommitted,final,,,-1.342,,,,"signoff --only timing,crossings on the release 1.0 layout with scan_en timed in shift: three attempts; kept the first (register-to-register clock-to-clock bounds), whose shift hold missed by 1.342 ns at slow on pclk launches into clk registers; mended by a delay line in the layout"
+023-release-1.0-rebuilt,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,,56.1% of 2.66 mm2,"fresh clone of ee1722a, empty build, make views timing (61 min): final.odb MD5 equal to release 1.0's; clock pin figures written to tests/cases/clock_pins_1.0.txt; port_slack.tcl gives the 1.0 port table exactly"
+024-first-1.1-layout,2026-12-21,uncommitted,final,0.192,0.000,0.018,0,,56.7% of 2.66 mm2,"release 1.1 flow from an empty build: 64 spare clusters; sign-off stopped before drc ended, every check that had run passed, shift hold included; clock_pins failed on pclk (+0.113 ns from the pin against a 0.086 ns buffer)"
+025-release-1.1-layout,2026-12-21,0a29822,final,0.212,0.000,0.019,0,0,56.7% of 2.66 mm2,"run 024's build continued from the clock tree with the pclk root moved to its pin; --record of 8 checks; signoff --release in the build: SIGNOFF PASS diopside (31 passed; n/a frozen, levels, faults); every own check passes; clock pins 0.021/0.022 pF; spares 1,088, worst register 142.2 um; current density 0.258; IR 0.125%; 123.2 mW"

@@ -12,42 +12,79 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ## Status
 
-The IHP block is **signed off as release 1.0** from a clean checkout:
-`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` in a fresh clone
-of commit ee1722a (tag `v1.0`) with an empty build folder (run 019, 1 hour
-26 minutes) gave SIGNOFF PASS for `signoff/diopside.toml` with the release
-bars applied (31 passed; not applicable: frozen, levels, faults), and every
-own check of `make signoff` passed, the strict antenna probe among them. Its
-layout is byte for byte that of runs 017 and 018. In release mode sign-off
-ran the kit's main DRC deck (590 rules, 0 markers) and left out the kit's
-extra rules, which it does not run on a release of over 10,000 cells. A
-separate `signoff run --only drc` of the same layout (run 020, 5,163 s) ran
-all 862 rules, the extra ones included, with 0 markers.
+Release 1.1 of the IHP block adds spare cells in the base layers, a buffer at
+each clock pin, `scan_en` timed by sign-off in shift mode, an own check of
+the supply grid's current density and a buffered timing estimate of the
+sky130 reference to release 1.0. Run 025 built its layout with the flow of
+commit 0a29822 and gave SIGNOFF PASS for `signoff/diopside.toml` with the
+release bars (`signoff run --release`) in its build, and every own check of
+`make signoff` passed. Release 1.1 is the commit tagged `v1.1`, which is tagged only once `make -j3 signoff SIGNOFF_FLAGS=--release` has passed in a fresh clone of it with an empty build folder; the release section below names that run.
 
-How the release layout came about:
-Run 014 was `make -j3 signoff SIGNOFF_FLAGS="--record --release"
-SIGNOFF_THREADS=6` from a fresh clone of commit ed0614d with an empty build
-folder. It built both kits and the IHP layout through the first routed ECO
-round and stopped in the second round on a resizer error (RSZ-0074). Three
-fixes to the routed ECO followed (commits 4de9cf4, dd82621 and 7e4e56a,
-runs/014-clean-signoff.rst), and each time the same `make` command continued
-in the same build. make kept synthesis to detailed routing, whose inputs did
-not change in content, and rebuilt the two ECO rounds, the GDS, the views,
-sign-off and the own checks. Run 017 is that continuation at 7e4e56a. Its
-layout and own checks passed, and its sign-off stopped at once, because
-`signoff` takes `--record` and `--release` only in separate runs. A
-`--record` run of the checks that write runs/signoff.csv followed, and the
-record was committed as ee1722a, which changes no flow file. Run 018 is
-`make -j3 signoff SIGNOFF_FLAGS=--release` at ee1722a in the same build.
-Run 019 then repeated it all in one uninterrupted run from a fresh clone of
-ee1722a.
+Release 1.0 (commit ee1722a, tag `v1.0`) stays buildable from its commit:
+run 023 rebuilt it from a fresh clone with an empty build folder, and its
+final database has the MD5 sum of the signed-off one.
 
 The sky130 reference is synthesized only. Its sign-off runs the checks that
 need no layout (lock, design, bench, coverage, mutants, size, goals and the
 early check), and its own timing estimate comes from `make timing_sky130`. A
 full sign-off of the reference needs a routed database, so that level has no
-SIGNOFF PASS of its own. CI (`.ci/run`, which calls `make ci`) passed in a
-fresh clone of 81ca66e, the commit after the release, with an empty HOME.
+SIGNOFF PASS of its own. CI (`.ci/run`, which calls `make ci`) passed for release 1.0 in a fresh clone of 81ca66e with an empty HOME; the release section names the CI run of release 1.1.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`: the flow of 0a29822, its layout's record (runs/signoff.csv, views/spares.csv) and the documents. The release adds, against release 1.0:
+
+- Spare cells: 64 clusters of two `sg13g2_sdfrbpq_1` and one each of
+  `nand2_1`, `nor2_1`, `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1`, `xnor2_1`,
+  `inv_1`, `inv_4`, `buf_4` and `buf_8`, inputs tied low by four `tielo` a
+  cluster, outputs open, placed after global placement so that every
+  register has a complete cluster within 150 um (doc/plan.rst, Spare cells).
+  `tests/spare_distance.py` holds that bound on the final database, and
+  `views/spares.csv` lists every spare, held to the layout by sign-off's
+  rebuilt check.
+- Clock pins: a `sg13g2_buf_16` beside the `clk` pin drives the trunk to the
+  tree's two roots, and the `pclk` tree's single root sits at its pin, so
+  each pin's load is one buffer input and 30 um of wire.
+  `tests/clock_pins.tcl` judges the load and the insertion delay against
+  release 1.0's figures (`tests/cases/clock_pins_1.0.txt`, run 023).
+- `scan_en` in shift: the shift SDC times it against both clocks with 10 ns
+  outside the block in place of the case analysis, and a delay line of four
+  `sg13g2_dlygate4sd3_1` behind its port buffer holds it back for hold on
+  the launches against `pclk` (run 022). The reset crossings are judged in
+  func, and shift has entries of its own for the resets that bypass their
+  synchronizers in test mode.
+- Grid current density: `tests/current_density.py` in `make signoff`
+  (`make signoff-density`).
+- The sky130 reference's timing estimate buffers high-fanout nets in an
+  OpenROAD session of its own (run 021).
+
+| figure | release 1.0 (runs 017 to 019, 023) | release 1.1 (run 025) |
+|---|---|---|
+| setup WNS at slow, func (sign-off) | +0.192 ns | +0.212 ns |
+| setup at slow, shift (sign-off) | +3.940 ns (recovery from `rst_n`) | +3.589 ns recovery, +4.698 ns setup |
+| hold WNS at fast, both modes (sign-off) | +0.031 ns | +0.019 ns |
+| `scan_en` in shift | not timed (case analysis) | setup +21.576 ns at slow, hold +0.377 ns at fast (flow/reports/scan_enable_slack.tcl; judged by sign-off's slack check) |
+| core-domain skew, own measure, slow / fast | 0.483 / 0.196 ns | 0.462 / 0.205 ns |
+| sign-off's clock_skew | 0.309 ns | 0.348 ns |
+| `clk` insertion from the pin, views, slow / typ / fast | 2.127-2.587 / 1.377-1.660 / 0.960-1.147 ns | 2.200-2.640 / 1.411-1.701 / 0.979-1.174 ns (pin buffer 0.100 / 0.060 / 0.041 ns) |
+| `pclk` insertion from the pin, views, slow / typ / fast | 0.438-0.445 / 0.280-0.284 / 0.194-0.198 ns | 0.450-0.460 / 0.286-0.294 / 0.197-0.204 ns (pin buffer 0.085 / 0.055 / 0.039 ns) |
+| `clk` mean insertion with the SDC's driving cell, slow / typ / fast | 3.330 / 2.051 / 1.338 ns | 2.578 / 1.654 / 1.139 ns |
+| clock pin load at slow, `clk` / `pclk` | 0.340 / 0.035 pF | 0.021 / 0.022 pF |
+| power on the workload | 125.5 mW | 123.2 mW |
+| static IR drop, VDD / VSS | 0.157% / 0.128% | 0.125% / 0.120% |
+| grid current density, worst ratio to the DC limit | not checked | 0.258 (VSS, Metal1 cell pin) |
+| placed cells (sign-off's layout check) | 42,854 | 43,892 (1,088 spares included) |
+| spare cells | none | 1,088 (832 gates and flip-flops, 256 ties; 3.0% of the logic cells) |
+| utilization, routed | 56.1% | 56.7% |
+| wire | 2.78 m | 2.79 m |
+
+Not signed off or not checked in release 1.1: the items under "Open and not
+covered" below. To rebuild either release, check out its tag in a fresh
+clone and run the same command:
+
+    git checkout v1.1                           # or v1.0
+    ln -sfn /var/cache/diopside-build build     # any empty folder
+    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
 ## Release 1.0
 
@@ -63,33 +100,37 @@ GDS and timing views are rebuilt, not committed:
     ln -sfn /var/cache/diopside-build build     # any empty folder
     make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
-Not signed off or not checked in the release: the items under "Open and not
-covered" below.
+Not signed off or not checked in release 1.0: the items under "Open and not
+covered" in that release's README (`git show v1.0:README.md`), among them
+`scan_en` untimed by sign-off and the grid's current density unchecked,
+which release 1.1 mends.
 
 ## Figures
 
-Every figure below comes from the release layout, which run 017 built at
-commit 7e4e56a, run 018 signed off at ee1722a in the same build, and run 019
-rebuilt and signed off from a clean checkout of ee1722a with equal figures. Each row
-names the run whose report gave it, and where both ran the check they gave
-the same figure. runs/runs.csv lists every run, and runs/NNN-*.rst records
-the decisive ones.
+Every figure below comes from the release 1.1 layout, which run 025 built
+with the flow of commit 0a29822 and signed off in its build. Each row names
+the run whose report gave it. runs/runs.csv lists every run, and
+runs/NNN-*.rst records the decisive ones. The release 1.0 figures are in the
+table of the release 1.1 section above and in doc/integration.rst.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.192 ns (func), +3.940 ns (shift, a recovery path from `rst_n`) | 018 (sign-off) |
-| hold met at slow and fast, 50 ps uncertainty | +0.031 ns fast, +0.127 ns slow, both modes | 018 (sign-off) |
-| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.483 ns at slow and 0.196 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.309 ns, clock slew 67 ps (run 018) | 017, 018 |
-| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 42,854 placed cells | 017, 018 |
-| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.1% routed | 017, 018 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.78 m of wire | 017, 018 |
-| static IR drop 3% or less per rail | 0.157% (1.89 mV) on VDD and 0.128% on VSS at 125.5 mW on the workload (fed at the TopMetal1 block pins) | 017, 018 |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 018 (bench) |
-| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check, run 018); the worst slew is 0.565 ns against 0.595 ns on an SRAM data pin | 017, 018 |
-| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 018) and from all 862 rules with the extra ones (run 020, `--only drc`); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 018) | 018, 020 |
-| antenna, stricter than the kit's deck | 0 markers; 2 gates accepted at ratio 211.8 (up to 220 against the limit of 200 is accepted) | 017, 018 (tests/antenna_strict.sh) |
-| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 017, 018 (tests/netlist_compare.sh) |
-| sky130 reference timing (own figure) | synthesis estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires: every data path meets with 4.17 ns to spare; setup WNS -11.37 ns on the 443 recovery checks of the core reset net, which synthesis leaves unbuffered; hold +0.04 ns | 010 (make timing_sky130, commit 8eff830) |
+| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.212 ns (func); shift +4.698 ns setup and +3.589 ns recovery, `scan_en` included | 025 (sign-off) |
+| hold met at slow and fast, 50 ps uncertainty | +0.019 ns fast, +0.120 ns slow, both modes | 025 (sign-off) |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.462 ns at slow and 0.205 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.348 ns, clock slew 131 ps (limit 150 ps) | 025 |
+| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 43,892 placed cells, 1,088 of them spares | 025 |
+| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.7% routed | 025 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.79 m of wire | 025 |
+| static IR drop 3% or less per rail | 0.125% (1.49 mV) on VDD and 0.120% on VSS at 123.2 mW on the workload (fed at the TopMetal1 block pins) | 025 (sign-off) |
+| grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin); rails 0.190, vias 0.048 at most | 025 (tests/current_density.py) |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 025 (bench) |
+| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check) | 025 |
+| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 025); the kit's extra rules were left out, as sign-off does for a release of over 10,000 cells (on the release 1.0 layout all 862 rules gave 0 markers, run 020); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 025) | 025 |
+| antenna, stricter than the kit's deck | 0 markers; 2 gates accepted at ratio 200.2 (up to 220 against the limit of 200 is accepted) | 025 (tests/antenna_strict.sh) |
+| spare cells within reach of every register (own bound 150 um) | 64 complete clusters; worst register 142.2 um from one | 025 (tests/spare_distance.py) |
+| clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 025 (tests/clock_pins.tcl) |
+| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 025 (tests/netlist_compare.sh) |
+| sky130 reference timing (own figure) | estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires, after buffering every net to a fanout of 8 (1,794 buffers in 1,370 nets; the core reset's 443 loads behind 81 buffers, 7 deep): data paths +3.513 ns, reset recovery +7.912 ns, removal +0.266 ns, hold +0.039 ns. Before buffering the data paths met with 4.17 ns and the core reset's recovery missed by 11.37 ns | 021 (make timing_sky130) |
 
 Cell counts, each with its source:
 
@@ -98,18 +139,20 @@ Cell counts, each with its source:
 | `synth_cells` | 29,054 | every standard cell of the synthesized netlist `build/diopside/synth.v` (29,062 instances less the 8 SRAMs); sign-off's size check, recorded in runs/signoff.csv |
 | `logic_cells` | 27,338 | the same netlist with its 1,679 buffers and 37 tie cells aside; sign-off's size check, the figure held against "about 32,000 cells" |
 | own synthesis report | 27,338 logic, 1,649 buffers, 37 ties, 8 SRAMs | `reports/synth_cells.txt`, counted on the hierarchical netlist before flattening, so its buffers differ by 30 |
-| `placed_cells` | 42,854 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties and antenna diodes included); sign-off's layout check |
+| `placed_cells` | 43,892 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties, antenna diodes and spares included); sign-off's layout check |
+| spare cells | 1,088 | 832 gates and flip-flops (3.0% of the logic cells) and 256 tie-low cells, all named `spare_*`, in 64 clusters; counted in the final database by `tests/spare_distance.py` and listed in `views/spares.csv`; part of `placed_cells`, none of the others |
 
 The synthesized netlist is the same file in every run since a8e711b, so the
-first three rows hold for runs 008 to 019.
+first three rows hold for runs 008 to 025.
 
-Estimates against extraction at the slow corner (runs 009, 012 and 014):
+Estimates against extraction at the slow corner (runs 009, 012 and 014, and
+run 025 for release 1.1):
 
-| figure | target | run 007 (before) | runs 014, 017 and 019 |
-|---|---|---|---|
-| extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) |
-| nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second |
-| worst 200 endpoints: global-route slack within 0.15 ns of extracted | all 200 | 66 (run 009) | 67; median gap -0.171 ns, largest -0.378 ns (global route pessimistic) |
+| figure | target | run 007 (before) | runs 014, 017 and 019 (1.0) | run 025 (1.1) |
+|---|---|---|---|---|
+| extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) | +0.212 ns (hold +0.003 ns at fast) |
+| nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second | 27 in the first round (hold), none in the second |
+| worst 200 endpoints: global-route slack within 0.15 ns of extracted | all 200 | 66 (run 009) | 67; median gap -0.171 ns, largest -0.378 ns (global route pessimistic) | not measured (`make correlate` not run) |
 
 The last figure was missed in three attempts (runs 009, 012): fitted layer
 resistance and capacitance, timing-driven placement, and a global-route
@@ -123,11 +166,12 @@ average, which a global route cannot see.
 Open:
 
 - Global-route slack of the worst 200 endpoints is within 0.15 ns of the
-  extracted slack for 67 of them, not all (three attempts, runs 009 and 012).
+  extracted slack for 67 of them, not all (three attempts, runs 009 and 012,
+  on the release 1.0 flow). The release 1.1 layout was not measured.
 - The sky130 reference has no layout, so it has no SIGNOFF PASS of its own
   and only the checks that need no layout ran on it. Its own timing
-  estimate leaves out wires, the clock tree and the reset buffering, and its
-  SRAM has only a typical view.
+  estimate leaves out wires and the clock tree, buffers on a placement made
+  for the estimate alone, and its SRAM has only a typical view.
 - In the third estimate attempt, `make correlate` and the ECO's own report
   read the same SPEF differently on one ECC path into
   `apb_regs.corrected_count[5]` (+4.849 against +0.089 ns). The cause was not
@@ -140,17 +184,22 @@ power (activity from a simulation without delays), equivalence with
 memory-port check outputs (`mem_wcheck[1]`, `mem_wcheck[3]`) that the rtl
 check compared on 20,000 random cycles without a proof. One control mutant
 survives (96, the `fma_kind` register without reset), which is equivalent
-and is kept in the draw.
+and is kept in the draw. The crossing entries for the resets in shift
+(scheme "other") are listed with their reason and not verified by sign-off.
 
 Not checked by sign-off, and covered only by the project's own checks or not
-at all: `scan_en` and `test_mode` are held by case analysis in both modes,
-so their buffer trees are never timed. The scan shift check bounds their
-depth (it traces at most 32 buffers, and failed on a 110-deep `scan_en`
-string in run 013), but sign-off does not compute the time for `scan_en` to
-settle before capture (5.1 ns at slow to the last of its 13 buffer levels in
-an own session, doc/integration.rst). The Liberty models leave out the clock driver, the derates
-and the clock uncertainty, so their arcs read 0.14 to 0.56 ns below flat
-timing (run 011). No shift-mode timing model is written.
+at all: `test_mode` is held by case analysis in both modes, so its buffer
+tree is never timed; the scan shift check bounds its depth (at most 32
+buffers, failed on a 110-deep `scan_en` string in run 013). The grid's
+current density is an own check only (`tests/current_density.py`): it judges
+the DC limits of the technology LEF for `VDD` and `VSS` at the workload, and
+leaves out the SRAMs' own supply pins, signal and clock nets, AC, peak and
+RMS limits, and temperature (the kit gives the limits for 105 C, the slow
+corner is 125 C). The spare cells have never been used in a fix, so no
+metal-only ECO has been tried on the layout. The Liberty models leave out
+the clock driver, the derates and the clock uncertainty, so their arcs read
+0.14 to 0.56 ns below flat timing (run 011, release 1.0). No shift-mode
+timing model is written.
 
 RTL freeze: the RTL of commit a8e711b is frozen. The outline is die
 3417.12 x 854.28 um (2,919,177 um2), core 3356.64 x 793.80 um
@@ -166,7 +215,7 @@ RTL freeze: the RTL of commit a8e711b is frozen. The outline is die
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
 | doc/verification.rst | the testbench, its runs, the own checks and what is not covered |
 | runs/ | run table (runs.csv), sign-off's recorded figures (signoff.csv) and a record of each run that decided something |
-| views/ | the pin order of the south, north and west edges, generated from the final layout and held to it by sign-off |
+| views/ | the pin order of the south, north and west edges and the list of spare cells, generated from the final layout and held to it by sign-off |
 
 ## Hand-off
 
@@ -176,9 +225,10 @@ supplies `diopside_power.v`), the SDC of each mode (`diopside_func.sdc`,
 models at the slow, typical and fast corners (each written in a session of
 its own), SPEF at each corner and the pin order along each edge
 (`pins_south.csv` for the memory controller, `pins_north.csv` for the link
-block, `pins_west.csv` for the sequencer, APB and test). The pin order files
-are committed in `views/`, and sign-off's rebuilt check fails if a new layout
-moves a pin. `make gds` leaves `build/diopside/final.gds` and `final.odb`.
+block, `pins_west.csv` for the sequencer, APB and test), and the spare cells
+with their cell and origin (`spares.csv`, for a metal-only fix). These four
+files are committed in `views/`, and sign-off's rebuilt check fails if a new
+layout moves a pin or a spare. `make gds` leaves `build/diopside/final.gds` and `final.odb`.
 The sky130 reference netlist is `build/diopside_sky130/synth.v`, compared with
 the IHP netlist cycle by cycle by `tests/netlist_compare.sh`.
 
@@ -192,7 +242,7 @@ the IHP netlist cycle by cycle by `tests/netlist_compare.sh`.
 | tests/ | case generator, generated cases (tests/cases) and the own checks |
 | flow/ | Yosys and OpenROAD scripts, one per stage, constraints by mode, settings by stage, wire estimates (flow/rc.tcl) |
 | signoff/ | sign-off configurations, the specification's limits and the open items (pending) |
-| views/ | committed hand-off views (pin order) |
+| views/ | committed hand-off views (pin order, spare cells) |
 | designs/ | design descriptions for both levels |
 
 ## Tools
@@ -209,8 +259,9 @@ the kits is copied into the repository.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement with the floorplan check, early sign-off of both levels, and the short own checks (`.ci/run` calls it) |
 | `make cts`, `make route`, `make gds`, `make views` | the IHP flow up to that stage; each stage is redone when the content of its inputs changes |
-| `make synth_sky130`, `make timing_sky130` | the sky130 reference synthesis, and its own timing estimate at the slow corner without wires |
-| `make signoff` | rebuilds both levels to GDS and views, runs `signoff` on each and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (in a run of its own) |
+| `make synth_sky130`, `make timing_sky130` | the sky130 reference synthesis, and its own timing estimate at the slow corner without wires, after buffering high-fanout nets |
+| `make signoff` | rebuilds both levels to GDS and views, runs `signoff` on each, the own checks (`signoff-own`: skew, clock pins, scan shift, spare distance, strict antenna, netlist compare, four-state, receive depths) and the current density check (`signoff-density`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (in a run of its own) |
+| `make signoff-density` | the current density check on sign-off's IR currents (after `signoff-ihp`) |
 | `make correlate` | placement and global-route estimates against extraction on a routed database (`CORRELATE_ODB`) |
 
 `build/` holds every result and is not committed. A clean checkout needs
