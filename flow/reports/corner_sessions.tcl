@@ -32,8 +32,18 @@ proc corner_sessions {name corners script} {
     }
 }
 
-# The libraries of a corner, as flow/settings.mk gives them
-proc corner_libraries {root corner} {
-    return [exec make -s --no-print-directory -C $root -f flow/settings.mk \
-        --eval "show: ; @echo \$([string toupper $corner]_LIBS)" show]
+# A final layout at one corner: the corner's libraries as flow/settings.mk gives them, the database, an SDC
+# with the propagated clock tree and the corner's SPEF
+proc load_layout {root layout corner sdc} {
+    cd $root
+    source flow/corners.tcl
+    foreach lib [exec make -s --no-print-directory -f flow/settings.mk \
+            --eval "show: ; @echo \$([string toupper $corner]_LIBS)" show] {
+        read_liberty $lib
+    }
+    read_db $layout/final.odb
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    read_parasitics $layout/parasitics/$corner.spef
 }

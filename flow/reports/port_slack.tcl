@@ -19,16 +19,7 @@ set groups {
 }
 
 proc session {layout corner} {
-    cd $::root
-    source flow/corners.tcl
-    foreach lib [corner_libraries $::root $corner] {
-        read_liberty $lib
-    }
-    read_db $layout/final.odb
-    set ::clock_tree_built 1
-    read_sdc flow/diopside.sdc
-    set_propagated_clock [all_clocks]
-    read_parasitics $layout/parasitics/$corner.spef
+    load_layout $::root $layout $corner flow/diopside.sdc
     foreach {name direction patterns} $::groups {
         set ports [get_ports $patterns]
         if {[llength $ports] == 0} {

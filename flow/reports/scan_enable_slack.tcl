@@ -8,16 +8,7 @@ set root [file dirname [file dirname [file dirname [file normalize [info script]
 source $root/flow/reports/corner_sessions.tcl
 
 proc session {layout corner} {
-    cd $::root
-    source flow/corners.tcl
-    foreach lib [corner_libraries $::root $corner] {
-        read_liberty $lib
-    }
-    read_db $layout/final.odb
-    set ::clock_tree_built 1
-    read_sdc flow/diopside_shift.sdc
-    set_propagated_clock [all_clocks]
-    read_parasitics $layout/parasitics/$corner.spef
+    load_layout $::root $layout $corner flow/diopside_shift.sdc
 
     set gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == SCE"]
     set classes [list clk_flops [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "lib_pin_name == SCE"] \
