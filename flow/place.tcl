@@ -353,6 +353,18 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spare cells keep their legal places from here on, so that views/spares.csv follows from placement alone.
+# Later legalisation moved some of them by a few um, and the mirroring above settles one flip-flop one way
+# or the other from run to run (runs 024 and 026), so without this the list changed with it.
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares
+    }
+}
+puts "Spare cells: $spares held in place"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
