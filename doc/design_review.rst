@@ -186,7 +186,7 @@ in it. Each was fixed before the release layout was built.
      - ``tests/spare_distance.py`` in ``make signoff`` (failed on the 1.0
        layout, which has no spares), sign-off's ``rebuilt`` on
        ``views/spares.csv``
-     - passed (run 025): 64 clusters, worst register 142.2 um from a complete cluster; ``rebuilt`` passes
+     - passed (run 028): 64 clusters, worst register 140.6 um from a complete cluster; ``rebuilt`` passes
    * - 1.1-2
      - The ``clk`` pin's net ran 1.56 mm to the tree's root with nothing on
        it, a load of 0.340 pF, so the block's insertion delay depended on
@@ -196,8 +196,8 @@ in it. Each was fixed before the release layout was built.
        one before the ``clk`` trunk, and the ``pclk`` tree's single root moved
        to its pin.
      - ``tests/clock_pins.tcl`` in ``make signoff`` against the 1.0 layout's
-       figures (runs 023 and 025), ``tests/check_skew.py``
-     - passed (run 025): pin loads 0.021 and 0.022 pF at slow; ``clk`` from the pin +0.073 and +0.053 ns against the buffer's 0.100 ns; skew 0.462 ns. Failed first on ``pclk`` (run 024)
+       figures (runs 023 and 028), ``tests/check_skew.py``
+     - passed (run 028): pin loads 0.021 and 0.022 pF at slow; ``clk`` from the pin +0.074 and +0.054 ns against the buffer's 0.100 ns; skew 0.462 ns. Failed first on ``pclk`` (run 024)
    * - 1.1-3
      - Both SDCs held ``scan_en`` by case analysis, so no sign-off check
        timed its tree, and its settle time came from a separate session.
@@ -205,8 +205,8 @@ in it. Each was fixed before the release layout was built.
      - The shift SDC times ``scan_en`` as an input against each clock with
        the shift budget. A delay line behind its port buffer mends the hold
        on cross-clock launches (run 022).
-     - sign-off's slack check in shift at every corner (runs 022 and 025)
-     - passed (run 025): worst ``scan_en`` hold +0.377 ns at fast, setup +21.576 ns at slow
+     - sign-off's slack check in shift at every corner (runs 022 and 028)
+     - passed (run 028): worst ``scan_en`` hold +0.386 ns at fast, setup +21.518 ns at slow
    * - 1.1-4
      - The grid's current density was not checked, and sign-off judges only
        the static drop.
@@ -215,7 +215,7 @@ in it. Each was fixed before the release layout was built.
        technology LEF's DC limits, per layer and via layer.
      - ``tests/current_density.py`` in ``make signoff`` (failed on a planted
        lower Metal1 limit)
-     - passed (run 025): worst ratio 0.258, a VSS Metal1 cell pin; rails 0.190, vias 0.048
+     - passed (run 028): worst ratio 0.258, a VSS Metal1 cell pin; rails 0.193, vias 0.048
    * - 1.1-5
      - The reference's timing estimate read -11.37 ns, all on recovery
        checks of an unbuffered core reset net, which reads as a miss of the
@@ -232,8 +232,8 @@ in it. Each was fixed before the release layout was built.
      - serious
      - The reset entries under ``[[crossing]]`` name ``func``, and shift has
        an entry of its own for each bypassed reset, with its reason.
-     - sign-off's crossings check in both modes (runs 022 and 025)
-     - passed (run 025): crossings 13 of 13 in both modes
+     - sign-off's crossings check in both modes (runs 022 and 028)
+     - passed (run 028): crossings 13 of 13 in both modes
    * - R16
      - ``scan_en`` loads chains and clock gates in both domains, so a delay
        against one clock makes its other loads a crossing, judged by the
@@ -244,8 +244,8 @@ in it. Each was fixed before the release layout was built.
        showed that the launches against ``pclk`` then miss hold at the
        ``clk`` registers by up to 1.34 ns, which the delay line mends.
      - sign-off's slack check in shift, setup and hold at the scan enable
-       pins of both domains and the clock-gate test enables (run 025)
-     - passed (run 025): hold +1.323, +0.690 and +0.377 ns at slow, typ and fast; first attempt failed hold by 1.342 ns (run 022)
+       pins of both domains and the clock-gate test enables (run 028)
+     - passed (run 028): hold +1.335, +0.698 and +0.386 ns at slow, typ and fast; first attempt failed hold by 1.342 ns (run 022)
    * - R17
      - A dont_touch flip-flop stops the tree builder, and the stitching step
        and the CI floorplan check stop on any flip-flop off a chain.
@@ -255,7 +255,7 @@ in it. Each was fixed before the release layout was built.
      - each chain check (``flow/place.tcl``, ``flow/check_floorplan.py``,
        ``tests/scan_chains.tcl``) failed on one functional flip-flop taken
        off its chain, and passes with the spares
-     - passed (run 025): 5,668 flip-flops on the chains, the 128 spares on none
+     - passed (run 028): 5,668 flip-flops on the chains, the 128 spares on none
    * - R18
      - The 1.0 insertion delay counts the SDC's driving cell, whose 0.78 to
        0.86 ns at slow falls with the pin's load, so about 0.6 ns of new
@@ -264,8 +264,8 @@ in it. Each was fixed before the release layout was built.
      - The insertion delay from the pin, as the Liberty views state it, may
        exceed 1.0's by no more than the pin buffer's own delay, and the
        figure with the driving cell must fall.
-     - ``tests/clock_pins.tcl`` and the views, old and new (run 025)
-     - passed at every corner (run 025); the first layout failed on ``pclk`` (run 024)
+     - ``tests/clock_pins.tcl`` and the views, old and new (run 028)
+     - passed at every corner (run 028); the first layout failed on ``pclk`` (run 024)
    * - R19
      - An ideal reset net in the reference's estimate breaks sign-off's sdc
        check, whose early run reads the same SDC, and the standalone timer

@@ -5,21 +5,19 @@ Diopside is delivered as a flat hard block of 3417.12 x 854.28 um with eight
 RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs inside. The memory controller sits
 below it, the link block above it, and the sequencer, APB master and test
 controller to its west. The east edge has no pins. This document describes
-the release 1.1 layout, which run 025 built with the flow of commit 0a29822
-and signed off in its build with the release bars (``signoff run
---release``). The release itself is signed off from a clean checkout of the
-release commit (tag ``v1.1``), and the README's release section names that
-run. Release 1.1 adds spare cells, a buffer
+the release 1.1 layout, which run 028 built from a clean checkout of the
+release commit a71d24b (tag ``v1.1``) and signed off with the release bars
+(``make -j3 signoff SIGNOFF_FLAGS=--release``). Release 1.1 adds spare cells, a buffer
 at each clock pin, ``scan_en`` timed in shift and a check of the grid's
 current density to release 1.0 (commit ee1722a, tag ``v1.0``), whose figures
 are given beside the new ones where they changed. Unless a table says
-otherwise, every figure comes from run 025. Ports, cycles and registers are
+otherwise, every figure comes from run 028. Ports, cycles and registers are
 specified in doc/interface.rst and are not repeated here.
 
 Abstract
 --------
 
-.. table:: Outline and layers (run 025, from final.odb, final.gds, the LEF view and sign-off's routing check)
+.. table:: Outline and layers (run 028, from final.odb, final.gds, the LEF view and sign-off's routing check)
 
    ========================  ====================================================
    Item                      Value
@@ -37,7 +35,7 @@ The 30.24 um strip along the east edge holds no metal, so the abstract leaves
 it open. The supply pins are the TopMetal1 stripes, each the full height of
 the block and 2.2 um wide, with VSS and VDD alternating every 37.8 um.
 
-.. table:: Supply pins on TopMetal1 (run 025, from final.odb; the grid is that of release 1.0)
+.. table:: Supply pins on TopMetal1 (run 028, from final.odb; the grid is that of release 1.0)
 
    =====  =======  ======================  ======================
    Net    Stripes  First stripe, x in um   Last stripe, x in um
@@ -60,18 +58,18 @@ Sign-off sets no feed points of its own (``signoff/diopside.toml`` has no
 pin shapes as ideal supplies. The load is the power of the testbench's
 workload run on the routed netlist at the typical corner (1.2 V, 25 C).
 
-.. table:: Static drop at the workload (run 025, sign-off's power and ir checks)
+.. table:: Static drop at the workload (run 028, sign-off's power and ir checks)
 
    ========================  =========================================  ======================================================
    Item                      VDD                                        VSS
    ========================  =========================================  ======================================================
-   Worst drop in the block   1.49 mV (0.125%)                           1.44 mV (0.120%)
-   Where                     ``clktrim_919307`` at (1097.8, 661.2)      ``g_lane[0].fma.result[12]_reg`` at (1534.0, 196.9)
+   Worst drop in the block   1.48 mV (0.123%)                           1.42 mV (0.118%)
+   Where                     ``clktrim_919307`` at (1097.8, 661.2)      ``clkbuf_leaf_9_clk`` at (1716.9, 196.9)
    Limit per rail            36 mV (3%)                                 36 mV (3%)
-   Left for the chip's grid  34.51 mV (2.876%)                          34.56 mV (2.880%)
+   Left for the chip's grid  34.52 mV (2.877%)                          34.58 mV (2.882%)
    ========================  =========================================  ======================================================
 
-In run 025 the block draws 123.2 mW on the workload (release 1.0:
+In run 028 the block draws 123.2 mW on the workload (release 1.0:
 125.5 mW), of which the SRAMs take 55.7 mW, or about 103 mA per rail
 at 1.2 V. Release 1.0 dropped 1.89 mV (0.157%) on VDD and 1.53 mV (0.128%)
 on VSS. The drop of the chip's grid adds to the block's, so the chip keeps
@@ -92,21 +90,21 @@ limit for its layer or cut, times the width or the cut count that the
 database gives at that place. It fails above a ratio of 1, on a layer that
 carries current without a limit, and on any line it cannot read.
 
-.. table:: Worst ratio of current to the DC limit per layer (run 025)
+.. table:: Worst ratio of current to the DC limit per layer (run 028)
 
    ====================  ======  ======================  ======  ======================
    Layer                 VDD     VDD, where              VSS     VSS, where
    ====================  ======  ======================  ======  ======================
-   Metal1 rails          0.189   (1743.9, 200.3)         0.190   (1706.1, 665.3)
-   Metal1 cell pins      0.197   (1128.5, 662.2)         0.258   (1623.9, 430.6)
-   Via1 to Via4          0.041   (1593.6, 434.7)         0.038   (1707.0, 196.6)
+   Metal1 rails          0.193   (1441.7, 192.8)         0.185   (1706.1, 665.3)
+   Metal1 cell pins      0.200   (1601.2, 200.3)         0.258   (1623.9, 430.6)
+   Via1 to Via4          0.040   (1593.6, 434.7)         0.038   (1707.0, 196.6)
    Metal5 straps         0.027   (304.3, 706.4)          0.022   (43.8, 100.2)
    TopVia1               0.048   (2727.6, 707.1)         0.041   (2614.2, 100.2)
    TopMetal1 stripes     0.000   fed along its length    0.000   fed along its length
    ====================  ======  ======================  ======  ======================
 
 The worst is a Metal1 cell pin, where a rail's current enters a cell, at
-0.258 of its limit; the rails themselves reach 0.190 at most, and every
+0.258 of its limit; the rails themselves reach 0.193 at most, and every
 via layer 0.048 at most. Left out: the SRAMs' own supply pins, which are
 the grid's sinks (the Metal4 segments that the solver runs along them are
 listed but not judged, up to 0.114 mA); the signal and clock nets; AC,
@@ -130,7 +128,7 @@ Each pin drives one ``sg13g2_buf_16`` in the core's first sites beside it:
 ``clk`` tree in the middle of the core, and ``clkbuf_pin_pclk``, the root of
 the ``pclk`` tree. In release 1.0 the ``clk`` pin drove that trunk itself.
 
-.. table:: Clock pins, old and new, from the Liberty views and the extracted pin nets (runs 023 and 025, tests/clock_pins.tcl)
+.. table:: Clock pins, old and new, from the Liberty views and the extracted pin nets (runs 023 and 028, tests/clock_pins.tcl)
 
    ====================  ==============  ==============  ==============  ==============
    Corner                ``clk`` pin,    ``clk``, 1.1    ``pclk`` pin,   ``pclk``, 1.1
@@ -145,31 +143,31 @@ The pin capacitance is the views' ``capacitance`` of the pin, which equals
 the extracted capacitance of the pin's net within 1 fF: one buffer input and
 the 30 um from the pin to the core's edge.
 
-.. table:: Insertion delay from the pin in ns, as the Liberty views state it (min_clock_tree_path to max_clock_tree_path; runs 023 and 025)
+.. table:: Insertion delay from the pin in ns, as the Liberty views state it (min_clock_tree_path to max_clock_tree_path; runs 023 and 028)
 
    ====================  ===============  ===============  ==========  ===============  ===============  ==========
    Corner                ``clk``, 1.0     ``clk``, 1.1     pin buffer  ``pclk``, 1.0    ``pclk``, 1.1    pin buffer
    ====================  ===============  ===============  ==========  ===============  ===============  ==========
-   slow (1.08 V, 125 C)  2.127 to 2.587   2.200 to 2.640   0.100       0.438 to 0.445   0.450 to 0.460   0.085
-   typ (1.20 V, 25 C)    1.377 to 1.660   1.411 to 1.701   0.060       0.280 to 0.284   0.286 to 0.294   0.055
-   fast (1.32 V, -40 C)  0.960 to 1.147   0.979 to 1.174   0.041       0.194 to 0.198   0.197 to 0.204   0.039
+   slow (1.08 V, 125 C)  2.127 to 2.587   2.201 to 2.641   0.100       0.438 to 0.445   0.449 to 0.458   0.085
+   typ (1.20 V, 25 C)    1.377 to 1.660   1.412 to 1.687   0.060       0.280 to 0.284   0.286 to 0.293   0.055
+   fast (1.32 V, -40 C)  0.960 to 1.147   0.979 to 1.163   0.041       0.194 to 0.198   0.198 to 0.204   0.039
    ====================  ===============  ===============  ==========  ===============  ===============  ==========
 
 These count from the pin with no input transition and no derate, as the
 views do. The pin buffer's column is its own delay under the same
 conditions. At every corner the new figures exceed release 1.0's by less
-than that delay (for ``clk`` at slow, +0.073 and +0.053 ns against
+than that delay (for ``clk`` at slow, +0.074 and +0.054 ns against
 0.100 ns), so the trunk behind the buffer did not grow.
 
-.. table:: Clock insertion delay in ns with the SDC's driving cell (runs 023 and 025)
+.. table:: Clock insertion delay in ns with the SDC's driving cell (runs 023 and 028)
 
    ====================  ==========  ===============  ==========  ===============  ==========  ===============
    Corner                ``clk``     ``clk``, late    ``clk``     ``clk``, late    ``pclk``    ``pclk``, late
                          mean, 1.0   min to max, 1.0  mean, 1.1   min to max, 1.1  mean, 1.1   min to max, 1.1
    ====================  ==========  ===============  ==========  ===============  ==========  ===============
-   slow (1.08 V, 125 C)  3.330       3.163 to 3.647   2.578       2.407 to 2.870   0.556       0.580 to 0.591
-   typ (1.20 V, 25 C)    2.051       1.938 to 2.235   1.654       1.541 to 1.846   0.351       0.365 to 0.374
-   fast (1.32 V, -40 C)  1.338       1.257 to 1.453   1.139       1.064 to 1.269   0.237       0.246 to 0.253
+   slow (1.08 V, 125 C)  3.330       3.163 to 3.647   2.585       2.408 to 2.870   0.555       0.579 to 0.588
+   typ (1.20 V, 25 C)    2.051       1.938 to 2.235   1.659       1.542 to 1.831   0.350       0.366 to 0.372
+   fast (1.32 V, -40 C)  1.338       1.257 to 1.453   1.142       1.065 to 1.257   0.237       0.247 to 0.253
    ====================  ==========  ===============  ==========  ===============  ==========  ===============
 
 The ``pclk`` figures of release 1.0 were 0.592 (0.618 to 0.624) at slow,
@@ -179,14 +177,14 @@ and the late ranges cover every sink and include the 5% late derate. They
 count from the edge at the input of the SDC's driving cell
 (``sg13g2_buf_2``), which now takes 0.047 to 0.052 ns at slow to reach the
 ``clk`` pin, against 0.78 to 0.86 ns with the 0.340 pF of release 1.0. That
-share falls with the pin's load, and with it 0.75 ns of the ``clk`` mean at
+share falls with the pin's load, and with it 0.74 ns of the ``clk`` mean at
 slow. The ``clk`` ranges at slow and fast equal the run's
 ``final_*_clock_spread.rpt``, and the typical ones come from the same session
 of ``tests/clock_pins.tcl``. The SRAM clock pins are the earliest sinks on
 purpose, since an early SRAM clock helps the read path.
 
 The core-domain spread of the late arrivals, SRAM clock pins included, is
-0.462 ns at slow and 0.205 ns at fast (``tests/check_skew.py``), against
+0.462 ns at slow and 0.192 ns at fast (``tests/check_skew.py``), against
 0.483 and 0.196 ns in release 1.0, and within the 0.6 ns of the
 specification.
 
@@ -201,20 +199,20 @@ neighbors' registers to the block's, taking the insertion delays above at the
 ``clk`` pin. Each side then has its own budget, and the setup uncertainty of
 0.21 ns comes off the block's side.
 
-.. table:: Budget outside the block and worst slack inside, in ns (run 025, flow/reports/port_slack.tcl)
+.. table:: Budget outside the block and worst slack inside, in ns (run 028, flow/reports/port_slack.tcl)
 
    ========================================================  ======  ===========  ==========  ==========
    Ports                                                     Budget  Setup, slow  Hold, slow  Hold, fast
    ========================================================  ======  ===========  ==========  ==========
-   ``mem_rdata``, ``mem_rcheck`` in                          2.5     2.607        0.326       0.057
-   ``mem_wdata``, ``mem_wcheck``, ``mem_wstrb`` out          2.5     3.620        0.381       0.147
-   ``tor_rx_data``, ``tor_rx_valid`` in                      2.9     1.808        0.264       0.044
-   ``tor_tx_ready`` in                                       2.9     0.305        0.743       0.232
-   ``tor_tx_data``, ``tor_tx_valid``, ``tor_rx_ready`` out   2.9     2.447        0.456       0.177
-   ``seq_cw`` in                                             3.6     1.578        0.294       0.038
-   ``seq_flags`` out                                         3.6     1.992        0.431       0.167
-   ``apb_*`` in, ``pclk``                                    8.0     11.215       0.248       0.075
-   ``apb_*`` out, ``pclk``                                   8.0     11.093       0.414       0.141
+   ``mem_rdata``, ``mem_rcheck`` in                          2.5     2.625        0.276       0.039
+   ``mem_wdata``, ``mem_wcheck``, ``mem_wstrb`` out          2.5     3.627        0.386       0.148
+   ``tor_rx_data``, ``tor_rx_valid`` in                      2.9     1.850        0.250       0.039
+   ``tor_tx_ready`` in                                       2.9     0.423        0.740       0.233
+   ``tor_tx_data``, ``tor_tx_valid``, ``tor_rx_ready`` out   2.9     2.466        0.474       0.181
+   ``seq_cw`` in                                             3.6     1.584        0.271       0.025
+   ``seq_flags`` out                                         3.6     1.954        0.444       0.170
+   ``apb_*`` in, ``pclk``                                    8.0     11.217       0.246       0.074
+   ``apb_*`` out, ``pclk``                                   8.0     11.093       0.422       0.144
    ========================================================  ======  ===========  ==========  ==========
 
 ``flow/reports/port_slack.tcl`` takes each group's worst path from the func
@@ -225,25 +223,25 @@ and the minimum is 0 on every port. The scan ports take the memory port's
 2.5 ns in functional mode. ``rst_n`` and ``presetn`` have no budget, since
 their release is synchronized inside.
 
-Take the worst memory input at slow, ``mem_rdata[33]``. The reference
-register's clock arrives 2.765 ns after the edge (late), so the controller's
-2.5 ns end at 5.265 ns. The SDC's driving cell (0.059 ns), a hold delay cell
-(0.820 ns) and the input buffer (0.265 ns with its wire) take the bit on to
-``mem_port.read_data[33]_reg``, which it reaches at 6.409 ns. The next edge
-arrives there at 9.551 ns, and less 0.21 ns of uncertainty and 0.325 ns of
-setup the bit is required at 9.016 ns, which leaves 2.607 ns. Seen from the
+Take the worst memory input at slow, ``mem_rdata[20]``. The reference
+register's clock arrives 2.750 ns after the edge (late), so the controller's
+2.5 ns end at 5.250 ns. The SDC's driving cell (0.063 ns), a hold delay cell
+(0.813 ns) and the input buffer (0.281 ns with its wire) take the bit on to
+``mem_port.read_data[20]_reg``, which it reaches at 6.410 ns. The next edge
+arrives there at 9.576 ns, and less 0.21 ns of uncertainty and 0.331 ns of
+setup the bit is required at 9.035 ns, which leaves 2.625 ns. Seen from the
 controller, its registers clocked with the block's have 2.5 ns at slow for
 clock-to-output and wire, and their outputs must not change before that same
-edge, since the block has only 0.057 ns of hold margin at fast.
+edge, since the block has only 0.039 ns of hold margin at fast.
 
 Take the worst link output at slow, ``tor_rx_ready``. Its register is clocked
-at 2.835 ns, and clock-to-output (0.376 ns), four repeaters on the way to
-the north edge and the port buffer (1.137 ns together) put the bit on the pin
-at 4.348 ns, 1.58 ns after the block's reference register took the edge. The
-next edge at the reference register is at 9.905 ns, and less 0.21 ns and the
-link's 2.9 ns the bit is required at the pin at 6.795 ns, which leaves
-2.447 ns. Seen from the link block, it has 2.9 ns from the pin to the setup
-of its own register, and the link outputs hold for at least 0.177 ns after
+at 2.838 ns, and clock-to-output (0.379 ns), four repeaters on the way to
+the north edge and the port buffer (1.098 ns together) put the bit on the pin
+at 4.314 ns, 1.56 ns after the block's reference register took the edge. The
+next edge at the reference register is at 9.890 ns, and less 0.21 ns and the
+link's 2.9 ns the bit is required at the pin at 6.780 ns, which leaves
+2.466 ns. Seen from the link block, it has 2.9 ns from the pin to the setup
+of its own register, and the link outputs hold for at least 0.181 ns after
 the edge at fast.
 
 Resets
@@ -375,7 +373,7 @@ Test
 
 Every flip-flop of the design is on one of nine scan chains, and no chain
 ends on the first stage of a synchronizer. The 128 spare flip-flops are on
-none. In run 025 ``tests/scan_shift.sh`` traced the chains of the routed
+none. In run 028 ``tests/scan_shift.sh`` traced the chains of the routed
 database and shifted two patterns through each, and every chain passed. None
 of them inverts.
 
@@ -394,7 +392,7 @@ about 2 ns later, before their hold time (-1.34 ns at slow on the release
 1.0 layout, run 022). The func SDC holds ``scan_en`` at 0, and both SDCs
 hold ``test_mode`` (1 in shift, 0 in func).
 
-.. table:: Scan chains (run 025, tests/scan_shift.sh)
+.. table:: Scan chains (run 028, tests/scan_shift.sh)
 
    ==========  ========  ===============
    Chains      Clock     Flip-flops each
@@ -411,18 +409,18 @@ gives each side 10 ns. Bit n of a pattern leaves its chain in shift cycle n
 plus the chain's length, so a full load takes 702 cycles, or 28.08 us, and
 the shorter chains take filler bits first. The clock gates take ``scan_en``
 as their test enable, so every gated clock runs during shift. Shift mode met
-setup with 4.698 ns and recovery with 3.589 ns at slow, and hold with
-0.019 ns at fast, in the sign-off of run 025. In functional operation both
+setup with 4.713 ns and recovery with 3.641 ns at slow, and hold with
+0.021 ns at fast, in the sign-off of run 028. In functional operation both
 test pins must be 0.
 
-.. table:: Worst slack of the paths from ``scan_en`` in shift, in ns (run 025, flow/reports/scan_enable_slack.tcl)
+.. table:: Worst slack of the paths from ``scan_en`` in shift, in ns (run 028, flow/reports/scan_enable_slack.tcl)
 
    ========================  =====  ===========  ==========  ==========  ==========
    Endpoints                 Pins   Setup, slow  Hold, slow  Hold, typ   Hold, fast
    ========================  =====  ===========  ==========  ==========  ==========
-   ``clk`` flip-flops        5,609  21.576       1.323       0.690       0.377
-   ``pclk`` flip-flops       59     21.617       4.368       2.612       1.672
-   clock-gate test enables   40     21.586       2.067       1.159       0.694
+   ``clk`` flip-flops        5,609  21.781       1.335       0.698       0.386
+   ``pclk`` flip-flops       59     21.669       4.371       2.613       1.673
+   clock-gate test enables   40     21.518       2.076       1.166       0.701
    ========================  =====  ===========  ==========  ==========  ==========
 
 Every worst hold is a launch against ``pclk``, and every worst setup one
@@ -463,7 +461,7 @@ cluster has two ``sg13g2_sdfrbpq_1`` and one each of ``nand2_1``,
 holding every input low. The outputs are open, and the flip-flops' clock,
 reset, data and scan pins are tied, so the spares draw only leakage and are
 no clock sinks. Every register of the design has a complete cluster within
-142.2 um (bound 150 um, ``tests/spare_distance.py``, run 025).
+140.6 um (bound 150 um, ``tests/spare_distance.py``, run 028).
 ``views/spares.csv`` lists each spare with its cell and origin in um,
 generated from the final database by ``flow/spare_list.py``, and sign-off's
 rebuilt check holds it to the layout. A fix takes a spare, cuts its tie
@@ -474,7 +472,7 @@ What the views leave out
 ------------------------
 
 * LVS and DRC treat the SRAMs as the kit's black boxes, and nothing inside
-  them was checked. Run 025's DRC left out the kit's extra rules, which
+  them was checked. Run 028's DRC left out the kit's extra rules, which
   sign-off skips for a release of over 10,000 cells. On the release 1.0 layout run 020 ran all
   862 rules with 0 markers.
 * The block carries no metal fill, and the density rules were not run. The
@@ -483,7 +481,7 @@ What the views leave out
 * The SPEF files come from the platform's nominal extraction rules, scaled
   by 1.12 at slow and 0.88 at fast. Timing, power and IR drop rest on the
   kit's SRAM models. The fast SRAM view is characterized at -55 C and is
-  paired with the cells' -40 C. The SRAMs' 55.7 mW (run 025), and their
+  paired with the cells' -40 C. The SRAMs' 55.7 mW (run 028), and their
   share of the IR drop, come from their Liberty.
 * Power and IR drop come from one workload run without cell delays, so
   glitch power is not counted, and no dynamic drop was analyzed.

@@ -515,12 +515,14 @@ fits clear of the SRAM halos. The flow takes the fewest centres that bring
 every register within 125 um of one (a greedy cover, ``flow/spare_sites.py``)
 and then drops any centre whose registers all have another in reach. The
 remaining 25 um covers the cluster's own extent, about 30 x 11 um in three
-rows, and the moves of later legalisation. Since registers fill the whole
-band, the clusters spread over both lanes' halves, the middle and the two
-channel mouths.
+rows, and the moves of registers in later legalisation. Since registers fill
+the whole band, the clusters spread over both lanes' halves, the middle and
+the two channel mouths. Once placement has made them legal the spares are
+FIRM, so no later stage moves them, and the list in ``views/spares.csv``
+follows from placement alone (run 026).
 
 The count follows from that cover rather than from a share of the logic.
-The release 1.1 layout (run 025) has 64 clusters: 832 spare gates and
+The release 1.1 layout (run 028) has 64 clusters: 832 spare gates and
 flip-flops (128 flip-flops, 704 gates) and 256 ties, 1,088 cells in all. The
 832 are 3.0% of the 27,338 logic cells, a little above the usual 2 to 3%,
 because registers are spread along the whole 3.4 mm band. They take

@@ -32,3 +32,6 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 023-release-1.0-rebuilt,2026-12-21,ee1722a,final,0.192,0.000,0.031,0,,56.1% of 2.66 mm2,"fresh clone of ee1722a, empty build, make views timing (61 min): final.odb MD5 equal to release 1.0's; clock pin figures written to tests/cases/clock_pins_1.0.txt; port_slack.tcl gives the 1.0 port table exactly"
 024-first-1.1-layout,2026-12-21,uncommitted,final,0.192,0.000,0.018,0,,56.7% of 2.66 mm2,"release 1.1 flow from an empty build: 64 spare clusters; sign-off stopped before drc ended, every check that had run passed, shift hold included; clock_pins failed on pclk (+0.113 ns from the pin against a 0.086 ns buffer)"
 025-release-1.1-layout,2026-12-21,0a29822,final,0.212,0.000,0.019,0,0,56.7% of 2.66 mm2,"run 024's build continued from the clock tree with the pclk root moved to its pin; --record of 8 checks; signoff --release in the build: SIGNOFF PASS diopside (31 passed; n/a frozen, levels, faults); every own check passes; clock pins 0.021/0.022 pF; spares 1,088, worst register 142.2 um; current density 0.258; IR 0.125%; 123.2 mW"
+026-clean-checkout-drift,2026-12-21,8de59b7,route,,,,,,,"fresh clone of 8de59b7, make -j3 signoff --release: placement mirrored one flip-flop the other way (optimize_mirroring, two outcomes seen twice each); 110 cells, 4 spares, differed after the clock tree, so views/spares.csv could not match; stopped in detailed route; CI of 8de59b7 passed"
+027-firm-spares-build,2026-12-21,a71d24b,final,0.228,0.000,0.024,0,,,"run 025's build from placement with the spares FIRM after legalisation: flow to views; views/spares.csv equals the committed list; not signed off"
+028-release-1.1-clean-checkout,2026-12-21,a71d24b,final,0.246,0.000,0.021,0,0,56.7% of 2.66 mm2,"fresh clone of the release commit, empty build, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed); every own check passes; 1 h 29 min; ECO touched 103 nets; IR 0.123%; 123.2 mW; current density 0.258; tagged v1.1; CI passed"

@@ -10,15 +10,38 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ![layout](runs/layout.png)
 
+The release 1.1 layout (run 028).
+
 ## Status
 
-Release 1.1 of the IHP block adds spare cells in the base layers, a buffer at
-each clock pin, `scan_en` timed by sign-off in shift mode, an own check of
-the supply grid's current density and a buffered timing estimate of the
-sky130 reference to release 1.0. Run 025 built its layout with the flow of
-commit 0a29822 and gave SIGNOFF PASS for `signoff/diopside.toml` with the
-release bars (`signoff run --release`) in its build, and every own check of
-`make signoff` passed. Release 1.1 is the commit tagged `v1.1`, which is tagged only once `make -j3 signoff SIGNOFF_FLAGS=--release` has passed in a fresh clone of it with an empty build folder; the release section below names that run.
+The IHP block is **signed off as release 1.1** from a clean checkout:
+`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` in a fresh clone
+of commit a71d24b (tag `v1.1`) with an empty build folder (run 028, 1 hour
+29 minutes) gave SIGNOFF PASS for `signoff/diopside.toml` with the release
+bars applied (31 passed; not applicable: frozen, levels, faults), and every
+own check of `make signoff` passed: skew, clock pins against release 1.0,
+scan shift with the spares off the chains, spare distance, the strict
+antenna probe, netlist compare, four-state, receive depths and the grid's
+current density. In release mode sign-off ran the kit's main DRC deck (0
+markers) and left out the kit's extra rules, which it does not run on a
+release of over 10,000 cells; they were not run on the release 1.1 layout.
+CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of a71d24b
+with an empty HOME.
+
+Release 1.1 adds spare cells in the base layers, a buffer at each clock pin,
+`scan_en` timed by sign-off in shift mode, an own check of the supply grid's
+current density and a buffered timing estimate of the sky130 reference to
+release 1.0. How it came about: run 024 built the first layout, whose `pclk`
+pin buffer added more than its own delay; run 025 built the layout with the
+`pclk` root at its pin and signed it off with the release bars in its
+build (commit 0a29822, record committed in 321e7a1); run 026, the first
+clean checkout, placed one flip-flop mirrored the other way, so its layout
+drifted from run 025's and its spares would not have matched the committed
+list; a71d24b holds the spares in place from the end of placement, and run
+028 is the clean checkout of that commit. Run 028's layout is not byte for
+byte that of the build where a71d24b was first run (run 027), since the
+mirroring still settles that one flip-flop either way, but its spare list
+equals the committed one, and its figures lie within 2% of the record.
 
 Release 1.0 (commit ee1722a, tag `v1.0`) stays buildable from its commit:
 run 023 rebuilt it from a fresh clone with an empty build folder, and its
@@ -28,11 +51,12 @@ The sky130 reference is synthesized only. Its sign-off runs the checks that
 need no layout (lock, design, bench, coverage, mutants, size, goals and the
 early check), and its own timing estimate comes from `make timing_sky130`. A
 full sign-off of the reference needs a routed database, so that level has no
-SIGNOFF PASS of its own. CI (`.ci/run`, which calls `make ci`) passed for release 1.0 in a fresh clone of 81ca66e with an empty HOME; the release section names the CI run of release 1.1.
+SIGNOFF PASS of its own.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`: the flow of 0a29822, its layout's record (runs/signoff.csv, views/spares.csv) and the documents. The release adds, against release 1.0:
+Release 1.1 is commit a71d24b (tag `v1.1`), signed off by run 028 from a
+clean checkout. The release adds, against release 1.0:
 
 - Spare cells: 64 clusters of two `sg13g2_sdfrbpq_1` and one each of
   `nand2_1`, `nor2_1`, `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1`, `xnor2_1`,
@@ -58,22 +82,22 @@ Release 1.1 is the commit tagged `v1.1`: the flow of 0a29822, its layout's recor
 - The sky130 reference's timing estimate buffers high-fanout nets in an
   OpenROAD session of its own (run 021).
 
-| figure | release 1.0 (runs 017 to 019, 023) | release 1.1 (run 025) |
+| figure | release 1.0 (runs 017 to 019, 023) | release 1.1 (run 028) |
 |---|---|---|
-| setup WNS at slow, func (sign-off) | +0.192 ns | +0.212 ns |
-| setup at slow, shift (sign-off) | +3.940 ns (recovery from `rst_n`) | +3.589 ns recovery, +4.698 ns setup |
-| hold WNS at fast, both modes (sign-off) | +0.031 ns | +0.019 ns |
-| `scan_en` in shift | not timed (case analysis) | setup +21.576 ns at slow, hold +0.377 ns at fast (flow/reports/scan_enable_slack.tcl; judged by sign-off's slack check) |
-| core-domain skew, own measure, slow / fast | 0.483 / 0.196 ns | 0.462 / 0.205 ns |
-| sign-off's clock_skew | 0.309 ns | 0.348 ns |
-| `clk` insertion from the pin, views, slow / typ / fast | 2.127-2.587 / 1.377-1.660 / 0.960-1.147 ns | 2.200-2.640 / 1.411-1.701 / 0.979-1.174 ns (pin buffer 0.100 / 0.060 / 0.041 ns) |
-| `pclk` insertion from the pin, views, slow / typ / fast | 0.438-0.445 / 0.280-0.284 / 0.194-0.198 ns | 0.450-0.460 / 0.286-0.294 / 0.197-0.204 ns (pin buffer 0.085 / 0.055 / 0.039 ns) |
-| `clk` mean insertion with the SDC's driving cell, slow / typ / fast | 3.330 / 2.051 / 1.338 ns | 2.578 / 1.654 / 1.139 ns |
+| setup WNS at slow, func (sign-off) | +0.192 ns | +0.246 ns |
+| setup at slow, shift (sign-off) | +3.940 ns (recovery from `rst_n`) | +3.641 ns recovery, +4.713 ns setup |
+| hold WNS at fast, both modes (sign-off) | +0.031 ns | +0.021 ns |
+| `scan_en` in shift | not timed (case analysis) | setup +21.518 ns at slow, hold +0.386 ns at fast (flow/reports/scan_enable_slack.tcl; judged by sign-off's slack check) |
+| core-domain skew, own measure, slow / fast | 0.483 / 0.196 ns | 0.462 / 0.192 ns |
+| sign-off's clock_skew, clock slew | 0.309 ns, 67 ps | 0.349 ns, 129 ps (limit 150 ps) |
+| `clk` insertion from the pin, views, slow / typ / fast | 2.127-2.587 / 1.377-1.660 / 0.960-1.147 ns | 2.201-2.641 / 1.412-1.687 / 0.979-1.163 ns (pin buffer 0.100 / 0.060 / 0.041 ns) |
+| `pclk` insertion from the pin, views, slow / typ / fast | 0.438-0.445 / 0.280-0.284 / 0.194-0.198 ns | 0.449-0.458 / 0.286-0.293 / 0.198-0.204 ns (pin buffer 0.085 / 0.055 / 0.039 ns) |
+| `clk` mean insertion with the SDC's driving cell, slow / typ / fast | 3.330 / 2.051 / 1.338 ns | 2.585 / 1.659 / 1.142 ns |
 | clock pin load at slow, `clk` / `pclk` | 0.340 / 0.035 pF | 0.021 / 0.022 pF |
 | power on the workload | 125.5 mW | 123.2 mW |
-| static IR drop, VDD / VSS | 0.157% / 0.128% | 0.125% / 0.120% |
+| static IR drop, VDD / VSS | 0.157% / 0.128% | 0.123% / 0.118% |
 | grid current density, worst ratio to the DC limit | not checked | 0.258 (VSS, Metal1 cell pin) |
-| placed cells (sign-off's layout check) | 42,854 | 43,892 (1,088 spares included) |
+| placed cells (sign-off's layout check) | 42,854 | 43,928 (1,088 spares included) |
 | spare cells | none | 1,088 (832 gates and flip-flops, 256 ties; 3.0% of the logic cells) |
 | utilization, routed | 56.1% | 56.7% |
 | wire | 2.78 m | 2.79 m |
@@ -107,29 +131,29 @@ which release 1.1 mends.
 
 ## Figures
 
-Every figure below comes from the release 1.1 layout, which run 025 built
-with the flow of commit 0a29822 and signed off in its build. Each row names
-the run whose report gave it. runs/runs.csv lists every run, and
-runs/NNN-*.rst records the decisive ones. The release 1.0 figures are in the
-table of the release 1.1 section above and in doc/integration.rst.
+Every figure below comes from the release 1.1 layout, which run 028 built
+from a clean checkout of a71d24b and signed off. Each row names the run whose
+report gave it. runs/runs.csv lists every run, and runs/NNN-*.rst records
+the decisive ones. The release 1.0 figures are in the table of the release
+1.1 section above and in doc/integration.rst.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.212 ns (func); shift +4.698 ns setup and +3.589 ns recovery, `scan_en` included | 025 (sign-off) |
-| hold met at slow and fast, 50 ps uncertainty | +0.019 ns fast, +0.120 ns slow, both modes | 025 (sign-off) |
-| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.462 ns at slow and 0.205 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.348 ns, clock slew 131 ps (limit 150 ps) | 025 |
-| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 43,892 placed cells, 1,088 of them spares | 025 |
-| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.7% routed | 025 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.79 m of wire | 025 |
-| static IR drop 3% or less per rail | 0.125% (1.49 mV) on VDD and 0.120% on VSS at 123.2 mW on the workload (fed at the TopMetal1 block pins) | 025 (sign-off) |
-| grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin); rails 0.190, vias 0.048 at most | 025 (tests/current_density.py) |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 025 (bench) |
-| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check) | 025 |
-| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 025); the kit's extra rules were left out, as sign-off does for a release of over 10,000 cells (on the release 1.0 layout all 862 rules gave 0 markers, run 020); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 025) | 025 |
-| antenna, stricter than the kit's deck | 0 markers; 2 gates accepted at ratio 200.2 (up to 220 against the limit of 200 is accepted) | 025 (tests/antenna_strict.sh) |
-| spare cells within reach of every register (own bound 150 um) | 64 complete clusters; worst register 142.2 um from one | 025 (tests/spare_distance.py) |
-| clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 025 (tests/clock_pins.tcl) |
-| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 025 (tests/netlist_compare.sh) |
+| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.246 ns (func); shift +4.713 ns setup and +3.641 ns recovery, `scan_en` included | 028 (sign-off) |
+| hold met at slow and fast, 50 ps uncertainty | +0.021 ns fast, +0.145 ns slow, both modes | 028 (sign-off) |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.462 ns at slow and 0.192 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.349 ns, clock slew 129 ps (limit 150 ps) | 028 |
+| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 43,928 placed cells, 1,088 of them spares | 028 |
+| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.7% routed | 028 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.79 m of wire | 028 |
+| static IR drop 3% or less per rail | 0.123% (1.48 mV) on VDD and 0.118% on VSS at 123.2 mW on the workload (fed at the TopMetal1 block pins) | 028 (sign-off) |
+| grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin); rails 0.193, vias 0.048 at most | 028 (tests/current_density.py) |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 028 (bench) |
+| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check) | 028 |
+| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 028); the kit's extra rules were left out, as sign-off does for a release of over 10,000 cells (on the release 1.0 layout all 862 rules gave 0 markers, run 020); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 028) | 028 |
+| antenna, stricter than the kit's deck | 0 markers; 6 gates accepted at ratios 200.2 to 210.0 (up to 220 against the limit of 200 is accepted) | 028 (tests/antenna_strict.sh) |
+| spare cells within reach of every register (own bound 150 um) | 64 complete clusters; worst register 140.6 um from one | 028 (tests/spare_distance.py) |
+| clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 028 (tests/clock_pins.tcl) |
+| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 028 (tests/netlist_compare.sh) |
 | sky130 reference timing (own figure) | estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires, after buffering every net to a fanout of 8 (1,794 buffers in 1,370 nets; the core reset's 443 loads behind 81 buffers, 7 deep): data paths +3.513 ns, reset recovery +7.912 ns, removal +0.266 ns, hold +0.039 ns. Before buffering the data paths met with 4.17 ns and the core reset's recovery missed by 11.37 ns | 021 (make timing_sky130) |
 
 Cell counts, each with its source:
@@ -139,20 +163,20 @@ Cell counts, each with its source:
 | `synth_cells` | 29,054 | every standard cell of the synthesized netlist `build/diopside/synth.v` (29,062 instances less the 8 SRAMs); sign-off's size check, recorded in runs/signoff.csv |
 | `logic_cells` | 27,338 | the same netlist with its 1,679 buffers and 37 tie cells aside; sign-off's size check, the figure held against "about 32,000 cells" |
 | own synthesis report | 27,338 logic, 1,649 buffers, 37 ties, 8 SRAMs | `reports/synth_cells.txt`, counted on the hierarchical netlist before flattening, so its buffers differ by 30 |
-| `placed_cells` | 43,892 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties, antenna diodes and spares included); sign-off's layout check |
+| `placed_cells` | 43,928 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties, antenna diodes and spares included); sign-off's layout check |
 | spare cells | 1,088 | 832 gates and flip-flops (3.0% of the logic cells) and 256 tie-low cells, all named `spare_*`, in 64 clusters; counted in the final database by `tests/spare_distance.py` and listed in `views/spares.csv`; part of `placed_cells`, none of the others |
 
 The synthesized netlist is the same file in every run since a8e711b, so the
-first three rows hold for runs 008 to 025.
+first three rows hold for runs 008 to 028.
 
-Estimates against extraction at the slow corner (runs 009, 012 and 014, and
-run 025 for release 1.1):
+Estimates against extraction at the slow corner (runs 009, 012 and 014 for
+release 1.0; runs 025 and 028 for release 1.1):
 
-| figure | target | run 007 (before) | runs 014, 017 and 019 (1.0) | run 025 (1.1) |
+| figure | target | run 007 (before) | runs 014, 017 and 019 (1.0) | run 028 (1.1) |
 |---|---|---|---|---|
-| extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) | +0.212 ns (hold +0.003 ns at fast) |
-| nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second | 27 in the first round (hold), none in the second |
-| worst 200 endpoints: global-route slack within 0.15 ns of extracted | all 200 | 66 (run 009) | 67; median gap -0.171 ns, largest -0.378 ns (global route pessimistic) | not measured (`make correlate` not run) |
+| extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) | +0.245 ns (hold +0.016 ns at fast) |
+| nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second | 103 in the first round (45 hold buffers on 49 endpoints within the hold margin, 5 slew buffers), none in the second: missed by 3; run 025's layout took 27 |
+| worst 200 endpoints: global-route slack within 0.15 ns of extracted | all 200 | 66 (run 009) | 67; median gap -0.171 ns, largest -0.378 ns (global route pessimistic) | 103 on run 025's layout (`make correlate`); median gap -0.146 ns, largest -0.422 ns; not run on run 028's |
 
 The last figure was missed in three attempts (runs 009, 012): fitted layer
 resistance and capacitance, timing-driven placement, and a global-route
@@ -166,8 +190,18 @@ average, which a global route cannot see.
 Open:
 
 - Global-route slack of the worst 200 endpoints is within 0.15 ns of the
-  extracted slack for 67 of them, not all (three attempts, runs 009 and 012,
-  on the release 1.0 flow). The release 1.1 layout was not measured.
+  extracted slack for 67 of them on release 1.0, not all (three attempts,
+  runs 009 and 012), and for 103 on run 025's release 1.1 layout.
+- The routed ECO of run 028 touched 103 nets, against the plan's fewer than
+  100, most of them for hold buffers within the hold margin.
+- Two builds of the same commit need not give the same layout:
+  `optimize_mirroring` at the end of placement settles one flip-flop either
+  way from run to run (run 026), and the layouts then differ in a few hundred
+  cells. The spares are held in place, so `views/spares.csv` is the same,
+  and each layout is judged on its own. Run 027, the first build of a71d24b,
+  gave its own flow setup WNS of +0.228 ns at slow and hold +0.024 ns at
+  fast, against run 028's +0.246 and +0.021 ns; run 027 was taken to its
+  views only and not signed off.
 - The sky130 reference has no layout, so it has no SIGNOFF PASS of its own
   and only the checks that need no layout ran on it. Its own timing
   estimate leaves out wires and the clock tree, buffers on a placement made
@@ -186,6 +220,9 @@ check compared on 20,000 random cycles without a proof. One control mutant
 survives (96, the `fma_kind` register without reset), which is equivalent
 and is kept in the draw. The crossing entries for the resets in shift
 (scheme "other") are listed with their reason and not verified by sign-off.
+The kit's extra DRC rules were not run on the release 1.1 layout (sign-off
+leaves them out of a release of over 10,000 cells; on release 1.0 all 862
+rules gave 0 markers, run 020).
 
 Not checked by sign-off, and covered only by the project's own checks or not
 at all: `test_mode` is held by case analysis in both modes, so its buffer
