@@ -1,6 +1,8 @@
 # Diopside implementation flow, one target a stage (synth, floorplan, scan, pdn, place, cts, grt, route, eco1, final, gds),
 # the views and own timing of the final layout, plus synth_sky130 and check
-THREADS ?= 4
+# Threads of the checks and of the sky130 estimate, which change no layout. The layout stages' counts are
+# fixed in flow/settings.mk.
+CHECK_THREADS ?= 4
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -10,11 +12,13 @@ RTL_LIST_SKY130 ?= flow/rtl_sky130.f
 
 include flow/settings.mk
 
-export THREADS
+export THREADS := $(CHECK_THREADS)
 IHP ?= build/diopside
 SKY130 ?= build/diopside_sky130
 STAMP := $(PYTHON) flow/stamp.py
-OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+# Each stage runs at its fixed thread count, which the session reads from THREADS
+override STAGE_THREADS = $(LAYOUT_THREADS)
+OPENROAD_RUN = THREADS=$(STAGE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(STAGE_THREADS)
 KLAYOUT ?= klayout
 settings = $(foreach name,$($(1)),'=$(name)=$($(name))')
 
@@ -55,22 +59,22 @@ $(IHP)/stamps/scan.sha: flow/scan.tcl flow/common.tcl $(IHP)/floorplan.odb FORCE
 $(IHP)/stamps/pdn.sha: flow/pdn.tcl flow/common.tcl $(IHP)/scan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PDN_SETTINGS)
 
-$(IHP)/stamps/place.sha: flow/place.tcl flow/spares.tcl flow/spare_sites.py $(RC_SETTINGS) flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
+$(IHP)/stamps/place.sha: flow/place.tcl flow/mirror.tcl flow/spares.tcl flow/spare_sites.py $(RC_SETTINGS) flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PLACE_SETTINGS)
 
-$(IHP)/stamps/cts.sha: flow/cts.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
+$(IHP)/stamps/cts.sha: flow/cts.tcl flow/mirror.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,CTS_SETTINGS)
 
-$(IHP)/stamps/grt.sha: flow/grt.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/cts.odb FORCE
+$(IHP)/stamps/grt.sha: flow/grt.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,GRT_SETTINGS)
 
-$(IHP)/stamps/route.sha: flow/route.tcl $(RC_SETTINGS) flow/common.tcl $(IHP)/grt.odb FORCE
+$(IHP)/stamps/route.sha: flow/route.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl $(IHP)/grt.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ROUTE_SETTINGS)
 
-$(IHP)/stamps/eco1.sha: flow/eco.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
+$(IHP)/stamps/eco1.sha: flow/eco.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
 
-$(IHP)/stamps/final.sha: flow/eco.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/eco1.odb FORCE
+$(IHP)/stamps/final.sha: flow/eco.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/eco1.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
 
 $(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
@@ -79,7 +83,7 @@ $(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
 $(IHP)/stamps/parasitics.sha: flow/extract.tcl $(IHP)/final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PARASITICS_SETTINGS)
 
-$(IHP)/stamps/views.sha: flow/views.tcl flow/pin_order.py flow/spare_list.py flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/diopside_shift.sdc $(IHP)/parasitics/slow.spef FORCE
+$(IHP)/stamps/views.sha: flow/views.tcl flow/pin_order.py flow/spare_list.py flow/layout_checksum.py flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/diopside_shift.sdc $(IHP)/parasitics/slow.spef $(IHP)/final.gds FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,VIEWS_SETTINGS)
 
 $(IHP)/stamps/timing.sha: flow/sta.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/parasitics/slow.spef FORCE
@@ -119,7 +123,7 @@ $(IHP)/%.odb: $(IHP)/stamps/%.sha
 
 # Routing stages run on more threads
 # private, so that the stages before them, built as their prerequisites, keep their own count
-$(IHP)/grt.odb $(IHP)/route.odb $(IHP)/eco1.odb $(IHP)/final.odb: private THREADS = $(ROUTE_THREADS)
+$(IHP)/grt.odb $(IHP)/route.odb $(IHP)/eco1.odb $(IHP)/final.odb: override private STAGE_THREADS = $(ROUTE_THREADS)
 
 # Two rounds of the routed ECO: eco1.odb from route.odb, then final.odb from eco1.odb
 $(IHP)/eco1.odb: $(IHP)/stamps/eco1.sha
@@ -152,7 +156,8 @@ $(IHP)/reports/final_slow_summary.rpt $(IHP)/reports/final_fast_summary.rpt &: $
 			$(OPENROAD_RUN) -log $(IHP)/logs/sta_$$corner.log flow/sta.tcl || exit 1; \
 	done
 
-# Hand-off views, a session for each mode's SDC and for each corner's timing model
+# Hand-off views, a session for each mode's SDC and for each corner's timing model, and the checksum view of
+# every stage's result
 $(IHP)/views/diopside_slow.lib: $(IHP)/stamps/views.sha
 	@mkdir -p $(IHP)/logs
 	rm -rf $(IHP)/views
@@ -168,6 +173,8 @@ $(IHP)/views/diopside_slow.lib: $(IHP)/stamps/views.sha
 	done
 	$(OPENROAD) -python -no_init -no_splash -exit flow/pin_order.py $(IHP)/final.odb $(IHP)/views
 	$(OPENROAD) -python -no_init -no_splash -exit flow/spare_list.py $(IHP)/final.odb $(IHP)/views/spares.csv
+	$(PYTHON) flow/layout_checksum.py $(IHP) $(IHP)/views/layout_checksum.txt $(LAYOUT_THREADS) $(ROUTE_THREADS) \
+		$(OPENROAD) $(YOSYS) $(KLAYOUT)
 
 # Estimated against extracted parasitics on a routed database: CORRELATE_ODB in $(IHP) and its slow-corner SPEF
 CORRELATE_ODB ?= route

@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/reports/timing.tcl
 source flow/reports/clock_spread.tcl
 source flow/reports/sram_hold.tcl
+source flow/mirror.tcl
 
 load_corners place
 read_constraints
@@ -75,6 +76,63 @@ foreach port {clk pclk} {
     $buffer setPlacementStatus PLACED
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Branch buffers of the register tree on long nets become the next larger buffer. The builder gives a
+# branch a buf_8 at most, and where one drove seven leaves over 493 x 163 um (825 um of wire) the slew at
+# its farthest clock pin read 129 ps at typical, against the limit of 150 (run 028). Judged on the slow
+# corner's estimate here, before the SRAM clocks and the balancing below read the tree's arrivals. Buffers
+# on the way to clock gates are left as built: sizing them moved the SRAM capture registers' gates 0.19 ns
+# earlier, the balancing then put three trim buffers before each, and those registers became the latest
+# sinks at typical and fast, 0.086 ns over release 1.0's insertion delay plus the pin buffer (run 030).
+
+# Tree buffers on the way from the clock pin to any clock gate
+proc clock_gate_feeders {} {
+    set feeders [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm GCLK] eq "NULL"} continue
+        set iterm [$inst findITerm CLK]
+        while {[$iterm getNet] ne "NULL"} {
+            set driver NULL
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "NULL" || [dict exists $feeders [$driver getName]] || [$driver findITerm A] eq "NULL"} break
+            dict set feeders [$driver getName] 1
+            set iterm [$driver findITerm A]
+        }
+    }
+    return $feeders
+}
+
+proc size_clock_branches {limit} {
+    set block [ord::get_db_block]
+    # Largest first: the root buffer, then the tree's buffers as listed
+    set sizes [concat $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS)]
+    set sized 0
+    set feeders [clock_gate_feeders]
+    foreach inst [$block getInsts] {
+        if {[dict exists $feeders [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $sizes $master]
+        if {![string match clkbuf_* [$inst getName]] || $size < 0 || $master eq $::env(CTS_ROOT_BUFFER)} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit} continue
+        set larger [lindex $sizes [expr {$size - 1}]]
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        puts [format "Clock branch %s: %s to %s, %.3f ns slew at slow" [$inst getName] $master $larger $worst]
+        incr sized
+    }
+    puts "Clock branches: $sized buffers sized up, [dict size $feeders] buffers before clock gates left as built"
+}
+size_clock_branches $::env(CLOCK_BRANCH_SLEW)
 estimate_parasitics -placement
 
 # Registers' arrival window on the ungated tree and under the gates
@@ -211,7 +269,7 @@ repair_electrical
 repair_timing -setup -skip_last_gasp -repair_tns $::env(CTS_REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 detailed_placement
-optimize_mirroring
+mirror_cells $::env(MIRROR_MAX_PINS)
 check_placement -verbose
 global_connect
 

@@ -1,6 +1,7 @@
 # Routed ECO: repair the last setup and hold misses on extracted parasitics, route only what changed.
 # One round reads the database ECO_IN and writes ECO_OUT; the flow runs two rounds, route -> eco1 -> final.
 source flow/common.tcl
+source flow/pin_access.tcl
 source flow/corners.tcl
 source flow/reports/timing.tcl
 
@@ -171,7 +172,7 @@ foreach name [missed_drivers $report_dir/${eco_out}_before_electrical.rpt] {
     puts "ECO $eco_out: $name drove a slew or capacitance miss, [expr {$master eq "" ? "no larger cell" : "now $master"}]"
 }
 
-repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
 # A driver left over the fanout limit is cloned when it is a combinational cell with one output: the clone
 # shares its inputs and takes the loads farthest from it. Antenna diodes are no load here, as at sign-off;
@@ -314,6 +315,7 @@ if {[file exists $report_dir/${eco_out}_drc.rpt]} {
 }
 set antennas [check_antennas -report_file $report_dir/${eco_out}_antennas.rpt]
 puts "ECO $eco_out: $markers router markers, $antennas antenna violations, $round antenna rounds"
+drop_pin_access
 write_stage $eco_out
 
 extract_corners $out_dir/$eco_out.odb $out_dir/${eco_out}_after

@@ -43,7 +43,11 @@ def stream():
         if cell.name != top and cell.parent_cells() == 0:
             print(f"[ERROR] cell {cell.name} is placed nowhere")
             errors += 1
-    merged.write(gds_file)
+    # No timestamps, so that the same layout gives the same file (views/layout_checksum.txt)
+    save = pya.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    merged.write(gds_file, save)
     print(f"[INFO] wrote {gds_file}, {merged.cells()} cells")
     return errors
 

@@ -1,5 +1,6 @@
 # Global route: SRAM edge diodes, routing, repair on routed parasitics at both corners, antennas
 source flow/common.tcl
+source flow/pin_access.tcl
 source flow/corners.tcl
 source flow/reports/timing.tcl
 
@@ -183,4 +184,5 @@ estimate_parasitics -global_routing
 report_stage grt
 report_corner_slack grt
 report_clock_spread clk $report_dir/grt_clock_spread.rpt
+drop_pin_access
 write_stage grt

@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/reports/timing.tcl
 source flow/spares.tcl
+source flow/mirror.tcl
 
 load_stage pdn
 read_constraints
@@ -351,12 +352,11 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 }
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells $::env(MIRROR_MAX_PINS)
 check_placement -verbose
 
 # Spare cells keep their legal places from here on, so that views/spares.csv follows from placement alone.
-# Later legalisation moved some of them by a few um, and the mirroring above settles one flip-flop one way
-# or the other from run to run (runs 024 and 026), so without this the list changed with it.
+# Later legalisation moved some of them by a few um (runs 024 and 026).
 set spares 0
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {

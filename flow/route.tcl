@@ -1,5 +1,6 @@
 # Detailed route: fill first, then the router, and antennas again if the wires broke the rule
 source flow/common.tcl
+source flow/pin_access.tcl
 
 load_stage grt
 set block [ord::get_db_block]
@@ -39,4 +40,5 @@ set summary [open $report_dir/route_summary.rpt w]
 puts $summary "Stage route: $markers router markers, $antennas antenna violations, $round antenna rounds"
 close $summary
 puts [exec cat $report_dir/route_summary.rpt]
+drop_pin_access
 write_stage route

@@ -21,6 +21,12 @@ built = "$views/pins_*.csv"
 committed = "views/spares.csv"
 built = "$views/spares.csv"
 
+# Checksum of every stage's result, from the netlist to the GDS: a rebuild of the commit gives the layout
+# that was signed off, byte for byte
+[[rebuilt]]
+committed = "views/layout_checksum.txt"
+built = "$views/layout_checksum.txt"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

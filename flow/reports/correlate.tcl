@@ -67,6 +67,9 @@ foreach source {placement global_routing} {
         foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
             set_global_routing_layer_adjustment $layer $adjustment
         }
+        # Saved databases hold no pin access points (flow/pin_access.tcl): computed here as the global-route
+        # stage does, or the router's estimate misses the pins (EST-0026)
+        pin_access
         global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
     }
     estimate_parasitics -$source
