@@ -275,3 +275,117 @@ in it. Each was fixed before the release layout was built.
        committed SDC stays as it was.
      - ``make timing_sky130`` (run 021), the reference's early sign-off
      - passed (run 021)
+
+Release 1.2
+-----------
+
+Release 1.2 makes the layout a function of its commit. Rows 1.2-1 to 1.2-4
+answer the items of the release job, and R23 is the finding of the plan
+review of that job. Rows 1.2-4a to 1.2-4e are the open items of the release
+1.1 record, taken up on the release 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 27 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1.2-1
+     - Two builds of a71d24b gave two layouts (runs 026 to 028): the kit's
+       ``optimize_mirroring`` mirrored one flip-flop in one build and not in
+       the other, from the same placement.
+     - serious
+     - The step visits nets of equal length in the order of a hash table
+       keyed by their addresses (run 029). ``flow/mirror.tcl`` takes the
+       same greedy steps in database order and mirrors a cell only when its
+       nets get strictly shorter; placement and the clock-tree stage call it
+       in place of the kit's step.
+     - mirroring alone on one saved placement, 6 runs (run 029); placement
+       and clock-tree stages, 5 runs each from one input (run 030)
+     - passed (runs 029 and 030): one outcome in six runs of the mirroring alone; placement and clock tree 5 of 5 from one input
+   * - 1.2-2
+     - A stage that agrees in two runs may still hold a tie. The global-route
+       stage of release 1.1 wrote two databases in three runs from one input,
+       with the same layout (run 029), and ``THREADS ?= 4`` took a thread
+       count from the environment.
+     - serious
+     - Pin access points, whose user lists follow the threads, are dropped
+       before the global-route, detailed-route and ECO stages write their
+       databases (``flow/pin_access.tcl``). The thread counts are fixed with
+       ``override ... :=`` in ``flow/settings.mk`` and enter every stage's
+       input hash.
+     - ``tests/repeat_stage.py`` on every stage, 4 runs each beside the
+       build's own (randomization on and off, another build path, an empty
+       environment); three builds from empty folders (runs 030, 032, 033)
+     - passed to global route (run 030: synthesis, floorplan, scan, grid, placement, clock tree and global route 5 of 5 each); the later stages' repeats and the clean builds are recorded with the next commit
+   * - 1.2-3
+     - Nothing held a rebuilt layout to the signed-off one: sign-off's
+       rebuilt check saw only the pin order and the spare list.
+     - serious
+     - ``views/layout_checksum.txt``, written by ``flow/layout_checksum.py``
+       in ``make views``: the MD5 of every stage's result, the DEF and the
+       GDS (written without timestamps), with the generator, thread counts
+       and tool versions in its header and no date, path or host name; named
+       under ``[[rebuilt]]``.
+     - sign-off's rebuilt check in the release run (run 033) and in a second
+       clean build (run 032)
+     - open until the release run (run 033); the rebuilt check passes on build A2 (run 031)
+   * - 1.2-4a
+     - The worst clock-pin slew rose to 129 ps at typical (limit 150 ps) at
+       ``clkbuf_6_29_0_clk_regs``, a ``buf_8`` whose net ran 825 um over a
+       493 x 163 um box to six leaf buffers, a dummy load and one register
+       273 um away.
+     - minor
+     - The clock-tree stage sizes a branch buffer up to the next larger
+       buffer when the slow corner's estimate of its net's slew exceeds
+       0.12 ns (``CLOCK_BRANCH_SLEW``), before the SRAM clocks and the
+       balancing read the tree.
+     - sign-off's clocks check (run 033)
+     - passed (run 031): worst clock-pin slew 74 ps at typical; 13 buffers sized, 28 before clock gates left as built (run 030)
+   * - 1.2-4b
+     - The kit's extra DRC rules were not run on the release 1.1 layout.
+     - minor
+     - Run once on the release layout, as run 020 did for release 1.0.
+     - ``signoff run --only drc`` without the release bars (run 031)
+     - open: running on build A2's GDS (run 031)
+   * - 1.2-4c
+     - Power fell by 2.3 mW from release 1.0 to 1.1 for a reason not found.
+     - minor
+     - Power by group from sign-off's power check on the same workload, for
+       the release 1.0 and 1.2 layouts, with clock buffers counted by kind.
+     - sign-off's power check on the 1.0 layout (run 031) and in the release
+       run (run 033)
+     - passed (run 031): release 1.0 and 1.2 by group in the README; the 2.3 mW lies in the clock network
+   * - 1.2-4d
+     - The routed ECO of run 028 touched 103 nets against the plan's fewer
+       than 100.
+     - minor
+     - The ECO's hold repair used the 0.04 ns margin of the earlier stages on
+       extracted parasitics, and added 45 buffers to a layout that met hold by
+       0.016 ns. It now uses 0.01 ns (``ECO_HOLD_MARGIN``); its extraction
+       read hold as sign-off did (+0.021 ns both, run 028).
+     - the ECO's own count in the release run (run 033)
+     - passed (run 030): 5 nets touched, 3 slew buffers, no hold buffer; first try 13 nets
+   * - 1.2-4e
+     - ``make correlate`` was not run on the release 1.1 layout.
+     - minor
+     - Run on the release 1.2 layout, beside release 1.0's figures.
+     - ``make correlate`` (run 031)
+     - open: on build A2's layout (run 031)
+   * - R23
+     - Two matching builds cannot prove a repeatable layout, since a tie that
+       remains goes either way, and ``THREADS ?= 4`` lets the environment
+       change the thread count.
+     - serious
+     - About five runs of each stage from one saved input with address
+       randomization on and off, another build path and an empty
+       environment, giving one database checksum; thread counts fixed with
+       ``:=`` and written with the tool versions into the checksum view's
+       header.
+     - the repeat runs of every stage (run 030), and a second clean build
+       that reproduces the view (run 032)
+     - open until the second clean build (run 032)

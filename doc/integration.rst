@@ -468,6 +468,26 @@ rebuilt check holds it to the layout. A fix takes a spare, cuts its tie
 connection and wires it in; the names follow ``spare_NNN_CELL_K`` for
 cluster NNN, and ``spare_NNN_tielo_K`` for its ties.
 
+Rebuilding the layout
+---------------------
+
+A commit rebuilds its signed-off layout byte for byte. ``views/layout_checksum.txt``
+holds the MD5 sum of each stage's result, from the synthesized netlist
+through every stage's database to the routed DEF and the GDS, which is
+written without timestamps. Its header names the generator
+(``flow/layout_checksum.py``, run by ``make views``), the stages' thread
+counts and the versions of OpenROAD, Yosys and KLayout; it holds no date,
+path or host name. Sign-off's rebuilt check compares the file that a build
+writes with the committed one, so every full sign-off of a checkout fails
+when its rebuilt layout parts from the committed one. The thread counts are
+fixed in ``flow/settings.mk`` (4 a stage, 8 for global route, detailed route
+and the routed ECO), and neither the environment, make's command line,
+``make -j`` nor ``SIGNOFF_THREADS`` changes them.
+
+A fix in the metal layers starts from the database that this file names.
+A tool or kit update that changes the layout makes a new release; the file
+is never generated again to let a rebuild pass.
+
 What the views leave out
 ------------------------
 

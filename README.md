@@ -10,42 +10,28 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ![layout](runs/layout.png)
 
-The release 1.1 layout (run 028).
+The release 1.2 layout (build A2 of run 030, whose checksums `views/layout_checksum.txt` holds).
 
 ## Status
 
-The IHP block is **signed off as release 1.1** from a clean checkout:
-`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` in a fresh clone
-of commit a71d24b (tag `v1.1`) with an empty build folder (run 028, 1 hour
-29 minutes) gave SIGNOFF PASS for `signoff/diopside.toml` with the release
-bars applied (31 passed; not applicable: frozen, levels, faults), and every
-own check of `make signoff` passed: skew, clock pins against release 1.0,
-scan shift with the spares off the chains, spare distance, the strict
-antenna probe, netlist compare, four-state, receive depths and the grid's
-current density. In release mode sign-off ran the kit's main DRC deck (0
-markers) and left out the kit's extra rules, which it does not run on a
-release of over 10,000 cells; they were not run on the release 1.1 layout.
-CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of a71d24b
-with an empty HOME.
+The IHP block's **release 1.2** is the commit that carries this README's
+release 1.2 section and the tag `v1.2`: its layout is a function of the
+commit. Every stage run again from one saved input gave the same database
+checksum (runs 029 and 030), the thread counts are fixed in the committed
+settings, and `views/layout_checksum.txt` holds the MD5 of every stage's
+result, from the netlist to the GDS, under sign-off's rebuilt check, so
+that a full sign-off of a checkout fails when its layout parts from the
+committed one. On build A2's layout (run 031), sign-off's slack, clocks,
+electrical, IR, power, placement, routing, crossings, rebuilt, bench, size,
+constrained and exceptions checks pass, and so do the own skew, clock pin,
+scan shift and spare distance checks. The release sign-off from a clean
+checkout with the release bars (run 033) and a second clean build (run 032)
+are recorded with the commit after this one, which also names this commit
+by its hash.
 
-Release 1.1 adds spare cells in the base layers, a buffer at each clock pin,
-`scan_en` timed by sign-off in shift mode, an own check of the supply grid's
-current density and a buffered timing estimate of the sky130 reference to
-release 1.0. How it came about: run 024 built the first layout, whose `pclk`
-pin buffer added more than its own delay; run 025 built the layout with the
-`pclk` root at its pin and signed it off with the release bars in its
-build (commit 0a29822, record committed in 321e7a1); run 026, the first
-clean checkout, placed one flip-flop mirrored the other way, so its layout
-drifted from run 025's and its spares would not have matched the committed
-list; a71d24b holds the spares in place from the end of placement, and run
-028 is the clean checkout of that commit. Run 028's layout is not byte for
-byte that of the build where a71d24b was first run (run 027), since the
-mirroring still settles that one flip-flop either way, but its spare list
-equals the committed one, and its figures lie within 2% of the record.
-
-Release 1.0 (commit ee1722a, tag `v1.0`) stays buildable from its commit:
-run 023 rebuilt it from a fresh clone with an empty build folder, and its
-final database has the MD5 sum of the signed-off one.
+Release 1.1 (commit a71d24b, tag `v1.1`) and release 1.0 (commit ee1722a,
+tag `v1.0`) stay buildable from their commits; release 1.1's commit does not
+rebuild its signed-off layout byte for byte (below).
 
 The sky130 reference is synthesized only. Its sign-off runs the checks that
 need no layout (lock, design, bench, coverage, mutants, size, goals and the
@@ -53,10 +39,99 @@ early check), and its own timing estimate comes from `make timing_sky130`. A
 full sign-off of the reference needs a routed database, so that level has no
 SIGNOFF PASS of its own.
 
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`. The RTL is release 1.1's (frozen
+at a8e711b), and the outline, the pin order in `views/` and the spare list
+are unchanged. Against release 1.1 it changes:
+
+- Mirroring: the kit's `optimize_mirroring` visits nets of equal length in
+  the order of a hash table keyed by their addresses, so it mirrored one
+  flip-flop in one build and not in another (run 029). `flow/mirror.tcl`
+  takes the same greedy steps in database order and mirrors a cell only
+  when its nets get strictly shorter; placement and the clock-tree stage
+  call it in place of the kit's step. Its cost on one legal placement:
+  31 um more HPWL than the kit's step, of 2.37 m (0.001%).
+- Pin access: the access points that pin access and the router store carry
+  lists of their users in the order that threads reach them, so one global
+  route gave two databases in three runs with the same layout (run 029).
+  The global-route, detailed-route and ECO stages drop them before they
+  write their databases (`flow/pin_access.tcl`); the router computes them
+  again.
+- Thread counts: 4 a stage, 8 for global route, detailed route and the
+  routed ECO, fixed in `flow/settings.mk` with `override ... :=` and part of
+  each stage's input hash, so neither the environment, make's command line,
+  `make -j` nor `SIGNOFF_THREADS` changes a layout. `CHECK_THREADS` sets
+  the threads of checks that change no layout.
+- The GDS is written without timestamps, and `make views` writes
+  `views/layout_checksum.txt` (`flow/layout_checksum.py`), named under
+  `[[rebuilt]]`.
+- Clock tree: branch buffers of the register tree whose net's slew reads
+  over 0.12 ns at the slow corner's estimate become `buf_16` (13 of them);
+  buffers on the way to clock gates are left as built (run 030).
+- Routed ECO: hold repair with a margin of 0.01 ns in place of 0.04 ns, so
+  that it mends real misses and leaves met endpoints alone (run 030).
+
+| figure | release 1.1 (run 028) | release 1.2 (run 031, build A2 of run 030) |
+|---|---|---|
+| setup WNS at slow, func (sign-off) | +0.246 ns | +0.254 ns |
+| worst setup or recovery at slow, shift (sign-off) | +3.642 ns | +3.641 ns |
+| hold WNS at fast, both modes (sign-off) | +0.021 ns | +0.029 ns (the flow's own extraction: +0.012 ns) |
+| core-domain skew, own measure, slow / fast | 0.462 / 0.192 ns | 0.459 / 0.196 ns |
+| sign-off's clock_skew, clock slew at typical | 0.349 ns, 129 ps (limit 150 ps) | 0.302 ns, 74 ps |
+| `clk` mean insertion with the SDC's driving cell, slow / typ / fast (sign-off) | 2.585 / 1.659 / 1.142 ns | 2.599 / 1.669 / 1.151 ns |
+| `pclk` mean insertion, slow / typ / fast (sign-off) | 0.555 / 0.350 / 0.237 ns | 0.554 / 0.350 / 0.236 ns |
+| power on the workload (sign-off) | 123.2 mW | 123.4 mW |
+| power by group: clock network / registers / combinational / SRAMs | 16.13 / 34.95 / 16.45 / 55.66 mW | 16.31 / 34.94 / 16.47 / 55.66 mW |
+| static IR drop, worst rail (sign-off) | 0.123% | 0.127% (1.53 mV) |
+| placed cells (sign-off's layout check), spares among them | 43,928, 1,088 | 43,834, 1,088 (the same list) |
+| utilization, routed | 56.7% | 56.7% (56.68%) |
+| wire | 2.79 m | 2.79 m (2,790,916 um) |
+| nets the routed ECO touched | 103 (45 hold buffers) | 5 (3 slew buffers, no hold buffer); the second round changed nothing |
+
+Release 1.0's power on the same workload, by the same groups (sign-off's
+power check on the release 1.0 layout, run 031): 125.5 mW, of which the
+clock network 18.66 mW, registers 35.04, combinational logic 16.16 and the
+SRAMs 55.66. The 2.3 mW that release 1.1 saved lies in the clock network
+(-2.53 mW): its tree had 1,290 intermediate `buf_8` against 1,418, and 14
+`buf_8` dummy loads against 66; registers (-0.09 mW), combinational logic
+(+0.29 mW) and the SRAMs (equal) account for the rest. Why the tree builder
+built a smaller tree on the release 1.1 placement was not found.
+
+A tool or kit update that changes the layout makes a new release:
+`views/layout_checksum.txt` is never generated again to let a rebuild pass.
+
+Not signed off or not checked in release 1.2: the items under "Open and not
+covered" below.
+
+To rebuild a release, clone the repository, check out its commit (tags do
+not travel with every clone) and run the same command in an empty build
+folder:
+
+    git checkout v1.2                           # or the commit; a71d24b is 1.1, ee1722a is 1.0
+    ln -sfn /var/cache/diopside-build build     # any empty folder
+    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
+
+Release 1.2 gives the layout of `views/layout_checksum.txt` byte for byte,
+and sign-off's rebuilt check fails otherwise. Release 1.1 does not rebuild
+its layout byte for byte (below), and release 1.0 did (runs 019 and 023).
+
 ## Release 1.1
 
 Release 1.1 is commit a71d24b (tag `v1.1`), signed off by run 028 from a
-clean checkout. The release adds, against release 1.0:
+clean checkout. **Commit a71d24b does not rebuild run 028's layout byte for
+byte.** Its placement and clock-tree stages mirror cells in an order that
+changes from run to run, and its global-route stage stores pin access data in
+thread order (run 029), so a rebuild gives a layout of its own. Run 027,
+the other build of a71d24b, placed one flip-flop the other way and gave
+`final.odb` 8a933471... against run 028's 890c15e6..., with the flow's own
+setup slack +0.228 ns and hold +0.024 ns against +0.246 and +0.021 ns; the
+same tie made two builds of the commit before differ in 110 cells after the
+clock tree (run 026). The pin order and spare list equal the committed views
+in every build, but each such layout has to be signed off on its own, and
+run 027 was not. A metal fix to release 1.1 has to start from run 028's
+database, which only that run's build folder holds, not from a rebuild.
+The release adds, against release 1.0:
 
 - Spare cells: 64 clusters of two `sg13g2_sdfrbpq_1` and one each of
   `nand2_1`, `nor2_1`, `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1`, `xnor2_1`,
@@ -103,12 +178,10 @@ clean checkout. The release adds, against release 1.0:
 | wire | 2.78 m | 2.79 m |
 
 Not signed off or not checked in release 1.1: the items under "Open and not
-covered" below. To rebuild either release, check out its tag in a fresh
-clone and run the same command:
-
-    git checkout v1.1                           # or v1.0
-    ln -sfn /var/cache/diopside-build build     # any empty folder
-    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
+covered" in that release's README (`git show a71d24b:README.md`), among them
+the layout that its commit does not rebuild, which release 1.2 mends. The
+recipe of the release 1.2 section builds it from a71d24b, as a layout of
+its own.
 
 ## Release 1.0
 
@@ -130,6 +203,10 @@ covered" in that release's README (`git show v1.0:README.md`), among them
 which release 1.1 mends.
 
 ## Figures
+
+The table below still gives release 1.1's figures (run 028); release 1.2's
+main figures are in its section above (run 031), and the table follows them
+in the next commit.
 
 Every figure below comes from the release 1.1 layout, which run 028 built
 from a clean checkout of a71d24b and signed off. Each row names the run whose
@@ -192,16 +269,16 @@ Open:
 - Global-route slack of the worst 200 endpoints is within 0.15 ns of the
   extracted slack for 67 of them on release 1.0, not all (three attempts,
   runs 009 and 012), and for 103 on run 025's release 1.1 layout.
-- The routed ECO of run 028 touched 103 nets, against the plan's fewer than
-  100, most of them for hold buffers within the hold margin.
-- Two builds of the same commit need not give the same layout:
-  `optimize_mirroring` at the end of placement settles one flip-flop either
-  way from run to run (run 026), and the layouts then differ in a few hundred
-  cells. The spares are held in place, so `views/spares.csv` is the same,
-  and each layout is judged on its own. Run 027, the first build of a71d24b,
-  gave its own flow setup WNS of +0.228 ns at slow and hold +0.024 ns at
-  fast, against run 028's +0.246 and +0.021 ns; run 027 was taken to its
-  views only and not signed off.
+- The flow's own fast-corner hold after the routed ECO is +0.012 ns (sign-off
+  reads +0.029 ns): the ECO now repairs hold only below 0.01 ns, so met
+  endpoints keep what the earlier stages left them.
+- Release 1.1's commit does not rebuild its signed-off layout byte for byte
+  (Release 1.1 above); a metal fix to it can start only from run 028's own
+  database.
+- The clock-tree buffers on the way to the clock gates are left as the tree
+  builder made them: two `buf_8` of the macro tree drive about 2.6 mm each
+  to the SRAM capture gates' trim buffers, with slews of about 0.34 ns at the
+  slow corner's estimate, on no register or SRAM clock pin (run 030).
 - The sky130 reference has no layout, so it has no SIGNOFF PASS of its own
   and only the checks that need no layout ran on it. Its own timing
   estimate leaves out wires and the clock tree, buffers on a placement made
@@ -220,9 +297,10 @@ check compared on 20,000 random cycles without a proof. One control mutant
 survives (96, the `fma_kind` register without reset), which is equivalent
 and is kept in the draw. The crossing entries for the resets in shift
 (scheme "other") are listed with their reason and not verified by sign-off.
-The kit's extra DRC rules were not run on the release 1.1 layout (sign-off
-leaves them out of a release of over 10,000 cells; on release 1.0 all 862
-rules gave 0 markers, run 020).
+The kit's extra DRC rules are left out of the release run (sign-off leaves
+them out of a release of over 10,000 cells); they run once on the release
+layout in run 031 (on release 1.0 all 862 rules gave 0 markers, run 020; on
+release 1.1 they were not run).
 
 Not checked by sign-off, and covered only by the project's own checks or not
 at all: `test_mode` is held by case analysis in both modes, so its buffer
