@@ -14,6 +14,16 @@ are given beside the new ones where they changed. Unless a table says
 otherwise, every figure comes from run 028. Ports, cycles and registers are
 specified in doc/interface.rst and are not repeated here.
 
+Release 1.2 (commit bd42365, tag ``v1.2``, signed off by run 033) keeps the
+outline, pins, pin order, grid, spare list and RTL of release 1.1, and its
+layout is rebuilt byte for byte from its commit (Rebuilding the layout,
+below). Its placement differs in the mirroring of cells, 13 branch buffers
+of the register tree are ``buf_16``, and the routed ECO added 3 buffers in
+place of 52. The tables below were not measured again on it; its main
+figures (slack, skew, clock slew, insertion delay, power by group, IR drop,
+current density, cells, wire) are in the README's release 1.2 section
+(runs 031 and 033), and its own clock pin and skew checks pass.
+
 Abstract
 --------
 
@@ -471,7 +481,8 @@ cluster NNN, and ``spare_NNN_tielo_K`` for its ties.
 Rebuilding the layout
 ---------------------
 
-A commit rebuilds its signed-off layout byte for byte. ``views/layout_checksum.txt``
+From release 1.2 on, a commit rebuilds its signed-off layout byte for byte
+(release 1.1's does not: README, Release 1.1). ``views/layout_checksum.txt``
 holds the MD5 sum of each stage's result, from the synthesized netlist
 through every stage's database to the routed DEF and the GDS, which is
 written without timestamps. Its header names the generator
@@ -492,9 +503,10 @@ What the views leave out
 ------------------------
 
 * LVS and DRC treat the SRAMs as the kit's black boxes, and nothing inside
-  them was checked. Run 028's DRC left out the kit's extra rules, which
-  sign-off skips for a release of over 10,000 cells. On the release 1.0 layout run 020 ran all
-  862 rules with 0 markers.
+  them was checked. The release runs' DRC (runs 028 and 033) left out the
+  kit's extra rules, which sign-off skips for a release of over 10,000
+  cells. On release 1.0 run 020 ran all 862 rules with 0 markers; on the
+  release 1.2 layout run 031 ran them (runs/031 gives the result).
 * The block carries no metal fill, and the density rules were not run. The
   chip's fill covers the block, and its capacitance is in none of the SPEF
   files.

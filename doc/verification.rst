@@ -284,6 +284,14 @@ parameters or hold two designs.
        where the delay from the pin exceeds release 1.0's by more than the pin
        buffer's delay, and where the figures with the driving cell do not fall
        below 1.0's (``tests/cases/clock_pins_1.0.txt``).
+   * - ``tests/repeat_stage.py``
+     - Runs one flow stage again from a build's saved inputs, once for each
+       variant named (as is, under ``setarch -R``, from a build folder under
+       another path, in an empty environment), each in a folder of its own,
+       and fails unless every run finishes and every result has one MD5,
+       the build's own among them. SPEF files are compared without their
+       ``*DATE`` line. Run by hand (runs 029 and 030), not by ``make
+       signoff``.
 
 The flow's own floorplan check (``flow/check_floorplan.py``, in ``make ci``)
 holds a placed database to the outline, SRAM rows and halos, pin edges and
@@ -309,6 +317,11 @@ pin check failed on the release 1.0 layout judged against its own figures
 driving cell, run 023), and on the first release 1.1 layout, whose ``pclk``
 insertion delay from the pin grew by 0.113 ns behind a pin buffer of
 0.086 ns (run 024).
+The repeat check failed on release 1.1's clock-tree stage (two databases in
+four runs from one ``place.odb``) and global-route stage (two in three), run
+029, and on the parasitics stage before it left the ``*DATE`` line out. The
+clock pin check also failed on the first release 1.2 build, whose capture
+registers came 0.086 ns late at typical (run 030).
 
 Spare flip-flops are on no chain. The three chain checks, the end of the
 stitching in ``flow/place.tcl``, ``flow/check_floorplan.py`` and

@@ -65,8 +65,25 @@ stage       result (MD5, first 12)          runs
 ==========  ==============================  ========
 cts         371a7e639c4a                    5 of 5
 grt         409318dbf93e                    5 of 5
+route       03bc3581f260                    3 of 3
+eco1        4899b338732d                    3 of 3
+final       4899b338732d                    5 of 5
+gds         DEF 0a264b3629a1,               5 of 5
+            GDS 75d2c04257b9
+parasitics  three SPEF files, without       5 of 5
+            their ``*DATE`` line
+views       16 files: netlists, SDC, LEF,   5 of 5
+            Liberty, SPEF, pin order,
+            spares, checksum view
 ==========  ==============================  ========
 
-The repeats of detailed route, the ECO rounds, the GDS and the parasitics
-were still running when this was written; their table follows with the next
-commit.
+Detailed route and the ECO ran twice more each (under ``setarch -R`` and in
+an empty environment) rather than four times, since each takes 20 to 90
+minutes on the loaded machine. The clean builds of runs 032 and 033 ran
+every stage again from their own inputs, which had the same checksums, so
+each stage from placement on was run at least five times with one input.
+The first repeat of the GDS stage read build A's GDS as its reference, for a
+reason in the driver's timing that was not traced; its four runs all gave
+build A2's GDS, and the stage was run again; the first
+repeat of the parasitics stage failed on the SPEF writer's ``*DATE`` line,
+the only difference in the files, and the check now leaves that line out.

@@ -14,20 +14,20 @@ The release 1.2 layout (build A2 of run 030, whose checksums `views/layout_check
 
 ## Status
 
-The IHP block's **release 1.2** is the commit that carries this README's
-release 1.2 section and the tag `v1.2`: its layout is a function of the
-commit. Every stage run again from one saved input gave the same database
-checksum (runs 029 and 030), the thread counts are fixed in the committed
-settings, and `views/layout_checksum.txt` holds the MD5 of every stage's
-result, from the netlist to the GDS, under sign-off's rebuilt check, so
-that a full sign-off of a checkout fails when its layout parts from the
-committed one. On build A2's layout (run 031), sign-off's slack, clocks,
-electrical, IR, power, placement, routing, crossings, rebuilt, bench, size,
-constrained and exceptions checks pass, and so do the own skew, clock pin,
-scan shift and spare distance checks. The release sign-off from a clean
-checkout with the release bars (run 033) and a second clean build (run 032)
-are recorded with the commit after this one, which also names this commit
-by its hash.
+The IHP block is **signed off as release 1.2** from a clean checkout:
+`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` in a fresh clone
+of commit bd42365 (tag `v1.2`) with an empty build folder and an empty
+environment (run 033, 1 hour 29 minutes) gave SIGNOFF PASS for
+`signoff/diopside.toml` with the release bars applied (31 passed; not
+applicable: frozen, levels, faults), and every own check of `make signoff`
+passed. Its layout is byte for byte the one that the commit's
+`views/layout_checksum.txt` names, which sign-off's rebuilt check held: the
+layout is a function of the commit. Every stage run again from one saved
+input gave the same checksum (runs 029 and 030), a second clean checkout
+built the same layout (run 032), the thread counts are fixed in the
+committed settings, and a full sign-off of a checkout fails when its layout
+parts from the committed one. CI (`.ci/run`, which calls `make ci`) passed
+in a fresh clone of bd42365 with an empty HOME.
 
 Release 1.1 (commit a71d24b, tag `v1.1`) and release 1.0 (commit ee1722a,
 tag `v1.0`) stay buildable from their commits; release 1.1's commit does not
@@ -41,7 +41,8 @@ SIGNOFF PASS of its own.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`. The RTL is release 1.1's (frozen
+Release 1.2 is commit bd42365 (tag `v1.2`), signed off by run 033 from a
+clean checkout; run 032 built the same layout from another. The RTL is release 1.1's (frozen
 at a8e711b), and the outline, the pin order in `views/` and the spare list
 are unchanged. Against release 1.1 it changes:
 
@@ -72,18 +73,21 @@ are unchanged. Against release 1.1 it changes:
 - Routed ECO: hold repair with a margin of 0.01 ns in place of 0.04 ns, so
   that it mends real misses and leaves met endpoints alone (run 030).
 
-| figure | release 1.1 (run 028) | release 1.2 (run 031, build A2 of run 030) |
+| figure | release 1.1 (run 028) | release 1.2 (runs 031 and 033, one layout) |
 |---|---|---|
 | setup WNS at slow, func (sign-off) | +0.246 ns | +0.254 ns |
 | worst setup or recovery at slow, shift (sign-off) | +3.642 ns | +3.641 ns |
 | hold WNS at fast, both modes (sign-off) | +0.021 ns | +0.029 ns (the flow's own extraction: +0.012 ns) |
 | core-domain skew, own measure, slow / fast | 0.462 / 0.192 ns | 0.459 / 0.196 ns |
 | sign-off's clock_skew, clock slew at typical | 0.349 ns, 129 ps (limit 150 ps) | 0.302 ns, 74 ps |
+| `clk` insertion from the pin, views, slow / typ / fast | 2.201-2.641 / 1.412-1.687 / 0.979-1.163 ns | 2.181-2.618 / 1.403-1.684 / 0.976-1.162 ns (tests/clock_pins.tcl, run 033) |
+| `pclk` insertion from the pin, views, slow / typ / fast | 0.449-0.458 / 0.286-0.293 / 0.198-0.204 ns | 0.449-0.458 / 0.286-0.293 / 0.198-0.204 ns |
 | `clk` mean insertion with the SDC's driving cell, slow / typ / fast (sign-off) | 2.585 / 1.659 / 1.142 ns | 2.599 / 1.669 / 1.151 ns |
 | `pclk` mean insertion, slow / typ / fast (sign-off) | 0.555 / 0.350 / 0.237 ns | 0.554 / 0.350 / 0.236 ns |
 | power on the workload (sign-off) | 123.2 mW | 123.4 mW |
 | power by group: clock network / registers / combinational / SRAMs | 16.13 / 34.95 / 16.45 / 55.66 mW | 16.31 / 34.94 / 16.47 / 55.66 mW |
 | static IR drop, worst rail (sign-off) | 0.123% | 0.127% (1.53 mV) |
+| grid current density, worst ratio to the DC limit (tests/current_density.py) | 0.258 (VSS, Metal1 cell pin) | 0.258 (VSS, Metal1 cell pin; run 033) |
 | placed cells (sign-off's layout check), spares among them | 43,928, 1,088 | 43,834, 1,088 (the same list) |
 | utilization, routed | 56.7% | 56.7% (56.68%) |
 | wire | 2.79 m | 2.79 m (2,790,916 um) |
@@ -108,7 +112,7 @@ To rebuild a release, clone the repository, check out its commit (tags do
 not travel with every clone) and run the same command in an empty build
 folder:
 
-    git checkout v1.2                           # or the commit; a71d24b is 1.1, ee1722a is 1.0
+    git checkout bd42365                        # release 1.2 (v1.2); a71d24b is 1.1, ee1722a is 1.0
     ln -sfn /var/cache/diopside-build build     # any empty folder
     make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
@@ -204,32 +208,29 @@ which release 1.1 mends.
 
 ## Figures
 
-The table below still gives release 1.1's figures (run 028); release 1.2's
-main figures are in its section above (run 031), and the table follows them
-in the next commit.
-
-Every figure below comes from the release 1.1 layout, which run 028 built
-from a clean checkout of a71d24b and signed off. Each row names the run whose
-report gave it. runs/runs.csv lists every run, and runs/NNN-*.rst records
-the decisive ones. The release 1.0 figures are in the table of the release
-1.1 section above and in doc/integration.rst.
+Every figure below comes from the release 1.2 layout, whose checksums
+`views/layout_checksum.txt` holds: build A2 of run 030, checked by run 031,
+and rebuilt byte for byte from clean checkouts by runs 032 and 033. Each row
+names the run whose report gave it. runs/runs.csv lists every run, and
+runs/NNN-*.rst records the decisive ones. The release 1.0 and 1.1 figures
+are in the tables of the release sections above and in doc/integration.rst.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.246 ns (func); shift +4.713 ns setup and +3.641 ns recovery, `scan_en` included | 028 (sign-off) |
-| hold met at slow and fast, 50 ps uncertainty | +0.021 ns fast, +0.145 ns slow, both modes | 028 (sign-off) |
-| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.462 ns at slow and 0.192 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.349 ns, clock slew 129 ps (limit 150 ps) | 028 |
-| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 43,928 placed cells, 1,088 of them spares | 028 |
-| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.7% routed | 028 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.79 m of wire | 028 |
-| static IR drop 3% or less per rail | 0.123% (1.48 mV) on VDD and 0.118% on VSS at 123.2 mW on the workload (fed at the TopMetal1 block pins) | 028 (sign-off) |
-| grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin); rails 0.193, vias 0.048 at most | 028 (tests/current_density.py) |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 028 (bench) |
-| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check) | 028 |
-| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 028); the kit's extra rules were left out, as sign-off does for a release of over 10,000 cells (on the release 1.0 layout all 862 rules gave 0 markers, run 020); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 028) | 028 |
-| antenna, stricter than the kit's deck | 0 markers; 6 gates accepted at ratios 200.2 to 210.0 (up to 220 against the limit of 200 is accepted) | 028 (tests/antenna_strict.sh) |
-| spare cells within reach of every register (own bound 150 um) | 64 complete clusters; worst register 140.6 um from one | 028 (tests/spare_distance.py) |
-| clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 028 (tests/clock_pins.tcl) |
+| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.254 ns (func); shift +3.641 ns, the worst of setup and recovery, `scan_en` included | 031 (sign-off) |
+| hold met at slow and fast, 50 ps uncertainty | +0.029 ns fast, +0.147 ns slow, both modes | 031 (sign-off) |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.459 ns at slow and 0.196 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.302 ns, clock slew 74 ps (limit 150 ps) | 031 |
+| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 43,834 placed cells, 1,088 of them spares | 031 |
+| 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.7% routed | 031 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.79 m of wire | 031 |
+| static IR drop 3% or less per rail | 0.127% (1.53 mV) on the worst rail at 123.4 mW on the workload (fed at the TopMetal1 block pins) | 031 (sign-off) |
+| grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin); rails 0.202, vias 0.048 at most | 033 (tests/current_density.py) |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 031 (bench) |
+| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check) | 031 |
+| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 033); the kit's extra rules, which sign-off leaves out of a release of over 10,000 cells, were started once on the release layout (run 031) and had not ended when this was written, with 0 markers in the five of their six parts that had ended; density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 033) | 031, 033 |
+| antenna, stricter than the kit's deck | 0 markers; 4 gates accepted at ratios up to 209.7 (up to 220 against the limit of 200 is accepted) | 031 (tests/antenna_strict.sh) |
+| spare cells within reach of every register (own bound 150 um) | 64 complete clusters; worst register 140.6 um from one | 031 (tests/spare_distance.py) |
+| clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 031 (tests/clock_pins.tcl) |
 | sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 028 (tests/netlist_compare.sh) |
 | sky130 reference timing (own figure) | estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires, after buffering every net to a fanout of 8 (1,794 buffers in 1,370 nets; the core reset's 443 loads behind 81 buffers, 7 deep): data paths +3.513 ns, reset recovery +7.912 ns, removal +0.266 ns, hold +0.039 ns. Before buffering the data paths met with 4.17 ns and the core reset's recovery missed by 11.37 ns | 021 (make timing_sky130) |
 
@@ -240,20 +241,21 @@ Cell counts, each with its source:
 | `synth_cells` | 29,054 | every standard cell of the synthesized netlist `build/diopside/synth.v` (29,062 instances less the 8 SRAMs); sign-off's size check, recorded in runs/signoff.csv |
 | `logic_cells` | 27,338 | the same netlist with its 1,679 buffers and 37 tie cells aside; sign-off's size check, the figure held against "about 32,000 cells" |
 | own synthesis report | 27,338 logic, 1,649 buffers, 37 ties, 8 SRAMs | `reports/synth_cells.txt`, counted on the hierarchical netlist before flattening, so its buffers differ by 30 |
-| `placed_cells` | 43,928 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties, antenna diodes and spares included); sign-off's layout check |
+| `placed_cells` | 43,834 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties, antenna diodes and spares included); sign-off's layout check |
 | spare cells | 1,088 | 832 gates and flip-flops (3.0% of the logic cells) and 256 tie-low cells, all named `spare_*`, in 64 clusters; counted in the final database by `tests/spare_distance.py` and listed in `views/spares.csv`; part of `placed_cells`, none of the others |
 
 The synthesized netlist is the same file in every run since a8e711b, so the
-first three rows hold for runs 008 to 028.
+first three rows hold for runs 008 to 033.
 
 Estimates against extraction at the slow corner (runs 009, 012 and 014 for
-release 1.0; runs 025 and 028 for release 1.1):
+release 1.0; runs 025 and 028 for release 1.1; runs 030 and 031 for release
+1.2):
 
-| figure | target | run 007 (before) | runs 014, 017 and 019 (1.0) | run 028 (1.1) |
-|---|---|---|---|---|
-| extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) | +0.245 ns (hold +0.016 ns at fast) |
-| nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second | 103 in the first round (45 hold buffers on 49 endpoints within the hold margin, 5 slew buffers), none in the second: missed by 3; run 025's layout took 27 |
-| worst 200 endpoints: global-route slack within 0.15 ns of extracted | all 200 | 66 (run 009) | 67; median gap -0.171 ns, largest -0.378 ns (global route pessimistic) | 103 on run 025's layout (`make correlate`); median gap -0.146 ns, largest -0.422 ns; not run on run 028's |
+| figure | target | run 007 (before) | runs 014, 017 and 019 (1.0) | run 028 (1.1) | runs 030 and 031 (1.2) |
+|---|---|---|---|---|---|
+| extracted setup WNS before the routed ECO | -0.15 ns or better | -1.193 ns | -0.097 ns (TNS -0.17 ns) | +0.245 ns (hold +0.016 ns at fast) | +0.254 ns (hold +0.010 ns at fast) |
+| nets the routed ECO touched | fewer than 100 | 408 | 35 in the first round, none in the second | 103 in the first round (45 hold buffers on 49 endpoints within the hold margin, 5 slew buffers), none in the second: missed by 3; run 025's layout took 27 | 5 in the first round (3 slew buffers, no hold buffer), none in the second |
+| worst 200 endpoints: global-route slack within 0.15 ns of extracted | all 200 | 66 (run 009) | 67; median gap -0.171 ns, largest -0.378 ns (global route pessimistic) | 103 on run 025's layout (`make correlate`); median gap -0.146 ns, largest -0.422 ns; not run on run 028's | 59; median gap -0.182 ns, largest -0.377 ns (global route pessimistic; `make correlate`, run 031) |
 
 The last figure was missed in three attempts (runs 009, 012): fitted layer
 resistance and capacitance, timing-driven placement, and a global-route
@@ -268,7 +270,18 @@ Open:
 
 - Global-route slack of the worst 200 endpoints is within 0.15 ns of the
   extracted slack for 67 of them on release 1.0, not all (three attempts,
-  runs 009 and 012), and for 103 on run 025's release 1.1 layout.
+  runs 009 and 012), for 103 on run 025's release 1.1 layout and for 59 on
+  the release 1.2 layout (run 031), where the estimate reads 0.182 ns
+  pessimistic at the median.
+- Repeat runs cover each stage from one saved input, three clean builds and
+  the conditions named in run 030 (address randomization on and off, other
+  build paths, an empty environment, runs side by side on a loaded
+  machine). They cannot show that no tie is left that none of these runs
+  happened to split, and other thread counts, hosts or tool builds were not
+  tried: the checksum view, not these runs, is what holds a rebuild.
+- A SPEF file differs from run to run in its `*DATE` header line, which
+  OpenROAD's writer fills in; the repeat check compares SPEF files without
+  it, and the checksum view holds no SPEF.
 - The flow's own fast-corner hold after the routed ECO is +0.012 ns (sign-off
   reads +0.029 ns): the ECO now repairs hold only below 0.01 ns, so met
   endpoints keep what the earlier stages left them.
@@ -291,16 +304,17 @@ Open:
 Not covered, as sign-off's notes say: the kit's density rules (the block
 carries no metal fill), the SRAMs' insides (the kit's black boxes), glitch
 power (activity from a simulation without delays), equivalence with
-`scan_en` or `test_mode` at 1 and of the `scan_out` ports, and two
-memory-port check outputs (`mem_wcheck[1]`, `mem_wcheck[3]`) that the rtl
-check compared on 20,000 random cycles without a proof. One control mutant
+`scan_en` or `test_mode` at 1 and of the `scan_out` ports, and one
+memory-port check output (`mem_wcheck[3]`; two in release 1.1, with
+`mem_wcheck[1]`) that the rtl check compared on 20,000 random cycles
+without a proof (run 033). One control mutant
 survives (96, the `fma_kind` register without reset), which is equivalent
 and is kept in the draw. The crossing entries for the resets in shift
 (scheme "other") are listed with their reason and not verified by sign-off.
 The kit's extra DRC rules are left out of the release run (sign-off leaves
-them out of a release of over 10,000 cells); they run once on the release
-layout in run 031 (on release 1.0 all 862 rules gave 0 markers, run 020; on
-release 1.1 they were not run).
+them out of a release of over 10,000 cells); they ran once on the release
+layout in run 031 (not ended when this was written; 0 markers in five of six parts; on release 1.0 all 862 rules gave 0 markers, run
+020; on release 1.1 they were not run).
 
 Not checked by sign-off, and covered only by the project's own checks or not
 at all: `test_mode` is held by case analysis in both modes, so its buffer
@@ -330,7 +344,7 @@ RTL freeze: the RTL of commit a8e711b is frozen. The outline is die
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
 | doc/verification.rst | the testbench, its runs, the own checks and what is not covered |
 | runs/ | run table (runs.csv), sign-off's recorded figures (signoff.csv) and a record of each run that decided something |
-| views/ | the pin order of the south, north and west edges and the list of spare cells, generated from the final layout and held to it by sign-off |
+| views/ | the pin order of the south, north and west edges, the list of spare cells and the layout's checksum view, generated from the build and held to it by sign-off |
 
 ## Hand-off
 
@@ -341,9 +355,12 @@ models at the slow, typical and fast corners (each written in a session of
 its own), SPEF at each corner and the pin order along each edge
 (`pins_south.csv` for the memory controller, `pins_north.csv` for the link
 block, `pins_west.csv` for the sequencer, APB and test), and the spare cells
-with their cell and origin (`spares.csv`, for a metal-only fix). These four
-files are committed in `views/`, and sign-off's rebuilt check fails if a new
-layout moves a pin or a spare. `make gds` leaves `build/diopside/final.gds` and `final.odb`.
+with their cell and origin (`spares.csv`, for a metal-only fix), and the
+checksum view `layout_checksum.txt`: the MD5 of every stage's result from
+the netlist to the GDS, with the thread counts and tool versions
+(doc/integration.rst, Rebuilding the layout). These five files are committed
+in `views/`, and sign-off's rebuilt check fails if a new layout moves a pin
+or a spare, or differs from the committed layout in a single byte. `make gds` leaves `build/diopside/final.gds` and `final.odb`.
 The sky130 reference netlist is `build/diopside_sky130/synth.v`, compared with
 the IHP netlist cycle by cycle by `tests/netlist_compare.sh`.
 
@@ -357,7 +374,7 @@ the IHP netlist cycle by cycle by `tests/netlist_compare.sh`.
 | tests/ | case generator, generated cases (tests/cases) and the own checks |
 | flow/ | Yosys and OpenROAD scripts, one per stage, constraints by mode, settings by stage, wire estimates (flow/rc.tcl) |
 | signoff/ | sign-off configurations, the specification's limits and the open items (pending) |
-| views/ | committed hand-off views (pin order, spare cells) |
+| views/ | committed hand-off views (pin order, spare cells, layout checksums) |
 | designs/ | design descriptions for both levels |
 
 ## Tools
@@ -378,6 +395,7 @@ the kits is copied into the repository.
 | `make signoff` | rebuilds both levels to GDS and views, runs `signoff` on each, the own checks (`signoff-own`: skew, clock pins, scan shift, spare distance, strict antenna, netlist compare, four-state, receive depths) and the current density check (`signoff-density`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (in a run of its own) |
 | `make signoff-density` | the current density check on sign-off's IR currents (after `signoff-ihp`) |
 | `make correlate` | placement and global-route estimates against extraction on a routed database (`CORRELATE_ODB`) |
+| `python3 tests/repeat_stage.py STAGE --from build/diopside --work DIR` | runs one stage (synth to views) again from the build's saved inputs, once a variant (`--variants plain,aslr_off,path,empty`: as is, under `setarch -R`, from a longer build path, in an empty environment), and fails unless every result has the build's MD5 (SPEF files without their `*DATE` line) |
 
 `build/` holds every result and is not committed. A clean checkout needs
 about 1.5 hours for `make -j3 signoff SIGNOFF_FLAGS=--release` on this machine (run 019).
