@@ -14,7 +14,8 @@ make builds the stage there from this checkout's flow:
 
 A variant may be named more than once. The check passes only when every run finished and every output
 file has the same MD5 in every run, and in BUILD where BUILD holds that output; it prints one row a run and
-output. A run that fails, a missing output or an unknown stage fails the check.
+output. A run that fails, a missing output or an unknown stage fails the check. SPEF files are compared
+without the *DATE line of their header, which is the only dated line that the flow writes.
 """
 import argparse
 import concurrent.futures
@@ -41,6 +42,10 @@ STAGES = [
     ("final", "final.odb", ["final.odb"]),
     ("gds", "final.gds", ["final.def", "final.gds"]),
     ("parasitics", "parasitics/slow.spef", ["parasitics/slow.spef", "parasitics/typ.spef", "parasitics/fast.spef"]),
+    ("views", "views/diopside_slow.lib", [f"views/{name}" for name in (
+        "diopside.v", "diopside_power.v", "diopside_func.sdc", "diopside_shift.sdc", "diopside.lef",
+        "diopside_slow.lib", "diopside_typ.lib", "diopside_fast.lib", "slow.spef", "typ.spef", "fast.spef",
+        "pins_south.csv", "pins_north.csv", "pins_west.csv", "spares.csv", "layout_checksum.txt")]),
 ]
 NAMES = [stage[0] for stage in STAGES]
 CHECKOUT = Path(__file__).resolve().parent.parent
@@ -53,12 +58,23 @@ def stage_inputs(stage):
     for name, _target, outputs in STAGES[:index]:
         if stage == "parasitics" and name == "gds":
             continue
+        if stage == "gds" and name == "parasitics":
+            continue
         files += outputs
         stamps.append(f"stamps/{name}.sha")
     return files + stamps
 
 
 def md5(path):
+    """MD5 of a result; a SPEF file counts without its *DATE line, the one line that OpenROAD's writer
+    dates, which the check's output then says."""
+    if str(path).endswith(".spef"):
+        digest = hashlib.md5()
+        with open(path, "rb") as handle:
+            for line in handle:
+                if not line.startswith(b"*DATE "):
+                    digest.update(line)
+        return digest.hexdigest()
     with open(path, "rb") as handle:
         return hashlib.file_digest(handle, "md5").hexdigest()
 
@@ -137,6 +153,8 @@ def main():
         path = source / output
         reference[output] = md5(path) if path.is_file() else None
     print(f"repeat_stage {args.stage}: from {source}, {len(variants)} runs, {args.jobs} at a time")
+    if any(output.endswith(".spef") for output in outputs):
+        print("  SPEF files are compared without their *DATE line")
     for output in outputs:
         print(f"  reference {output}: {reference[output] or 'not in the input build'}")
 
