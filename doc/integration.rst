@@ -225,6 +225,27 @@ neighbors' registers to the block's, taking the insertion delays above at the
    ``apb_*`` out, ``pclk``                                   8.0     11.093       0.422       0.144
    ========================================================  ======  ===========  ==========  ==========
 
+.. table:: The same on the release 1.2 layout, in ns (run 033's build, flow/reports/port_slack.tcl)
+
+   ========================================================  ======  ===========  ==========  ==========
+   Ports                                                     Budget  Setup, slow  Hold, slow  Hold, fast
+   ========================================================  ======  ===========  ==========  ==========
+   ``mem_rdata``, ``mem_rcheck`` in                          2.5     2.745        0.199       0.030
+   ``mem_wdata``, ``mem_wcheck``, ``mem_wstrb`` out          2.5     3.550        0.472       0.158
+   ``tor_rx_data``, ``tor_rx_valid`` in                      2.9     1.874        0.184       0.031
+   ``tor_tx_ready`` in                                       2.9     0.480        0.645       0.218
+   ``tor_tx_data``, ``tor_tx_valid``, ``tor_rx_ready`` out   2.9     2.326        0.537       0.183
+   ``seq_cw`` in                                             3.6     1.658        0.204       0.012
+   ``seq_flags`` out                                         3.6     1.812        0.495       0.168
+   ``apb_*`` in, ``pclk``                                    8.0     11.216       0.247       0.075
+   ``apb_*`` out, ``pclk``                                   8.0     11.093       0.421       0.143
+   ========================================================  ======  ===========  ==========  ==========
+
+These are the flow's own figures on its extracted SPEF. The worst, ``seq_cw``
+into ``control.issue[10]_reg`` at fast (+0.012 ns), lies below the hold slack
+that sign-off's own extraction gives the whole block at fast (+0.029 ns, run
+033); the routed ECO no longer adds hold buffers above 0.01 ns.
+
 ``flow/reports/port_slack.tcl`` takes each group's worst path from the func
 SDC, one session a corner. On the rebuilt release 1.0 layout (run 023) it
 gives release 1.0's table to the picosecond (for example 2.296, 0.264 and
