@@ -351,7 +351,7 @@ review of that job. Rows 1.2-4a to 1.2-4e are the open items of the release
      - minor
      - Run once on the release layout, as run 020 did for release 1.0.
      - ``signoff run --only drc`` without the release bars (run 031)
-     - open: run 031 started all the extra rules on the release layout; five of six parts ended with 0 markers, the sixth was still running
+     - passed (run 031): the main deck and all six parts of the extra rules on the release layout, 0 markers, 6,932 s
    * - 1.2-4c
      - Power fell by 2.3 mW from release 1.0 to 1.1 for a reason not found.
      - minor

@@ -527,7 +527,7 @@ What the views leave out
   them was checked. The release runs' DRC (runs 028 and 033) left out the
   kit's extra rules, which sign-off skips for a release of over 10,000
   cells. On release 1.0 run 020 ran all 862 rules with 0 markers; on the
-  release 1.2 layout run 031 ran them (runs/031 gives the result).
+  release 1.2 layout run 031 ran them, with 0 markers.
 * The block carries no metal fill, and the density rules were not run. The
   chip's fill covers the block, and its capacitance is in none of the SPEF
   files.

@@ -69,6 +69,8 @@ without them on build A, the estimate missed the pins of 1,001 nets
 (EST-0026) and read 113 within 0.15 ns at a median gap of +0.108 ns, which
 was not a measure of the flow.
 
-The DRC run with the kit's extra rules: the main deck's parts and five of
-the six extra parts ended with 0 markers; the last part (``extra0``) was
-still running after 95 minutes when this was written.
+The DRC run with the kit's extra rules (no release bars, so sign-off ran
+them): PASS, 3 of 3 items, 0 markers in the main deck's parts (front, back,
+wells) and in all six extra parts, 6,932 s (the last part, ``extra0``, took
+about 115 minutes on the loaded machine); density was not checked, and the
+SRAMs are the kit's black boxes.

@@ -37,6 +37,6 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 028-release-1.1-clean-checkout,2026-12-21,a71d24b,final,0.246,0.000,0.021,0,0,56.7% of 2.66 mm2,"fresh clone of the release commit, empty build, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed); every own check passes; 1 h 29 min; ECO touched 103 nets; IR 0.123%; 123.2 mW; current density 0.258; tagged v1.1; CI passed"
 029-repeatable-stages,2026-12-21,a71d24b,grt,,,,,,,"repeat runs of the release 1.1 stages from run 028's databases and of optimize_mirroring alone on a saved placement: mirroring alone repeats (14 runs), the clock-tree stage gave two databases in four runs (mirroring count 13,442 or 13,441), the global-route stage two in three (an access point's user list); flow/mirror.tcl gives one outcome (6 runs) at +31 um HPWL, dropping the access points gives one database"
 030-release-1.2-layout,2026-12-21,8c71a6d,final,0.254,0.000,0.012,0,,56.7% of 2.66 mm2,"release 1.2 flow from an empty build: build A failed tests/clock_pins.tcl (capture gates early after branch sizing, clk tree max +0.086 ns at typ); build A2 from the clock tree with sizing kept off the clock gates' feed; ECO 5 nets; repeat runs 5 of 5 for every stage to global route"
-031-release-1.2-checks,2026-12-21,8c71a6d,final,0.254,0.000,0.029,0,,56.7% of 2.66 mm2,"sign-off's checks on build A2 without the release bars: --record of 8 checks (runs/signoff.csv), clocks, electrical, ir, rebuilt, crossings pass; clock slew 74 ps, skew 0.302 ns, IR 0.127%, 123.4 mW; own skew, clock pins, scan shift, spare distance pass; release 1.0's power by group on its layout"
+031-release-1.2-checks,2026-12-21,8c71a6d,final,0.254,0.000,0.029,0,,56.7% of 2.66 mm2,"sign-off's checks on build A2 without the release bars: --record of 8 checks (runs/signoff.csv), clocks, electrical, ir, rebuilt, crossings pass; clock slew 74 ps, skew 0.302 ns, IR 0.127%, 123.4 mW; own skew, clock pins, scan shift, spare distance pass; release 1.0's power by group on its layout; DRC with the kit's extra rules 0 markers in 6,932 s; make correlate 59 of 200"
 032-release-1.2-second-build,2026-12-21,bd42365,final,,,,,,,"fresh clone of the release commit, empty build, make views under setarch -R: views/layout_checksum.txt equal to the committed one, header and twelve checksums; pin order and spare list equal"
 033-release-1.2-clean-checkout,2026-12-21,bd42365,final,0.254,0.000,0.029,0,0,56.7% of 2.66 mm2,"fresh clone of the release commit, empty build, empty environment, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed, rebuilt 5 of 5); every own check passes; 1 h 29 min; clock slew 74 ps; IR 0.127%; 123.4 mW; tagged v1.2; CI passed"

@@ -227,7 +227,7 @@ are in the tables of the release sections above and in doc/integration.rst.
 | grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin); rails 0.202, vias 0.048 at most | 033 (tests/current_density.py) |
 | sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 031 (bench) |
 | slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check) | 031 |
-| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 033); the kit's extra rules, which sign-off leaves out of a release of over 10,000 cells, were started once on the release layout (run 031) and had not ended when this was written, with 0 markers in the five of their six parts that had ended; density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 033) | 031, 033 |
+| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 033); the kit's extra rules, which sign-off leaves out of a release of over 10,000 cells, ran once on the release layout: the main deck and all six parts of the extra rules, 0 markers, 6,932 s (run 031); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 033) | 031, 033 |
 | antenna, stricter than the kit's deck | 0 markers; 4 gates accepted at ratios up to 209.7 (up to 220 against the limit of 200 is accepted) | 031 (tests/antenna_strict.sh) |
 | spare cells within reach of every register (own bound 150 um) | 64 complete clusters; worst register 140.6 um from one | 031 (tests/spare_distance.py) |
 | clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 031 (tests/clock_pins.tcl) |
@@ -313,7 +313,7 @@ and is kept in the draw. The crossing entries for the resets in shift
 (scheme "other") are listed with their reason and not verified by sign-off.
 The kit's extra DRC rules are left out of the release run (sign-off leaves
 them out of a release of over 10,000 cells); they ran once on the release
-layout in run 031 (not ended when this was written; 0 markers in five of six parts; on release 1.0 all 862 rules gave 0 markers, run
+layout in run 031 (the main deck and all six extra parts, 0 markers; on release 1.0 all 862 rules gave 0 markers, run
 020; on release 1.1 they were not run).
 
 Not checked by sign-off, and covered only by the project's own checks or not
