@@ -343,7 +343,9 @@ review of that job. Rows 1.2-4a to 1.2-4e are the open items of the release
      - The clock-tree stage sizes a branch buffer up to the next larger
        buffer when the slow corner's estimate of its net's slew exceeds
        0.12 ns (``CLOCK_BRANCH_SLEW``), before the SRAM clocks and the
-       balancing read the tree.
+       balancing read the tree. Buffers on the way to a clock gate are left
+       as built: sized too, they made the SRAM capture registers the latest
+       sinks at typical and fast, and the clock pin check failed (run 030).
      - sign-off's clocks check (run 033)
      - passed (run 031): worst clock-pin slew 74 ps at typical; 13 buffers sized, 28 before clock gates left as built (run 030)
    * - 1.2-4b
