@@ -10,11 +10,11 @@ ci: ci-function ci-flow ci-early ci-own
 ci-function:
 	signoff run signoff/diopside.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci-function
 
-ci-flow: $(IHP)/place.odb
-	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(IHP)/place.odb
+ci-flow: $(FRESH)/place.odb
+	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(FRESH)/place.odb
 
-ci-early: $(IHP)/place.odb $(SKY130)/synth.v
-	signoff run signoff/diopside.toml --early $(IHP)/place.odb --out $(CI_OUT)/ci-early
+ci-early: $(FRESH)/place.odb $(SKY130)/synth.v
+	signoff run signoff/diopside.toml --early $(FRESH)/place.odb --out $(CI_OUT)/ci-early
 	signoff run signoff/diopside_sky130.toml --early $(SKY130)/synth.v --out $(CI_OUT)/ci-early-sky130
 
 ci-own:

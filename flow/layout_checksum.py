@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Write the checksum view of a build: the MD5 of each stage's result, from the netlist to the GDS.
 
-    python3 flow/layout_checksum.py BUILD OUT LAYOUT_THREADS ROUTE_THREADS OPENROAD YOSYS KLAYOUT
+    python3 flow/layout_checksum.py BUILD OUT LAYOUT_THREADS ROUTE_THREADS OPENROAD YOSYS KLAYOUT [RESULT ...]
 
-BUILD is the build folder (build/diopside). The file holds no date, path or host name, so that a rebuild of
+BUILD is the build folder (build/diopside), and the RESULTs are paths in it, the stages of a fresh layout by
+default. The file holds no date, path or host name, so that a rebuild of
 the same commit with the same tools gives it byte for byte; sign-off's rebuilt check compares it with the
 committed views/layout_checksum.txt. A missing stage result, or a tool that gives no version, fails.
 """
@@ -46,12 +47,13 @@ def version(argv):
 
 
 def main():
-    if len(sys.argv) != 8:
+    if len(sys.argv) < 8:
         sys.exit(__doc__.strip().splitlines()[2].strip())
     build, out = Path(sys.argv[1]), Path(sys.argv[2])
-    layout_threads, route_threads, openroad, yosys, klayout = sys.argv[3:]
+    layout_threads, route_threads, openroad, yosys, klayout = sys.argv[3:8]
+    results = sys.argv[8:] or RESULTS
     rows = []
-    for name in RESULTS:
+    for name in results:
         path = build / name
         if not path.is_file():
             sys.exit(f"layout_checksum: {path} is missing")
@@ -61,6 +63,7 @@ def main():
         "# Do not edit. A rebuild of this commit must give this file unchanged; sign-off's rebuilt check holds it.",
         "# It is never generated again to let a rebuild pass: a tool or kit that changes the layout makes a new release.",
         f"# Threads: {layout_threads} for every stage but global route, detailed route and the routed ECO, which run on {route_threads}.",
+        f"# Results: {', '.join(results)}",
         f"# openroad: {version([openroad, '-version'])}",
         f"# yosys: {version([yosys, '-V'])}",
         f"# klayout: {version([klayout, '-v'])}",

@@ -24,9 +24,10 @@ signoff-own: gds views timing synth_sky130 timing_sky130
 	CLOCK_PINS_LAYOUT=$(IHP) CLOCK_PINS_OUT=$(CURDIR)/build/tests/clock_pins CLOCK_PINS_BASE=tests/cases/clock_pins_1.0.txt \
 		$(OPENROAD) -exit -no_init -no_splash tests/clock_pins.tcl
 	BUILD=$(CURDIR)/build/tests/scan_shift bash tests/scan_shift.sh $(IHP)/final.odb
-	$(OPENROAD) -python -no_init -no_splash -exit tests/spare_distance.py $(IHP)/final.odb
+	$(OPENROAD) -python -no_init -no_splash -exit tests/spare_distance.py $(BASE_LAYOUT)/final.odb
+	$(OPENROAD) -python -no_init -no_splash -exit tests/spare_distance.py --figures $(IHP)/final.odb
 	BUILD=$(CURDIR)/build/tests/antenna_strict bash tests/antenna_strict.sh $(IHP)/final.gds diopside
-	BUILD=$(CURDIR)/build/tests/netlist_compare bash tests/netlist_compare.sh $(IHP)/synth.v $(SKY130)/synth.v
+	BUILD=$(CURDIR)/build/tests/netlist_compare bash tests/netlist_compare.sh $(IHP)/views/diopside.v $(SKY130)/synth.v
 	BUILD=$(CURDIR)/build/tests/four_state bash tests/four_state.sh
 	bash tests/rx_depths.sh
 

@@ -8,6 +8,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spare_use import in_use  # noqa: E402
+
 if len(sys.argv) != 3:
     sys.exit("usage: openroad -python -no_init -no_splash -exit flow/spare_list.py FINAL.odb OUT.csv")
 source, target = Path(sys.argv[1]), Path(sys.argv[2])
@@ -20,8 +23,12 @@ block = database.getChip().getBlock()
 scale = block.getDbUnitsPerMicron()
 
 spares = []
+used = 0
 for inst in block.getInsts():
     if not inst.getName().startswith("spare_"):
+        continue
+    if inst.getMaster().getName() != "sg13g2_tielo" and in_use(inst, "sg13g2_tielo"):
+        used += 1
         continue
     if not inst.isPlaced():
         sys.exit(f"spare_list: {inst.getName()} is not placed")
@@ -39,4 +46,4 @@ with open(target, "w", newline="") as handle:
     writer.writerow(["instance", "cell", "x_um", "y_um"])
     for name, cell, x, y in sorted(spares):
         writer.writerow([name, cell, f"{x / scale:.3f}", f"{y / scale:.3f}"])
-print(f"spare_list: {len(spares)} spare cells written to {target}")
+print(f"spare_list: {len(spares)} spare cells written to {target}, {used} used ones left out")

@@ -1,8 +1,10 @@
 """Distance from every register to its nearest complete spare cluster, against SPARE_BOUND.
 
-Run inside OpenROAD: openroad -python -no_init -no_splash -exit tests/spare_distance.py [DATABASE]
+Run inside OpenROAD: openroad -python -no_init -no_splash -exit tests/spare_distance.py [--figures] [DATABASE]
 DATABASE is build/diopside/final.odb by default. A cluster's distance is that of its farthest mix member,
-tie cells aside, between bounding-box centres.
+tie cells aside, between bounding-box centres. A cluster is complete while none of its cells is used, that is
+while every input is on a tie cell and no output drives a load. With --figures, for a patched layout, the
+clusters that a patch used and the registers left beyond the bound are reported and do not fail.
 """
 import math
 import re
@@ -13,6 +15,9 @@ from pathlib import Path
 import odb
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "flow"))
+from spare_use import in_use  # noqa: E402
+
 SETTINGS = ROOT / "flow/settings.mk"
 CLUSTER = re.compile(r"^spare_(\d{3})_")
 SHOWN = 5
@@ -54,9 +59,12 @@ def centre(inst, scale):
 
 
 def main():
-    if len(sys.argv) > 2:
-        sys.exit("usage: openroad -python -no_init -no_splash -exit tests/spare_distance.py [DATABASE]")
-    path = Path(sys.argv[1]) if len(sys.argv) == 2 else ROOT / "build/diopside/final.odb"
+    arguments = sys.argv[1:]
+    figures = "--figures" in arguments
+    arguments = [argument for argument in arguments if argument != "--figures"]
+    if len(arguments) > 1:
+        sys.exit("usage: openroad -python -no_init -no_splash -exit tests/spare_distance.py [--figures] [DATABASE]")
+    path = Path(arguments[0]) if arguments else ROOT / "build/diopside/final.odb"
     print(f"spare_distance: {path}")
     if not SETTINGS.is_file():
         verdict([f"no settings file {SETTINGS}"])
@@ -95,8 +103,13 @@ def main():
     spares = sum(len(members) for members in clusters.values()) + len(strays)
     ties = sum(inst.getMaster().getName() == tie for members in clusters.values() for inst in members)
     complete = {}
+    taken = {}
     for index, members in sorted(clusters.items()):
         cells = [inst for inst in members if inst.getMaster().getName() != tie]
+        used = sorted(inst.getName() for inst in cells if in_use(inst, tie))
+        if used:
+            taken[index] = used
+            continue
         counts = Counter(inst.getMaster().getName() for inst in cells)
         short = [f"{mix[master] - counts[master]} {master}" for master in mix if counts[master] < mix[master]]
         extra = sorted(master for master in counts if counts[master] > mix[master])
@@ -111,6 +124,10 @@ def main():
             complete[index] = [centre(inst, scale) for inst in cells]
     if strays:
         findings.append(f"{len(strays)} spare cells belong to no cluster, e.g. {sorted(strays)[:3]}")
+    for index, names in sorted(taken.items()):
+        print(f"used: cluster spare_{index}, {len(names)} cells ({', '.join(names)})")
+        if not figures:
+            findings.append(f"cluster spare_{index} has {len(names)} used cells")
     print(f"clusters: {len(complete)} complete of {len(clusters)}")
     print(f"spare cells: {spares} ({spares - ties} of the mix, {ties} tie-low)")
     print(f"registers: {len(registers)}, bound {bound:g} um")
@@ -144,6 +161,12 @@ def main():
         findings.append(f"{name} is {distance:.1f} um from its nearest complete cluster spare_{index}, bound {bound:g} um")
     if len(beyond) > SHOWN:
         findings.append(f"... and {len(beyond) - SHOWN} more registers beyond {bound:g} um")
+    if figures:
+        print(f"beyond {bound:g} um: {len(beyond)} registers")
+        for line in findings:
+            print(f"figure: {line}")
+        print("spare_distance: figures only, no verdict")
+        return
     verdict(findings)
 
 
