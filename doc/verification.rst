@@ -65,8 +65,15 @@ rational arithmetic, and the model refuses an entry that is an exact tie. The
 send register, both grant formulas, the condition stacks, STATUS and the
 counts all move at the cycles of the interface. A MODE write takes effect in
 the model at once, so the generator places no load before the fourth ``clk``
-edge after the transfer, the earliest the interface allows. The torus link on
-the bench's side is part of the model too: it raises ``tor_rx_valid`` on the
+edge after the transfer, the earliest the interface allows. A few transfers
+start right after a load word, before the pipeline has drained. Such a
+transfer reaches ``clk`` well after the load's cycle 1, so the model answers it
+as it stands once the word has left the pipeline. In the clear race of the apb
+run the bench places a load against a STATUS write itself and judges the read
+that follows, since the cycle in which the write reaches ``clk`` depends on the
+phase of the two clocks. The model takes that load before the clear, and a
+write of 0x3F brings it back in step. The torus link on the
+bench's side is part of the model too: it raises ``tor_rx_valid`` on the
 cycles the case file asks for and then holds its word until it is taken.
 
 Programs that react to grants (the link run) are built by asking the model
@@ -119,14 +126,17 @@ folder, and ``+trace=1`` prints the ports in every cycle.
      - Loads with clean data, with an error in each of the 72 bit positions
        and with 36 double errors, with MODE.ECC_CORRECT at 1 and at 0, and
        error-laden data on the port in cycles without a load. The counts and
-       STATUS are read over APB and cleared. Eight MODE writes that toggle
-       ECC_CORRECT are each followed, after three no-ops, by a load with one
-       error, which must use the new value. It starts at the fourth or fifth
-       ``clk`` edge after the transfer. Then one-lane stores through a
-       memory controller on the bench, which reads the word, corrects it,
-       merges the strobed half and encodes it. The half that is not strobed
+       STATUS are read over APB and cleared, with ECC_UNCORRECTABLE and
+       ECC_CORRECTED each cleared by a write of its own bit. Eight MODE writes
+       that toggle ECC_CORRECT are each followed, after three no-ops, by a
+       load with one error, which must use the new value. It starts at the
+       fourth or fifth ``clk`` edge after the transfer. Then one-lane stores
+       through a memory controller on the bench, which reads the word,
+       corrects it, merges the strobed half and encodes it. The half that is not strobed
        differs from memory by one or two bits, and some memory words hold a
-       single error. The words are loaded back and stored in full.
+       single error. The words are loaded back and stored in full. The last
+       STATUS read shows ECC_CORRECTED still set from the MODE probes, although
+       the count was cleared since.
    * - link
      - Received words are sent back, receives issued on RX_GRANT and sends on
        TX_GRANT. First 700 cycles with random gaps in ``tor_rx_valid`` and
@@ -145,7 +155,10 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        cycles before ``rst_n`` falls, and reads started during the reset.
        Last, with ``test_mode`` at 1 and ``scan_en`` at 0, ``presetn`` after
        a MODE write of 0, then ``rst_n`` in mid-traffic, each followed by the
-       same reads and loads.
+       same reads and loads. ECC_CORRECTED, set by a load before the lone
+       ``presetn`` and by none of the traffic around it, is still set after
+       it, and it reads 0 after the first of the ``rst_n`` pulses that
+       overtake a read.
    * - clear
      - Stores and sends of never-written registers from the first cycle after
        READY, a one-lane store among them, then the a, b and c copies of every
@@ -158,10 +171,30 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        on an empty stack. Masked loads, receives and FMAs, where the masked
        receive still pops. ACTIVE and TEST are checked in every cycle.
    * - apb
-     - ID, MODE with its unused bits, the wait states, eight unmapped
-       addresses with ``apb_pslverr``, a write to ID, STATUS with write 1 to
-       clear, counts cleared by a write, two MODE writes in quick succession
-       in both orders, and both counts saturating after 65,540 events.
+     - ID (0x44500003), MODE with its unused bits, the wait states, eight
+       unmapped addresses with ``apb_pslverr``, a write to ID, STATUS with
+       write 1 to clear, counts cleared by a write, two MODE writes in quick
+       succession in both orders, and both counts saturating after 65,540
+       events. ECC_CORRECTED is left at 0 by a clean and by an uncorrectable
+       load, and set by a wrong check bit. It then holds over 200 cycles and
+       two reads with ERROR at 0, and over writes of bits 4:0 and of every bit
+       but bit 5. A write of bit 5 alone clears it and leaves ECC_UNCORRECTABLE
+       and ERROR set. A read of STATUS started in the cycle after a corrected
+       load sees the bit, and a clear started there removes it. Both reach
+       ``clk`` about nine cycles after the load's cycle 0, so a bit set after
+       cycle 8 of the load fails them. Then 42 clear races, a sweep of 21 made
+       twice. Each sets ECC_UNCORRECTABLE with a load, so that ERROR is 1,
+       starts a STATUS write of 0x30 and issues a load with one error 1 to 21
+       cycles after the first cycle that sees the setup phase. The bench takes
+       the clear's edge from ERROR, as the edge before the first cycle in which
+       ERROR is 0, and the event's edge from the load word, as the end of the
+       load's cycle 1. A STATUS read must then show ECC_CORRECTED exactly when
+       the event's edge is not before the clear's. The run fails unless the
+       races put the event one cycle before the clear, in its cycle and one
+       cycle after it. The clear takes effect at the edge 7 or 8 cycles after
+       setup, depending on the phase of ``pclk``, and the event falls one cycle
+       before it in two races, in its cycle in two and one cycle after it in
+       three. CORRECTED counts all 42 loads.
 
 The bench runs the design at its default RX_DEPTH of 24. ``tests/rx_depths.sh``
 builds the design with Verilator at RX_DEPTH 8, 16 and 24 through a top of its
@@ -196,7 +229,8 @@ the fields start at bit 4.
      - The next word expected on the send port
    * - 6 directive
      - APB transfers, resets, ``test_mode``, idle cycles, the window of the
-       workload loop, generated link words, the watchdog and the end
+       workload loop, generated link words, clear races and the check that
+       they covered the clear's cycle, the watchdog and the end
    * - 7 repeat
      - The next word is repeated this many times
 
@@ -235,6 +269,16 @@ MODE handshake cycling, and a new value can then wait up to one round trip of
 about eight ``pclk`` cycles, which the MODE probes of the memport run catch.
 The ``presetn`` bypass in ``test_mode`` is checked by the last part of the
 resets run.
+
+The draw has no mutant in the STATUS logic, so ECC_CORRECTED was also checked
+on copies of ``rtl/apb_regs.sv`` changed by hand. Copies in which the bit is
+never set, is part of ERROR, is not cleared by a write of bit 5, is cleared by
+bit 4 of a write instead, also clears ECC_UNCORRECTABLE, is cleared by
+``presetn`` or is read at bit 6 each fail the apb, memport or resets run.
+Copies that set the bit one or seven cycles late fail the clear races of the
+apb run, which read the bit set after a clear that came a cycle or more after
+the event. A copy in which a clear wins over an event in its cycle fails the
+race that puts the event in the clear's cycle.
 
 Own checks
 ----------
@@ -430,5 +474,10 @@ Not covered
   TX_GRANT. Sends are checked in order.
 * Loads and receives with ``we`` at 0, and APB addresses that are not
   multiples of 4.
+* An event of STATUS bits 0 to 4 in the ``clk`` cycle in which a STATUS write
+  clears its bit. These bits follow the rule of ECC_CORRECTED (bit 5), which
+  the clear races cover, but they are part of ERROR, from which the bench
+  takes the clear's edge. Apart from the races, APB transfers run with the
+  core idle, or beside traffic at a time that the model cannot place.
 * Gate-level timing. The same bench runs on the netlists with the kit's
   models, but with no delays.
