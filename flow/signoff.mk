@@ -27,7 +27,7 @@ signoff-own: gds views timing synth_sky130 timing_sky130
 	$(OPENROAD) -python -no_init -no_splash -exit tests/spare_distance.py $(BASE_LAYOUT)/final.odb
 	$(OPENROAD) -python -no_init -no_splash -exit tests/spare_distance.py --figures $(IHP)/final.odb
 	BUILD=$(CURDIR)/build/tests/antenna_strict bash tests/antenna_strict.sh $(IHP)/final.gds diopside
-	BUILD=$(CURDIR)/build/tests/netlist_compare bash tests/netlist_compare.sh $(IHP)/views/diopside.v $(SKY130)/synth.v
+	STITCHED=1 BUILD=$(CURDIR)/build/tests/netlist_compare bash tests/netlist_compare.sh $(IHP)/views/diopside.v $(SKY130)/synth.v
 	BUILD=$(CURDIR)/build/tests/four_state bash tests/four_state.sh
 	bash tests/rx_depths.sh
 

@@ -3,7 +3,10 @@
 #
 # Usage: tests/netlist_compare.sh [IHP_NETLIST [SKY130_NETLIST]]
 # The synthesis outputs of both kits by default. SEEDS lists the random starts
-# (1 2 3 by default), and every run also starts once from all ones.
+# (1 2 3 by default), and every run also starts once from all ones. STITCHED=1
+# leaves scan_out out of the comparison, for an IHP netlist whose scan chains
+# are stitched: there scan_out shows the chains' last flip-flops in functional
+# mode too, where the synthesized netlists tie it low.
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -93,11 +96,13 @@ run_one() {
   local log="$BUILD/logs/$name.$start_state.log"
   local begin
   begin=$(date +%s)
-  "$BUILD/obj/vsim" "$@" +period_ns="$PERIOD_NS" > "$log" 2>&1 || true
+  local stitched=()
+  [ "${STITCHED:-0}" = 1 ] && stitched=(+stitched)
+  "$BUILD/obj/vsim" "$@" "${stitched[@]}" +period_ns="$PERIOD_NS" > "$log" 2>&1 || true
   echo "$(( $(date +%s) - begin ))" > "$log.seconds"
 }
 export -f run_one
-export BUILD PERIOD_NS
+export BUILD PERIOD_NS STITCHED
 
 start=$(date +%s)
 xargs -P "$JOBS" -L 1 bash -c 'run_one "$@"' _ < "$jobs_file"

@@ -147,8 +147,16 @@ module netlist_compare_tb;
     end
   end
 
+  // scan_out is the last entry, left out for a netlist with stitched chains
+  int      compared_ports;
+
   initial begin
     logic differs;
+    compared_ports = PORTS;
+    if ($test$plusargs("stitched")) begin
+      compared_ports = PORTS - 1;
+      $display("COMPARE scan_out not compared: the IHP netlist's chains are stitched");
+    end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 7.14;
     end
@@ -176,7 +184,7 @@ module netlist_compare_tb;
       if (armed) begin
         compared++;
         differs = 1'b0;
-        for (int port = 0; port < PORTS; port++) begin
+        for (int port = 0; port < compared_ports; port++) begin
           if (ihp_ports[port] != sky130_ports[port]) begin
             differs = 1'b1;
             port_differences[port]++;
