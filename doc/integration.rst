@@ -24,6 +24,22 @@ figures (slack, skew, clock slew, insertion delay, power by group, IR drop,
 current density, cells, wire) are in the README's release 1.2 section
 (runs 031 and 033), and its own clock pin and skew checks pass.
 
+Release 1.3 (tag ``v1.3``) is the release 1.2 layout with a metal-only
+patch. STATUS gains bit 5 (ECC_CORRECTED) and ID reads 0x44500003, so
+software tells the two parts apart by ID (doc/interface.rst, APB registers).
+The cells, their places, the pins, the pin order, the outline, the grid and
+every mask from Via3 up are those of release 1.2, which sign-off's frozen
+check holds against release 1.2's database rebuilt from its own commit.
+Eleven spare gates and three spare flip-flops of the clusters ``spare_014``
+and ``spare_062`` carry the change, and 38 nets were routed again in Metal1
+to Metal3. For the neighbours two things change. ``apb_pwdata[5]`` is now
+read, through a ``sg13g2_buf_4`` from the spares, where it was an unloaded
+pin before, and scan chains 5 and 8 are one and two flip-flops longer
+(Test, below). The abstract, the Liberty views and the SPEF are written
+again from the patched layout. The sky130 reference is synthesized again from
+the same RTL, so it differs from the sky130 parts already built at STATUS
+bit 5 and ID.
+
 Abstract
 --------
 
@@ -403,9 +419,14 @@ Test
 ----
 
 Every flip-flop of the design is on one of nine scan chains, and no chain
-ends on the first stage of a synchronizer. The 128 spare flip-flops are on
-none. In run 028 ``tests/scan_shift.sh`` traced the chains of the routed
-database and shifted two patterns through each, and every chain passed. None
+ends on the first stage of a synchronizer. The 125 spare flip-flops that
+release 1.3 leaves are on none, and its three new registers are on chains 5
+and 8. In run 028 ``tests/scan_shift.sh`` traced the chains of the routed
+database and shifted two patterns through each, and every chain passed, as
+they did on the release 1.3 layout in run 034. There ``apb_regs.status[5]``
+follows ``apb_regs.status[4]`` on chain 5, and the first two flip-flops of
+chain 8 are the new ``apb_regs.bus_write_data[5]`` and
+``apb_regs.request_data[5]``. None
 of them inverts.
 
 ``scan_en`` passes its port buffer and a delay line of four
@@ -423,15 +444,15 @@ about 2 ns later, before their hold time (-1.34 ns at slow on the release
 1.0 layout, run 022). The func SDC holds ``scan_en`` at 0, and both SDCs
 hold ``test_mode`` (1 in shift, 0 in func).
 
-.. table:: Scan chains (run 028, tests/scan_shift.sh)
+.. table:: Scan chains of release 1.3 (run 034, tests/scan_shift.sh); release 1.2 had 701 on chain 5 and 59 on chain 8
 
-   ==========  ========  ===============
-   Chains      Clock     Flip-flops each
-   ==========  ========  ===============
-   0 to 6      ``clk``   701
-   7           ``clk``   702
-   8           ``pclk``  59
-   ==========  ========  ===============
+   ==============  ========  ===============
+   Chains          Clock     Flip-flops each
+   ==============  ========  ===============
+   0 to 4, and 6   ``clk``   701
+   5 and 7         ``clk``   702
+   8               ``pclk``  61
+   ==============  ========  ===============
 
 To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` at 1 and
 run ``clk`` and ``pclk`` together at 40 ns. Drive ``scan_in`` after the rising

@@ -512,8 +512,10 @@ several. Unmapped addresses read 0 and answer with ``apb_pslverr``.
      - clk
      - Uncorrectable errors, 16 bits, saturating. A write clears it.
 
-ECC_CORRECTED exists from ID 0x44500003 on. Parts that read ID 0x44500001
-(release 1.2 and earlier) read STATUS bit 5 as 0.
+ECC_CORRECTED exists from ID 0x44500003 on, in both kits. Parts that read
+ID 0x44500001 (IHP release 1.2 and earlier, and the sky130 parts built
+before it) read STATUS bit 5 as 0, so software checks ID before it relies on
+the bit.
 
 A MODE write completes after one wait state, and the new value reaches the core
 through a handshake. Every load whose cycle 0 begins at the fourth rising edge

@@ -720,6 +720,39 @@ every cycle. They must match cycle for cycle. Constraints, floorplan and pin
 order are written new for IHP, and nothing from the sky130 layout carries
 over.
 
+Metal-only changes
+------------------
+
+After masks are made, a small change of function goes into the metal and via
+layers alone, on the spare clusters that placement leaves within reach of
+every register. Release 1.3, STATUS.ECC_CORRECTED with ID 0x44500003, was
+the first. We build release 1.2 from its own commit in the same build, so the
+patch starts from the released masks, and synthesize the new RTL only for the
+equivalence check and the sky130 reference.
+
+The patch script (``flow/eco_patch.tcl``) is written by hand from the
+difference between the two synthesized netlists. Three registers are new
+(``bus_write_data[5]`` and ``request_data[5]`` in ``pclk``,
+``status[5]`` in ``clk``). Their next-state logic and the new terms of
+``snapshot[5]`` and ``apb_prdata[1]`` reuse nets of release 1.2 that carry
+the same function for bit 4 (the inverted ``start_request``, the inverted
+clear enable, the CORRECTED and UNCORRECTABLE selects, the ID response term),
+so each needs one to three spare gates. A spare flip-flop becomes a register
+under the RTL name, takes its clock from a nearby leaf with room under the
+fanout limit of 8, its reset from the register's own tree or from a spare
+inverter with its input tied low, and joins a scan chain of its domain.
+Sign-off's equivalence check then proves the patched netlist against the new
+synthesized netlist.
+
+Only the changed nets are routed, in Metal1 to Metal3, and every other net is
+made a special net with its own shapes, so the router neither moves nor
+reroutes it (``flow/eco_hold.py``, ``flow/eco_route.tcl``). Their routing is
+spliced into the patched DEF. A changed net that had wires above Metal3 in
+release 1.2 would lose them, so the stage fails on one. An antenna
+violation fails too, since a diode is a base-layer cell. Spare pins under the
+Metal2 wires of their neighbours have no access, so a tied XNOR or NOR can
+stand in for an inverter.
+
 Measured
 --------
 

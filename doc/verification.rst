@@ -306,14 +306,21 @@ parameters or hold two designs.
        chain's length. Cell models are made from the kit's Liberty
        (``tests/ihp_cell_models.sh``), the clock gate's by hand.
    * - ``tests/netlist_compare.sh``
-     - Runs every bench run on the IHP and the sky130 synthesized netlists side
-       by side, from three random starts and from all ones, and compares all
-       outputs in every ``clk`` cycle from cycle 5 on. Both run at 7.14 ns,
-       since the simulation has no delays.
+     - Runs every bench run on an IHP netlist and the sky130 synthesized
+       netlist side by side, from three random starts and from all ones, and
+       compares all outputs in every ``clk`` cycle from cycle 5 on. Both run
+       at 7.14 ns, since the simulation has no delays. ``make signoff`` gives
+       it the patched layout's netlist with ``STITCHED=1``, which leaves
+       ``scan_out`` out, since the stitched chains drive it in functional
+       mode too.
    * - ``tests/spare_distance.py``
-     - Every register of the final database has a complete spare cluster
-       (all of ``SPARE_MIX``) whose farthest cell lies within
+     - Every register of a database has a complete spare cluster (all of
+       ``SPARE_MIX``, no cell of it used) whose farthest cell lies within
        ``SPARE_BOUND`` (150 um) of the register, between cell centres.
+       ``make signoff`` holds release 1.2's database to it, the start of any
+       metal-only fix, and runs it with ``--figures`` on the patched layout,
+       where it reports the used clusters and the registers left beyond the
+       bound without a verdict.
    * - ``tests/current_density.py``
      - Each segment and via current of sign-off's IR check on ``VDD`` and
        ``VSS`` against the technology LEF's DC limit for its layer or cut,
