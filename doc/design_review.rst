@@ -391,3 +391,102 @@ review of that job. Rows 1.2-4a to 1.2-4e are the open items of the release
      - the repeat runs of every stage (run 030), and a second clean build
        that reproduces the view (run 032)
      - passed (runs 030 and 032): repeat runs of every stage; run 032 reproduced the view from another clean checkout
+   * - 1.3-1
+     - Software can see that a corrected error happened only by reading the
+       CORRECTED count, and a monitor that reads it must clear it or lose
+       the next one.
+     - minor
+     - STATUS gains bit 5, ECC_CORRECTED, set by the event that counts
+       CORRECTED, sticky, cleared by a write of bit 5, cleared by the core
+       reset alone and left out of ERROR. ID becomes 0x44500003.
+       doc/interface.rst gives both.
+     - ``test=apb``, ``test=memport``, ``test=resets``; sign-off's equiv and
+       rtl checks on the patched layout (runs 034 and 035)
+     - passed (runs 034 and 035): bench 14 of 14, the clear race seen to fail on a copy in which the clear wins; equiv and rtl pass
+   * - 1.3-2
+     - The RTL, model and testbench must describe the patched part, and the
+       sky130 reference must match it cycle for cycle.
+     - minor
+     - ``rtl/apb_regs.sv``, the model and the generated cases carry the bit
+       and the new ID, and ``apb_pwdata[5]`` left the unread-input list. The
+       sky130 reference is synthesized again from the same RTL.
+     - sign-off's bench, coverage, mutants and gate simulation;
+       ``tests/netlist_compare.sh`` between the patched IHP netlist and the
+       new sky130 netlist (runs 034 and 035)
+     - passed (runs 034 and 035): coverage 822 of 823 lines, mutants 30 of 30 and control 19 of 20 (the known survivor), gatesim 20 of 20; netlist compare 40 of 40 runs, ``scan_out`` aside
+   * - 1.3-3
+     - The patch must start from release 1.2's masks, not from a layout of
+       the new RTL.
+     - serious
+     - make builds release 1.2 from its own commit in ``build/release-1.2``
+       and patches its ``final.odb`` (R20).
+     - sign-off's rebuilt check on release 1.2's checksum view and its
+       frozen check against release 1.2's database, in the release run
+       (run 035)
+     - passed (run 035): rebuilt 6 of 6, release 1.2's view among them; frozen 12 of 12 items with 0 changes
+   * - 1.3-4
+     - The change must be made in the metal layers alone, on spares within
+       reach, with the new registers on chains and every other net kept.
+     - serious
+     - ``flow/eco_patch.tcl`` maps the netlist change onto 11 spare gates and
+       3 spare flip-flops of ``spare_014`` and ``spare_062``, with a port
+       buffer for ``apb_pwdata[5]``. ``flow/eco_hold.py`` holds every other
+       net as a special net, and the 38 changed nets are routed in Metal1 to
+       Metal3. A first route left 6 markers at the pins of two spare
+       inverters under Metal2 wires and on a rerouted chain net; an XNOR and
+       a NOR with a tied input replaced the inverters and the pclk chain
+       entry moved to a two-pin net, and the route met 0 markers (run 034).
+     - sign-off's full run and every own check on the patched layout, in the
+       release run (run 035)
+     - passed (run 035): SIGNOFF PASS with the release bars, 32 passed; every own check passes; the kit's extra DRC rules 0 markers
+   * - R20
+     - A 1.3 checkout would synthesize its new RTL and lay out a new block,
+       so release 1.2's checksum view fails, ``[frozen]`` has no release 1.2
+       database and the spare list no longer matches.
+     - serious
+     - The start database is built in the same build from release 1.2's
+       commit (``git archive`` into ``build/release-1.2``) and held by
+       release 1.2's committed ``views/layout_checksum.txt``. The checkout's
+       RTL is synthesized only for ``files.synth`` and the sky130 reference.
+     - ``make signoff`` of 1.3 from a clean clone, with the rebuilt check on
+       release 1.2's view (run 035)
+     - passed (run 035): release 1.2 rebuilt from bd42365 gave its committed checksum view
+   * - R21
+     - ``[frozen] layers`` holds the layers it names, so naming the changed
+       layers fails on the fix and leaves the others unjudged, and an
+       incremental route moves neighbours and clock trunks.
+     - serious
+     - ``layers`` names Via3 and every layer above. Every net but the 38
+       changed ones is a special net in the routing session, so the router
+       can neither move nor reroute it, and the changed nets' wires are
+       spliced into the patched DEF. ``flow/eco_hold.py check`` fails if a
+       changed net had wires above Metal3. No diode is added: an antenna
+       violation fails the stage.
+     - sign-off's frozen check (base layers, pins, pin order, outline, Via3
+       and above) on the patched layout (runs 034 and 035)
+     - passed (runs 034 and 035): 0 changes in Via3 and every layer above; 38 nets rerouted in Metal1 to Metal3
+   * - R22
+     - Used spare flip-flops left off the chains fail the chain check and
+       cannot be tested, and the spare check fails on every cluster the fix
+       takes from.
+     - serious
+     - The three new registers join chain 5 (``clk``) and chain 8
+       (``pclk``) in the same patch, with SCE from ``scan_en`` leaves behind
+       the delay line. The spare check holds the 150 um reach on release
+       1.2's database and reports the used clusters and the registers left
+       beyond it on the patched one.
+     - ``tests/scan_shift.sh`` and ``tests/spare_distance.py`` (runs 034
+       and 035)
+     - passed (runs 034 and 035): chains 5 and 8 hold 702 and 61; 62 of 64 clusters left complete, 75 APB registers beyond 150 um of one
+   * - R24
+     - Software could not tell whether STATUS bit 5 exists, since release 1.2
+       and the sky130 parts already built read it as 0 while CORRECTED counts.
+     - serious
+     - ID changes in the same patch by one bit, to 0x44500003, and
+       doc/interface.rst says from which ID the bit holds. The README says
+       that the regenerated sky130 reference differs from the sky130 parts
+       already built at STATUS bit 5 and ID.
+     - ``test=apb`` reads the new ID and the bit on the RTL and the patched
+       netlist; ``tests/netlist_compare.sh`` against the regenerated
+       reference (runs 034 and 035)
+     - passed (runs 034 and 035)

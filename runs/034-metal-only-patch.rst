@@ -85,7 +85,8 @@ frozen check passed 12 of 12 against release 1.2's database, with
 ``cells_added`` 3, ``cells_removed`` 3 (the renamed flip-flops),
 ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 38. Equiv
 proved the patched netlist against the new synthesized netlist, and rtl
-against the RTL. DRC was not run here (the release run runs the main deck).
+against the RTL. DRC was not run in these two commands (the release run runs the main deck,
+and the extra rules ran on this build during run 035).
 
 =====================================  ==============  ==============
 figure                                 release 1.2     release 1.3
@@ -127,7 +128,8 @@ failed the apb run at the trial in the clear's own cycle::
     BENCH FAIL STATUS event lost to a clear in its cycle or before, after: error: STATUS 00000100
     pslverr 0 after an event at edge 2679 and its clear at edge 2679, expected 00000120
 
-Not run here: the kit's DRC decks, and the extra DRC rules at all.
+The kit's DRC decks were not run in this run. They ran on this build during
+run 035, with the extra rules (runs/035).
 
 .. figure:: 034-patch.png
 

@@ -10,34 +10,116 @@ SRAMs. The same RTL is synthesized for sky130hd at 85 MHz as the reference.
 
 ![layout](runs/layout.png)
 
-The release 1.2 layout (build A2 of run 030, whose checksums `views/layout_checksum.txt` holds).
+The release 1.3 layout (run 034, whose checksums `views/layout_checksum_1.3.txt` holds): release 1.2's
+layout with the metal-only patch, which changes nothing that shows at this scale.
 
 ## Status
 
-The IHP block is **signed off as release 1.2** from a clean checkout:
-`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` in a fresh clone
-of commit bd42365 (tag `v1.2`) with an empty build folder and an empty
-environment (run 033, 1 hour 29 minutes) gave SIGNOFF PASS for
-`signoff/diopside.toml` with the release bars applied (31 passed; not
-applicable: frozen, levels, faults), and every own check of `make signoff`
-passed. Its layout is byte for byte the one that the commit's
-`views/layout_checksum.txt` names, which sign-off's rebuilt check held: the
-layout is a function of the commit. Every stage run again from one saved
-input gave the same checksum (runs 029 and 030), a second clean checkout
-built the same layout (run 032), the thread counts are fixed in the
-committed settings, and a full sign-off of a checkout fails when its layout
-parts from the committed one. CI (`.ci/run`, which calls `make ci`) passed
-in a fresh clone of bd42365 with an empty HOME.
+The IHP block is **signed off as release 1.3** from a clean checkout:
+`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6` in a fresh
+clone of commit 0de50f5 (tag `v1.3`) with an empty build folder and an empty
+environment (run 035, 1 hour 13 minutes) gave SIGNOFF PASS for `signoff/diopside.toml`
+with the release bars applied and `[frozen]` judged against release 1.2's
+database (32 passed, the frozen check with 0 changes in each of its 12 items, rebuilt 6 of 6; not applicable: levels, faults), and every own check of `make signoff` passed. That
+run built release 1.2's layout from release 1.2's own commit, and sign-off's
+rebuilt check found it equal to release 1.2's committed checksum view, so
+release 1.3 starts from release 1.2's masks. CI (`.ci/run`, which calls
+`make ci`) passed in a fresh clone of 0de50f5 with an empty HOME.
 
-Release 1.1 (commit a71d24b, tag `v1.1`) and release 1.0 (commit ee1722a,
-tag `v1.0`) stay buildable from their commits; release 1.1's commit does not
-rebuild its signed-off layout byte for byte (below).
+Release 1.3 adds STATUS bit 5 (ECC_CORRECTED) and ID 0x44500003 as a
+metal-only change of release 1.2: the cells, their places, the pins, the pin
+order, the outline and every mask from Via3 up are release 1.2's. Release 1.2
+(commit bd42365, tag `v1.2`), release 1.1 (a71d24b, `v1.1`) and release 1.0
+(ee1722a, `v1.0`) stay buildable from their commits; release 1.1's commit
+does not rebuild its signed-off layout byte for byte (below).
 
-The sky130 reference is synthesized only. Its sign-off runs the checks that
-need no layout (lock, design, bench, coverage, mutants, size, goals and the
-early check), and its own timing estimate comes from `make timing_sky130`. A
-full sign-off of the reference needs a routed database, so that level has no
-SIGNOFF PASS of its own.
+The sky130 reference is synthesized only, now from release 1.3's RTL, so it
+differs from the sky130 parts already built at STATUS bit 5 and at ID, which
+read 0 and 0x44500001 there. Its sign-off runs the checks that need no layout
+(lock, design, bench, coverage, mutants, size, goals and the early check), its
+own timing estimate comes from `make timing_sky130`, and it matches the
+patched IHP netlist cycle for cycle on the full testbench
+(`tests/netlist_compare.sh`, `scan_out` aside, run 034). A full sign-off of
+the reference needs a routed database, so that level has no SIGNOFF PASS of
+its own.
+
+## Release 1.3
+
+Release 1.3 is commit 0de50f5 (tag `v1.3`), signed off by run 035 from a
+clean checkout. It is the block's first metal-only change, made on release
+1.2's spare cells (doc/plan.rst, Metal-only changes; runs/034).
+
+- Function: STATUS bit 5, ECC_CORRECTED, is set at the end of cycle 1 of a
+  load whose check finds one bit in error, stays set, is cleared by a write of
+  1 to bit 5 (an event in the cycle of the clear is kept) and by the core
+  reset, and is not part of ERROR. ID is 0x44500003 (bit 1 added), so
+  software can tell a part with the bit from one without it
+  (doc/interface.rst). The RTL change in `rtl/apb_regs.sv` is the one change
+  after the freeze at a8e711b, and this specification change is its reason.
+- Start: make builds release 1.2 from commit bd42365, its files taken from
+  the history (`git archive` into `build/release-1.2`), by its own Makefile.
+  Release 1.2's `views/layout_checksum.txt` stays committed and
+  `[[rebuilt]]` holds that build to it. The checkout's RTL is synthesized only
+  for `files.synth` and the sky130 reference.
+- Patch: `flow/eco_patch.tcl` maps the difference between the old and new
+  synthesized netlists onto clusters `spare_062` (APB inputs, `pclk`) and
+  `spare_014` (STATUS, `clk`). Three spare flip-flops became
+  `apb_regs.bus_write_data[5]`, `apb_regs.request_data[5]` and
+  `apb_regs.status[5]`; eleven spare gates carry their next-state logic, the
+  STATUS term of `snapshot[5]`, ID bit 1 and the two reset pins held at 1; a
+  spare `buf_4` is the port buffer of `apb_pwdata[5]`. The new registers take
+  their clocks from leaves with room under the fanout limit, `status[5]` its
+  reset from the STATUS registers' reset tree, and they join scan chains 5
+  and 8 with SCE from `scan_en` leaves behind the delay line.
+- Routing: the 38 changed nets were routed in Metal1 to Metal3 with every
+  other net held as a special net, and spliced into the patched DEF
+  (`flow/eco_hold.py`, `flow/eco_route.tcl`, `flow/eco_final.tcl`). No diode
+  was added, and the router met 0 markers and 0 antenna violations.
+- Sign-off: `[frozen]` starts from release 1.2's `final.odb` and keeps
+  `base_layers`, `pins`, `pin_order` and `outline`, with `layers` naming
+  Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Its
+  figures: 3 cells added and 3 removed (the renamed flip-flops), 0 resized,
+  0 moved, 38 nets rerouted. `files.synth` is the new synthesized netlist,
+  which equiv proves against the patched layout. `views/spares.csv` is
+  written again without the 14 used spares, and the patched layout has its
+  own checksum view, `views/layout_checksum_1.3.txt`, beside release 1.2's.
+
+Masks changed: Metal1, Via1, Metal2, Via2 and Metal3. Held: every base layer
+(the same cells in the same places, fill included), Via3, Metal4, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and the pins.
+
+| figure | release 1.2 (run 033) | release 1.3 (runs 034 and 035) |
+|---|---|---|
+| setup WNS at slow, func (sign-off) | +0.254 ns | +0.253 ns |
+| worst setup or recovery at slow, shift (sign-off) | +3.641 ns | +3.641 ns |
+| hold WNS at fast, both modes (sign-off) | +0.029 ns | +0.029 ns (the flow's own extraction: +0.012 ns) |
+| core-domain skew, own measure, slow / fast | 0.459 / 0.196 ns | 0.459 / 0.196 ns over 5,626 sinks |
+| sign-off's clock_skew, clock slew at typical | 0.302 ns, 74 ps | 0.302 ns, 74 ps |
+| power on the workload (sign-off) | 123.37 mW | 123.38 mW |
+| power by group: clock network / registers / combinational / SRAMs | 16.31 / 34.94 / 16.47 / 55.66 mW | 16.31 / 34.95 / 16.47 / 55.66 mW |
+| static IR drop, worst rail (sign-off) | 0.127% (1.53 mV) | 0.127% (1.53 mV) |
+| grid current density, worst ratio to the DC limit | 0.258 | 0.258 (run 034) |
+| cells reused from the spares | none | 3 flip-flops, 11 gates (of 832 in the mix) |
+| nets touched, wire added | none | 38 nets rerouted, 14 of them new; +1,098 um (2,790,916 to 2,792,014 um), 296 um of it on Metal1 |
+| spares left | 1,088 in 64 complete clusters | 1,074 listed, 256 of them tie cells, in 62 complete clusters and two used ones |
+| registers beyond 150 um of a complete cluster | none (worst 140.6 um) | 75, all APB registers around the two used clusters (worst 228.4 um); release 1.2's database still holds every register within 140.6 um |
+| scan chains | 8 of 701 or 702, one of 59 | chain 5 of 702 and chain 8 of 61; the longest is still 702 |
+| placed cells, utilization | 43,834, 56.68% | 43,834, 56.68% |
+
+Not signed off or not checked in release 1.3: the items under "Open and not
+covered" below.
+
+To rebuild a release, clone the repository with its history, check out its
+commit (tags do not travel with every clone) and run the same command in an
+empty build folder:
+
+    git checkout 0de50f5                        # release 1.3 (v1.3); bd42365 is 1.2, a71d24b is 1.1, ee1722a is 1.0
+    ln -sfn /var/cache/diopside-build build     # any empty folder
+    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
+
+Release 1.3's make builds release 1.2 from bd42365 in `build/release-1.2`
+first, so it needs the repository's history, and then the patch. Release 1.2
+alone is rebuilt by checking out bd42365 and running the same command.
 
 ## Release 1.2
 
@@ -106,7 +188,8 @@ A tool or kit update that changes the layout makes a new release:
 `views/layout_checksum.txt` is never generated again to let a rebuild pass.
 
 Not signed off or not checked in release 1.2: the items under "Open and not
-covered" below.
+covered" in that release's README (`git show v1.2:README.md`); those that
+still hold are listed below for release 1.3.
 
 To rebuild a release, clone the repository, check out its commit (tags do
 not travel with every clone) and run the same command in an empty build
@@ -208,44 +291,46 @@ which release 1.1 mends.
 
 ## Figures
 
-Every figure below comes from the release 1.2 layout, whose checksums
-`views/layout_checksum.txt` holds: build A2 of run 030, checked by run 031,
-and rebuilt byte for byte from clean checkouts by runs 032 and 033. Each row
-names the run whose report gave it. runs/runs.csv lists every run, and
+Every figure below comes from the release 1.3 layout, whose checksums
+`views/layout_checksum_1.3.txt` holds: built and checked by run 034 and
+rebuilt from a clean checkout by run 035. Where the patch cannot change a
+figure (outline, DRC of the base layers), the row names the release 1.2 run
+that measured it. Each row names the run whose report gave it. runs/runs.csv lists every run, and
 runs/NNN-*.rst records the decisive ones. The release 1.0 and 1.1 figures
 are in the tables of the release sections above and in doc/integration.rst.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.254 ns (func); shift +3.641 ns, the worst of setup and recovery, `scan_en` included | 031 (sign-off) |
-| hold met at slow and fast, 50 ps uncertainty | +0.029 ns fast, +0.147 ns slow, both modes | 031 (sign-off) |
-| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.459 ns at slow and 0.196 ns at fast over 5,625 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.302 ns, clock slew 74 ps (limit 150 ps) | 031 |
-| about 32,000 cells | 27,338 logic cells and 29,054 synthesized cells (see the counts below); 43,834 placed cells, 1,088 of them spares | 031 |
+| core clock 140 MHz, setup met at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.253 ns (func); shift +3.641 ns, the worst of setup and recovery, `scan_en` included | 034 (sign-off) |
+| hold met at slow and fast, 50 ps uncertainty | +0.029 ns fast, +0.147 ns slow, both modes | 034 (sign-off) |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.459 ns at slow and 0.196 ns at fast over 5,626 sinks with the 16 SRAM pins (tests/check_skew.py); sign-off's clock_skew 0.302 ns, clock slew 74 ps (limit 150 ps) | 034 |
+| about 32,000 cells | 27,347 logic cells and 29,063 synthesized cells (see the counts below); 43,834 placed cells, 1,085 of them named as spares, 11 of those used | 034 |
 | 4:1 outline at 52% starting utilization, held as a goal | die 3417.12 x 854.28 um (2,919,177 um2, goal 2,919,100 to 2,919,250), core 3356.64 x 793.80 um, 51.9% at the start, 56.7% routed | 031 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.79 m of wire | 031 |
-| static IR drop 3% or less per rail | 0.127% (1.53 mV) on the worst rail at 123.4 mW on the workload (fed at the TopMetal1 block pins) | 031 (sign-off) |
-| grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin); rails 0.202, vias 0.048 at most | 033 (tests/current_density.py) |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 031 (bench) |
-| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check) | 031 |
-| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 033); the kit's extra rules, which sign-off leaves out of a release of over 10,000 cells, ran once on the release layout: the main deck and all six parts of the extra rules, 0 markers, 6,932 s (run 031); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 033) | 031, 033 |
-| antenna, stricter than the kit's deck | 0 markers; 4 gates accepted at ratios up to 209.7 (up to 220 against the limit of 200 is accepted) | 031 (tests/antenna_strict.sh) |
-| spare cells within reach of every register (own bound 150 um) | 64 complete clusters; worst register 140.6 um from one | 031 (tests/spare_distance.py) |
-| clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 031 (tests/clock_pins.tcl) |
-| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,753 logic cells (sign-off's count), nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; both netlists give identical outputs in every cycle of all ten runs from three random starts and all ones | 028 (tests/netlist_compare.sh) |
-| sky130 reference timing (own figure) | estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires, after buffering every net to a fanout of 8 (1,794 buffers in 1,370 nets; the core reset's 443 loads behind 81 buffers, 7 deep): data paths +3.513 ns, reset recovery +7.912 ns, removal +0.266 ns, hold +0.039 ns. Before buffering the data paths met with 4.17 ns and the core reset's recovery missed by 11.37 ns | 021 (make timing_sky130) |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2.79 m of wire | 034 |
+| static IR drop 3% or less per rail | 0.127% (1.53 mV) on the worst rail at 123.4 mW on the workload (fed at the TopMetal1 block pins) | 034 (sign-off) |
+| grid current density (own check) | worst ratio 0.258 of the LEF's DC limit (VSS, a Metal1 cell pin) | 034 (tests/current_density.py) |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle over the steady loop | 034 (bench) |
+| slew, capacitance, fanout, port buffers | all met at every corner (sign-off's electrical check), the new port buffer of `apb_pwdata[5]` among them | 034 |
+| DRC and LVS clean | DRC: 0 markers from the kit's main deck (run 035); the kit's extra rules, which sign-off leaves out of a release of over 10,000 cells, ran on the release 1.3 layout (same GDS by checksum): all 862 rules, 0 markers, 4,066 s (run 035); density not run (no fill). LVS passes with the SRAMs as the kit's black boxes (run 035) | 035 |
+| antenna, stricter than the kit's deck | 0 markers; 4 gates accepted at ratios up to 209.7 (up to 220 against the limit of 200 is accepted) | 034 (tests/antenna_strict.sh) |
+| spare cells within reach of every register (own bound 150 um) | on release 1.2's database, the start of any patch: 64 complete clusters, worst register 140.6 um from one. On the patched layout (figures only): 62 complete clusters, 75 APB registers beyond 150 um, worst 228.4 um | 034 (tests/spare_distance.py) |
+| clock pin load 0.03 pF or less, insertion delay from the pin within 1.0's plus the pin buffer | 0.021 and 0.022 pF at slow; every corner within bounds (doc/integration.rst, Clocks) | 034 (tests/clock_pins.tcl) |
+| sky130 reference at 85 MHz, no unmapped cells, same outputs as IHP | 31,748 logic cells (sign-off's count) from release 1.3's RTL, nothing unmapped; sign-off's lock, design, bench, coverage, mutants, size, goals and early checks pass; the patched IHP netlist and it give identical outputs in every cycle of all ten runs from three random starts and all ones, `scan_out` aside | 034 (tests/netlist_compare.sh) |
+| sky130 reference timing (own figure) | estimate at 85 MHz, slow corner (ss, 100 C, 1.60 V), ideal clocks and no wires, after buffering every net to a fanout of 8 (1,804 buffers in 1,372 nets; the core reset's 444 loads behind 82 buffers, 9 deep): data paths +3.513 ns, reset recovery +7.146 ns, removal +0.247 ns, hold +0.039 ns. Before buffering the data paths met with 4.17 ns and the core reset's recovery missed by 11.42 ns | 034 (make timing_sky130) |
 
 Cell counts, each with its source:
 
 | count | value | definition and source |
 |---|---|---|
-| `synth_cells` | 29,054 | every standard cell of the synthesized netlist `build/diopside/synth.v` (29,062 instances less the 8 SRAMs); sign-off's size check, recorded in runs/signoff.csv |
-| `logic_cells` | 27,338 | the same netlist with its 1,679 buffers and 37 tie cells aside; sign-off's size check, the figure held against "about 32,000 cells" |
-| own synthesis report | 27,338 logic, 1,649 buffers, 37 ties, 8 SRAMs | `reports/synth_cells.txt`, counted on the hierarchical netlist before flattening, so its buffers differ by 30 |
+| `synth_cells` | 29,063 | every standard cell of the synthesized netlist `build/diopside/synth.v` of release 1.3's RTL (29,071 instances less the 8 SRAMs; release 1.2's had 29,054); sign-off's size check, recorded in runs/signoff.csv |
+| `logic_cells` | 27,347 | the same netlist with its 1,679 buffers and 37 tie cells aside; sign-off's size check, the figure held against "about 32,000 cells" |
+| own synthesis report | 27,347 logic, 1,649 buffers, 37 ties, 8 SRAMs | `reports/synth_cells.txt`, counted on the hierarchical netlist before flattening, so its buffers differ by 30 |
 | `placed_cells` | 43,834 | instances of the final database without fill, decap or tap cells (scan flip-flops, clock tree, repair and hold buffers, ties, antenna diodes and spares included); sign-off's layout check |
-| spare cells | 1,088 | 832 gates and flip-flops (3.0% of the logic cells) and 256 tie-low cells, all named `spare_*`, in 64 clusters; counted in the final database by `tests/spare_distance.py` and listed in `views/spares.csv`; part of `placed_cells`, none of the others |
+| spare cells | 1,074 unused | release 1.2 placed 832 gates and flip-flops (3.0% of the logic cells) and 256 tie-low cells in 64 clusters. Release 1.3 renamed 3 of the flip-flops to registers and used 11 gates, which keep their `spare_*` names. `views/spares.csv` lists the 1,074 unused ones; part of `placed_cells` |
 
-The synthesized netlist is the same file in every run since a8e711b, so the
-first three rows hold for runs 008 to 033.
+The synthesized netlist was the same file in every run from a8e711b to
+release 1.2 (runs 008 to 033, 29,054 and 27,338 cells); release 1.3's RTL
+adds 9.
 
 Estimates against extraction at the slow corner (runs 009, 012 and 014 for
 release 1.0; runs 025 and 028 for release 1.1; runs 030 and 031 for release
@@ -268,6 +353,25 @@ average, which a global route cannot see.
 
 Open:
 
+- Release 1.3 used the only two complete clusters within reach of the APB
+  block, so 75 APB registers now lie beyond 150 um of a complete cluster
+  (worst 228.4 um, `apb_regs.bus_address[0]`; spare_041 is the nearest
+  complete one). A second metal fix there would have to use the leftover
+  cells of `spare_014` (a flip-flop, an XOR, two buffers and two inverters
+  whose pins lie under Metal2 wires) and `spare_062` (an O21AI, an A21OI, a
+  NOR, an XOR, an XNOR and a `buf_8`), or route farther. No base-layer cell
+  can be added in a metal-only release.
+- The patch (`flow/eco_patch.tcl`) is written by hand from the two
+  synthesized netlists, because no tool here computes a functional patch.
+  Sign-off's equivalence check proves it against the new netlist, and its rtl
+  check against the RTL (run 034).
+- The clear race of the testbench covers STATUS bit 5 only. Bits 0 to 4
+  follow the same rule in the RTL, but their events are part of ERROR, by
+  which the bench finds the clear's cycle.
+- The patched routing repeated in two sessions from one input (run 034) and
+  in the clean build of run 035. It has not been run under the other
+  variants of `tests/repeat_stage.py`, which was not adapted to release
+  1.3's Makefile and serves release 1.2's checkout.
 - Global-route slack of the worst 200 endpoints is within 0.15 ns of the
   extracted slack for 67 of them on release 1.0, not all (three attempts,
   runs 009 and 012), for 103 on run 025's release 1.1 layout and for 59 on
@@ -305,16 +409,16 @@ Not covered, as sign-off's notes say: the kit's density rules (the block
 carries no metal fill), the SRAMs' insides (the kit's black boxes), glitch
 power (activity from a simulation without delays), equivalence with
 `scan_en` or `test_mode` at 1 and of the `scan_out` ports, and one
-memory-port check output (`mem_wcheck[3]`; two in release 1.1, with
-`mem_wcheck[1]`) that the rtl check compared on 20,000 random cycles
-without a proof (run 033). One control mutant
+memory-port check outputs (`mem_wcheck[1]` and `mem_wcheck[3]` in release
+1.3, run 034; `mem_wcheck[3]` alone in release 1.2, run 033) that the rtl
+check compared on 20,000 random cycles without a proof. One control mutant
 survives (96, the `fma_kind` register without reset), which is equivalent
 and is kept in the draw. The crossing entries for the resets in shift
 (scheme "other") are listed with their reason and not verified by sign-off.
 The kit's extra DRC rules are left out of the release run (sign-off leaves
 them out of a release of over 10,000 cells); they ran once on the release
-layout in run 031 (the main deck and all six extra parts, 0 markers; on release 1.0 all 862 rules gave 0 markers, run
-020; on release 1.1 they were not run).
+1.3 layout beside run 035 (all 862 rules, 0 markers), as on release 1.2 (run
+031) and release 1.0 (run 020); on release 1.1 they were not run.
 
 Not checked by sign-off, and covered only by the project's own checks or not
 at all: `test_mode` is held by case analysis in both modes, so its buffer
@@ -324,13 +428,14 @@ current density is an own check only (`tests/current_density.py`): it judges
 the DC limits of the technology LEF for `VDD` and `VSS` at the workload, and
 leaves out the SRAMs' own supply pins, signal and clock nets, AC, peak and
 RMS limits, and temperature (the kit gives the limits for 105 C, the slow
-corner is 125 C). The spare cells have never been used in a fix, so no
-metal-only ECO has been tried on the layout. The Liberty models leave out
+corner is 125 C). The Liberty models leave out
 the clock driver, the derates and the clock uncertainty, so their arcs read
 0.14 to 0.56 ns below flat timing (run 011, release 1.0). No shift-mode
 timing model is written.
 
-RTL freeze: the RTL of commit a8e711b is frozen. The outline is die
+RTL freeze: the RTL of commit a8e711b is frozen, and release 1.3's
+specification change (STATUS bit 5 and the ID) is the reason for the one
+change after it, in `rtl/apb_regs.sv`. The outline is die
 3417.12 x 854.28 um (2,919,177 um2), core 3356.64 x 793.80 um
 (2,664,501 um2), and the locked limits hold it as a goal on the die area.
 
@@ -344,7 +449,7 @@ RTL freeze: the RTL of commit a8e711b is frozen. The outline is die
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
 | doc/verification.rst | the testbench, its runs, the own checks and what is not covered |
 | runs/ | run table (runs.csv), sign-off's recorded figures (signoff.csv) and a record of each run that decided something |
-| views/ | the pin order of the south, north and west edges, the list of spare cells and the layout's checksum view, generated from the build and held to it by sign-off |
+| views/ | the pin order of the south, north and west edges, the list of unused spare cells, release 1.2's checksum view and release 1.3's, generated from the build and held to it by sign-off |
 
 ## Hand-off
 
@@ -355,12 +460,14 @@ models at the slow, typical and fast corners (each written in a session of
 its own), SPEF at each corner and the pin order along each edge
 (`pins_south.csv` for the memory controller, `pins_north.csv` for the link
 block, `pins_west.csv` for the sequencer, APB and test), and the spare cells
-with their cell and origin (`spares.csv`, for a metal-only fix), and the
-checksum view `layout_checksum.txt`: the MD5 of every stage's result from
-the netlist to the GDS, with the thread counts and tool versions
-(doc/integration.rst, Rebuilding the layout). These five files are committed
-in `views/`, and sign-off's rebuilt check fails if a new layout moves a pin
-or a spare, or differs from the committed layout in a single byte. `make gds` leaves `build/diopside/final.gds` and `final.odb`.
+that are still unused, with their cell and origin (`spares.csv`, for the
+next metal-only fix), and the checksum view `layout_checksum_1.3.txt`: the
+MD5 of the synthesized netlist, the patch's databases, the final database,
+DEF and GDS, with the thread counts and tool versions. Release 1.2's own
+views, its `layout_checksum.txt` among them, are in
+`build/release-1.2/build/diopside/views/`. These files are committed in
+`views/`, and sign-off's rebuilt check fails if a layout moves a pin or a
+spare, or differs from the committed layout in a single byte. `make gds` leaves `build/diopside/final.gds` and `final.odb`.
 The sky130 reference netlist is `build/diopside_sky130/synth.v`, compared with
 the IHP netlist cycle by cycle by `tests/netlist_compare.sh`.
 
@@ -372,7 +479,7 @@ the IHP netlist cycle by cycle by `tests/netlist_compare.sh`.
 | model/ | Python reference model and the seed-table generator |
 | tb/ | the self-checking testbench (top `diopside_tb`) |
 | tests/ | case generator, generated cases (tests/cases) and the own checks |
-| flow/ | Yosys and OpenROAD scripts, one per stage, constraints by mode, settings by stage, wire estimates (flow/rc.tcl) |
+| flow/ | Yosys and OpenROAD scripts, one per stage, constraints by mode, settings by stage, wire estimates (flow/rc.tcl), and the metal-only patch of release 1.3 (flow/eco_*) |
 | signoff/ | sign-off configurations, the specification's limits and the open items (pending) |
 | views/ | committed hand-off views (pin order, spare cells, layout checksums) |
 | designs/ | design descriptions for both levels |
@@ -390,12 +497,14 @@ the kits is copied into the repository.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement with the floorplan check, early sign-off of both levels, and the short own checks (`.ci/run` calls it) |
-| `make cts`, `make route`, `make gds`, `make views` | the IHP flow up to that stage; each stage is redone when the content of its inputs changes |
+| `make base`, `make eco_patch`, `make final`, `make gds`, `make views` | release 1.2's layout from its commit in `build/release-1.2`, the patch's connections, the patched layout, its GDS and views, in `build/diopside`; each stage is redone when the content of its inputs changes |
+| `make place`, `make cts`, `make route`, `make fresh_final` | a fresh layout of the checkout's RTL in `build/fresh` with the flow of release 1.2, which CI takes through placement; it is not the released layout |
 | `make synth_sky130`, `make timing_sky130` | the sky130 reference synthesis, and its own timing estimate at the slow corner without wires, after buffering high-fanout nets |
 | `make signoff` | rebuilds both levels to GDS and views, runs `signoff` on each, the own checks (`signoff-own`: skew, clock pins, scan shift, spare distance, strict antenna, netlist compare, four-state, receive depths) and the current density check (`signoff-density`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (in a run of its own) |
 | `make signoff-density` | the current density check on sign-off's IR currents (after `signoff-ihp`) |
 | `make correlate` | placement and global-route estimates against extraction on a routed database (`CORRELATE_ODB`) |
-| `python3 tests/repeat_stage.py STAGE --from build/diopside --work DIR` | runs one stage (synth to views) again from the build's saved inputs, once a variant (`--variants plain,aslr_off,path,empty`: as is, under `setarch -R`, from a longer build path, in an empty environment), and fails unless every result has the build's MD5 (SPEF files without their `*DATE` line) |
+| `python3 tests/repeat_stage.py STAGE --from build/diopside --work DIR` | in a checkout of release 1.2 (bd42365): runs one stage (synth to views) again from the build's saved inputs, once a variant (`--variants plain,aslr_off,path,empty`: as is, under `setarch -R`, from a longer build path, in an empty environment), and fails unless every result has the build's MD5 (SPEF files without their `*DATE` line). Release 1.3's Makefile puts a fresh layout in `build/fresh` and the patch in `build/diopside`, and the tool was not adapted to it |
 
 `build/` holds every result and is not committed. A clean checkout needs
-about 1.5 hours for `make -j3 signoff SIGNOFF_FLAGS=--release` on this machine (run 019).
+about 1.2 hours for `make -j3 signoff SIGNOFF_FLAGS=--release` on this machine (run 035),
+most of it to build release 1.2's layout.
