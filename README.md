@@ -292,8 +292,9 @@ which release 1.1 mends.
 ## Figures
 
 Every figure below comes from the release 1.3 layout, whose checksums
-`views/layout_checksum_1.3.txt` holds: built and checked by run 034 and
-rebuilt from a clean checkout by run 035. Where the patch cannot change a
+`views/layout_checksum_1.3.txt` holds: built and checked by run 034 (the flow
+of commit 12b37d2, which 0de50f5 keeps) and rebuilt byte for byte from a
+clean checkout of 0de50f5 by run 035. Where the patch cannot change a
 figure (outline, DRC of the base layers), the row names the release 1.2 run
 that measured it. Each row names the run whose report gave it. runs/runs.csv lists every run, and
 runs/NNN-*.rst records the decisive ones. The release 1.0 and 1.1 figures
