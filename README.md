@@ -24,7 +24,8 @@ database (32 passed, the frozen check with 0 changes in each of its 12 items, re
 run built release 1.2's layout from release 1.2's own commit, and sign-off's
 rebuilt check found it equal to release 1.2's committed checksum view, so
 release 1.3 starts from release 1.2's masks. CI (`.ci/run`, which calls
-`make ci`) passed in a fresh clone of 0de50f5 with an empty HOME.
+`make ci`) passed in fresh clones of 0de50f5 and of 0016faf (the release
+documents after the tag) with an empty HOME.
 
 Release 1.3 adds STATUS bit 5 (ECC_CORRECTED) and ID 0x44500003 as a
 metal-only change of release 1.2: the cells, their places, the pins, the pin
