@@ -1,7 +1,6 @@
-# Diopside implementation flow. Release 1.3 is release 1.2's layout, rebuilt from release 1.2's own commit,
-# with a metal-only patch on its spares (eco_patch, final), and then its GDS, views and own timing, plus
-# synth_sky130 and check. The stages of a fresh layout (floorplan to fresh_final) take the checkout's RTL
-# into $(FRESH), which CI takes through placement.
+# Diopside implementation flow, one target a stage (synth, floorplan, scan, pdn, place, cts, grt, route, eco1, final, gds),
+# the views and own timing of the final layout, plus synth_sky130 and check. eco/eco.mk adds the ECO of release
+# 1.3 on this layout.
 # Threads of the checks and of the sky130 estimate, which change no layout. The layout stages' counts are
 # fixed in flow/settings.mk.
 CHECK_THREADS ?= 4
@@ -16,7 +15,6 @@ include flow/settings.mk
 
 export THREADS := $(CHECK_THREADS)
 IHP ?= build/diopside
-FRESH ?= build/fresh
 SKY130 ?= build/diopside_sky130
 STAMP := $(PYTHON) flow/stamp.py
 # Each stage runs at its fixed thread count, which the session reads from THREADS
@@ -25,29 +23,21 @@ OPENROAD_RUN = THREADS=$(STAGE_THREADS) $(OPENROAD) -exit -no_init -no_splash -t
 KLAYOUT ?= klayout
 settings = $(foreach name,$($(1)),'=$(name)=$($(name))')
 
-# Release 1.2, the start of the patch, built by its own Makefile from its files in the history
-BASE_COMMIT := bd423655e8a169fb0b395b1ce152400a13d6ee83
-BASE ?= build/release-1.2
-BASE_LAYOUT := $(BASE)/build/diopside
-
 .DELETE_ON_ERROR:
-.PHONY: all synth synth_sky130 timing_sky130 base eco_patch floorplan scan pdn place cts grt route eco1 fresh_final final gds parasitics timing views check correlate clean FORCE
+.PHONY: all synth synth_sky130 timing_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check correlate clean FORCE
 
 all: gds views timing synth_sky130
 
 synth: $(IHP)/synth.v
 synth_sky130: $(SKY130)/synth.v
-base: $(BASE_LAYOUT)/final.odb
-eco_patch: $(IHP)/eco_patch.odb
-floorplan: $(FRESH)/floorplan.odb
-scan: $(FRESH)/scan.odb
-pdn: $(FRESH)/pdn.odb
-place: $(FRESH)/place.odb
-cts: $(FRESH)/cts.odb
-grt: $(FRESH)/grt.odb
-route: $(FRESH)/route.odb
-eco1: $(FRESH)/eco1.odb
-fresh_final: $(FRESH)/final.odb
+floorplan: $(IHP)/floorplan.odb
+scan: $(IHP)/scan.odb
+pdn: $(IHP)/pdn.odb
+place: $(IHP)/place.odb
+cts: $(IHP)/cts.odb
+grt: $(IHP)/grt.odb
+route: $(IHP)/route.odb
+eco1: $(IHP)/eco1.odb
 final: $(IHP)/final.odb
 gds: $(IHP)/final.gds
 parasitics: $(IHP)/parasitics/slow.spef
@@ -61,91 +51,46 @@ $(IHP)/stamps/synth.sha: flow/synth.tcl flow/reports/synth_cells.py FORCE
 $(SKY130)/stamps/synth.sha: flow/synth.tcl flow/reports/synth_cells.py FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) @$(RTL_LIST_SKY130) $(call settings,SKY130_SYNTH_SETTINGS)
 
-$(FRESH)/stamps/floorplan.sha: flow/floorplan.tcl flow/common.tcl $(FRESH)/synth.v FORCE
+$(IHP)/stamps/floorplan.sha: flow/floorplan.tcl flow/common.tcl $(IHP)/synth.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,FLOORPLAN_SETTINGS)
 
-$(FRESH)/stamps/scan.sha: flow/scan.tcl flow/common.tcl $(FRESH)/floorplan.odb FORCE
+$(IHP)/stamps/scan.sha: flow/scan.tcl flow/common.tcl $(IHP)/floorplan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,SCAN_SETTINGS)
 
-$(FRESH)/stamps/pdn.sha: flow/pdn.tcl flow/common.tcl $(FRESH)/scan.odb FORCE
+$(IHP)/stamps/pdn.sha: flow/pdn.tcl flow/common.tcl $(IHP)/scan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PDN_SETTINGS)
 
-$(FRESH)/stamps/place.sha: flow/place.tcl flow/mirror.tcl flow/spares.tcl flow/spare_sites.py $(RC_SETTINGS) flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(FRESH)/pdn.odb FORCE
+$(IHP)/stamps/place.sha: flow/place.tcl flow/mirror.tcl flow/spares.tcl flow/spare_sites.py $(RC_SETTINGS) flow/common.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/pdn.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PLACE_SETTINGS)
 
-$(FRESH)/stamps/cts.sha: flow/cts.tcl flow/mirror.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(FRESH)/place.odb FORCE
+$(IHP)/stamps/cts.sha: flow/cts.tcl flow/mirror.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,CTS_SETTINGS)
 
-$(FRESH)/stamps/grt.sha: flow/grt.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(FRESH)/cts.odb FORCE
+$(IHP)/stamps/grt.sha: flow/grt.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,GRT_SETTINGS)
 
-$(FRESH)/stamps/route.sha: flow/route.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl $(FRESH)/grt.odb FORCE
+$(IHP)/stamps/route.sha: flow/route.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl $(IHP)/grt.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ROUTE_SETTINGS)
 
-$(FRESH)/stamps/eco1.sha: flow/eco.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(FRESH)/route.odb FORCE
+$(IHP)/stamps/eco1.sha: flow/eco.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
 
-$(FRESH)/stamps/final.sha: flow/eco.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(FRESH)/eco1.odb FORCE
+$(IHP)/stamps/final.sha: flow/eco.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/extract.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl $(IHP)/eco1.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_SETTINGS)
 
-$(IHP)/stamps/gds.sha: flow/gds.py flow/common.tcl $(IHP)/final.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,GDS_SETTINGS)
+# Synthesis: $(1) the folder, $(2) the kit, $(3) the file list
+define synthesize
+@mkdir -p $(1)/logs
+KIT=$(2) OUT_DIR=$(1) RTL_LIST=$(3) $(YOSYS) -q -l $(1)/logs/synth.log -c flow/synth.tcl
+$(PYTHON) flow/reports/synth_cells.py $(1)/reports/synth_stat.json > $(1)/reports/synth_cells.txt
+@cat $(1)/reports/synth_cells.txt
+endef
 
-$(IHP)/stamps/parasitics.sha: flow/extract.tcl $(IHP)/final.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,PARASITICS_SETTINGS)
-
-$(IHP)/stamps/views.sha: flow/views.tcl flow/pin_order.py flow/spare_list.py flow/layout_checksum.py flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/diopside_shift.sdc $(IHP)/synth.v $(IHP)/parasitics/slow.spef $(IHP)/final.gds FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,VIEWS_SETTINGS)
-
-$(IHP)/stamps/timing.sha: flow/sta.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/parasitics/slow.spef FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,VIEWS_SETTINGS)
-
-# Release 1.2 from its commit. Its own Makefile decides by content what to rebuild, so it is asked every time.
-$(BASE)/Makefile:
-	rm -rf $(BASE)
-	mkdir -p $(BASE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
-
-$(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/views/layout_checksum.txt &: $(BASE)/Makefile FORCE
-	$(MAKE) -C $(BASE) views IHP=build/diopside SKY130=build/diopside_sky130
-
-# The patch: connections on release 1.2's spares, then the changed nets routed with every other net held
-$(IHP)/stamps/eco_patch.sha: flow/eco_patch.tcl flow/eco_hold.py flow/common.tcl $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_PATCH_SETTINGS)
-
-$(IHP)/stamps/final.sha: flow/eco_hold.py flow/eco_route.tcl flow/eco_final.tcl flow/common.tcl $(IHP)/eco_patch.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,ECO_ROUTE_SETTINGS)
-
-$(IHP)/eco_patch.odb: $(IHP)/stamps/eco_patch.sha
-	@mkdir -p $(IHP)/logs $(IHP)/reports
-	OUT_DIR=$(IHP) ECO_START=$(BASE_LAYOUT)/final.odb $(OPENROAD_RUN) -log $(IHP)/logs/eco_patch.log flow/eco_patch.tcl
-	$(PYTHON) flow/eco_hold.py check $(BASE_LAYOUT)/final.def $(IHP)/eco_changed_nets.txt $(ECO_TOP_LAYER)
-
-$(IHP)/final.odb: override private STAGE_THREADS = $(ROUTE_THREADS)
-$(IHP)/final.odb: $(IHP)/stamps/final.sha
-	@mkdir -p $(IHP)/logs $(IHP)/reports
-	$(PYTHON) flow/eco_hold.py hold $(IHP)/eco_patch.def $(IHP)/eco_changed_nets.txt $(TECH_LEF) $(IHP)/eco_hold.def
-	OUT_DIR=$(IHP) $(OPENROAD_RUN) -log $(IHP)/logs/eco_route.log flow/eco_route.tcl
-	$(PYTHON) flow/eco_hold.py splice $(IHP)/eco_patch.def $(IHP)/eco_routed.def $(IHP)/eco_changed_nets.txt $(IHP)/eco_spliced.def
-	OUT_DIR=$(IHP) $(OPENROAD_RUN) -log $(IHP)/logs/final.log flow/eco_final.tcl
-
-# A fresh layout starts from the checkout's netlist
-$(FRESH)/synth.v: $(IHP)/synth.v
-	mkdir -p $(FRESH)
-	cp $< $@
-
-# Synthesis
 $(IHP)/synth.v: $(IHP)/stamps/synth.sha
-	@mkdir -p $(IHP)/logs
-	KIT=IHP OUT_DIR=$(IHP) RTL_LIST=$(RTL_LIST_IHP) $(YOSYS) -q -l $(IHP)/logs/synth.log -c flow/synth.tcl
-	$(PYTHON) flow/reports/synth_cells.py $(IHP)/reports/synth_stat.json > $(IHP)/reports/synth_cells.txt
-	@cat $(IHP)/reports/synth_cells.txt
+	$(call synthesize,$(IHP),IHP,$(RTL_LIST_IHP))
 
 $(SKY130)/synth.v: $(SKY130)/stamps/synth.sha
-	@mkdir -p $(SKY130)/logs
-	KIT=SKY130 OUT_DIR=$(SKY130) RTL_LIST=$(RTL_LIST_SKY130) $(YOSYS) -q -l $(SKY130)/logs/synth.log -c flow/synth.tcl
-	$(PYTHON) flow/reports/synth_cells.py $(SKY130)/reports/synth_stat.json > $(SKY130)/reports/synth_cells.txt
-	@cat $(SKY130)/reports/synth_cells.txt
+	$(call synthesize,$(SKY130),SKY130,$(RTL_LIST_SKY130))
 
 # Cells and area per unit of the sky130 netlist, and its timing estimate at the slow corner without wires,
 # after an OpenROAD session of its own buffers the high-fanout nets. The netlist file is only read.
@@ -162,83 +107,102 @@ timing_sky130: $(SKY130)/synth.v
 	@cat $(SKY130)/reports/cells_by_unit.txt $(SKY130)/reports/sta_sky130_summary.rpt
 
 # Physical stages on IHP, one OpenROAD session and one database each
-$(FRESH)/%.odb: $(FRESH)/stamps/%.sha
-	@mkdir -p $(FRESH)/logs $(FRESH)/reports
-	OUT_DIR=$(FRESH) $(OPENROAD_RUN) -log $(FRESH)/logs/$*.log flow/$*.tcl
+$(IHP)/%.odb: $(IHP)/stamps/%.sha
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	OUT_DIR=$(IHP) $(OPENROAD_RUN) -log $(IHP)/logs/$*.log flow/$*.tcl
 
 # Routing stages run on more threads
 # private, so that the stages before them, built as their prerequisites, keep their own count
-$(FRESH)/grt.odb $(FRESH)/route.odb $(FRESH)/eco1.odb $(FRESH)/final.odb: override private STAGE_THREADS = $(ROUTE_THREADS)
+$(IHP)/grt.odb $(IHP)/route.odb $(IHP)/eco1.odb $(IHP)/final.odb: override private STAGE_THREADS = $(ROUTE_THREADS)
 
 # Two rounds of the routed ECO: eco1.odb from route.odb, then final.odb from eco1.odb
-$(FRESH)/eco1.odb: $(FRESH)/stamps/eco1.sha
-	@mkdir -p $(FRESH)/logs $(FRESH)/reports
-	OUT_DIR=$(FRESH) ECO_IN=route ECO_OUT=eco1 $(OPENROAD_RUN) -log $(FRESH)/logs/eco1.log flow/eco.tcl
+$(IHP)/eco1.odb: $(IHP)/stamps/eco1.sha
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	OUT_DIR=$(IHP) ECO_IN=route ECO_OUT=eco1 $(OPENROAD_RUN) -log $(IHP)/logs/eco1.log flow/eco.tcl
 
-$(FRESH)/final.odb: $(FRESH)/stamps/final.sha
-	@mkdir -p $(FRESH)/logs $(FRESH)/reports
-	OUT_DIR=$(FRESH) ECO_IN=eco1 ECO_OUT=final $(OPENROAD_RUN) -log $(FRESH)/logs/final.log flow/eco.tcl
+$(IHP)/final.odb: $(IHP)/stamps/final.sha
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	OUT_DIR=$(IHP) ECO_IN=eco1 ECO_OUT=final $(OPENROAD_RUN) -log $(IHP)/logs/final.log flow/eco.tcl
+
+# Stages after routing, for one layout folder: $(1) the folder, $(2) the name of its checksum view, $(3) the
+# results that the view lists (a full layout's stages when empty), $(4) inputs of the views beyond the layout
+define layout_outputs
+$(1)/stamps/gds.sha: flow/gds.py flow/common.tcl $(1)/final.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call settings,GDS_SETTINGS)
+
+$(1)/stamps/parasitics.sha: flow/extract.tcl $(1)/final.odb FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call settings,PARASITICS_SETTINGS)
+
+$(1)/stamps/views.sha: flow/views.tcl flow/pin_order.py flow/spare_list.py flow/layout_checksum.py flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/diopside_shift.sdc $(4) $(1)/parasitics/slow.spef $(1)/final.gds FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call settings,VIEWS_SETTINGS)
+
+$(1)/stamps/timing.sha: flow/sta.tcl flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(1)/parasitics/slow.spef FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call settings,VIEWS_SETTINGS)
 
 # GDS and a picture of it, streamed from the DEF with the kit's layouts
-$(IHP)/final.gds: $(IHP)/stamps/gds.sha
-	@mkdir -p $(IHP)/logs $(IHP)/reports
-	echo 'read_db $(IHP)/final.odb; write_def $(IHP)/final.def' | $(OPENROAD) -exit -no_init -no_splash > $(IHP)/logs/def.log
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(IHP)/final.def -rd gds_file=$(IHP)/final_partial.gds \
-		-rd png_file=$(IHP)/reports/layout.png -rd top=diopside > $(IHP)/logs/gds.log 2>&1 || (tail $(IHP)/logs/gds.log; false)
-	mv $(IHP)/final_partial.gds $@
-	@grep -E 'ERROR|wrote' $(IHP)/logs/gds.log
+$(1)/final.gds $(1)/final.def &: $(1)/stamps/gds.sha
+	@mkdir -p $(1)/logs $(1)/reports
+	echo 'read_db $(1)/final.odb; write_def $(1)/final.def' | $$(OPENROAD) -exit -no_init -no_splash > $(1)/logs/def.log
+	$$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(1)/final.def -rd gds_file=$(1)/final_partial.gds \
+		-rd png_file=$(1)/reports/layout.png -rd top=diopside > $(1)/logs/gds.log 2>&1 || (tail $(1)/logs/gds.log; false)
+	mv $(1)/final_partial.gds $(1)/final.gds
+	@grep -E 'ERROR|wrote' $(1)/logs/gds.log
 
 # Parasitics of the final layout, one SPEF a corner
-$(IHP)/parasitics/slow.spef: $(IHP)/stamps/parasitics.sha
-	@mkdir -p $(IHP)/logs
-	EXTRACT_ODB=$(IHP)/final.odb EXTRACT_DIR=$(IHP)/parasitics $(OPENROAD_RUN) -log $(IHP)/logs/parasitics.log flow/extract.tcl
+$(1)/parasitics/slow.spef: $(1)/stamps/parasitics.sha
+	@mkdir -p $(1)/logs
+	EXTRACT_ODB=$(1)/final.odb EXTRACT_DIR=$(1)/parasitics $$(OPENROAD_RUN) -log $(1)/logs/parasitics.log flow/extract.tcl
 
 # Own timing of the final layout, a session a corner
-$(IHP)/reports/final_slow_summary.rpt $(IHP)/reports/final_fast_summary.rpt &: $(IHP)/stamps/timing.sha
-	@mkdir -p $(IHP)/logs $(IHP)/reports
+$(1)/reports/final_slow_summary.rpt $(1)/reports/final_fast_summary.rpt &: $(1)/stamps/timing.sha
+	@mkdir -p $(1)/logs $(1)/reports
 	for corner in slow fast; do \
-		OUT_DIR=$(IHP) STA_CORNER=$$corner STA_SPEF_DIR=$(IHP)/parasitics \
-			$(OPENROAD_RUN) -log $(IHP)/logs/sta_$$corner.log flow/sta.tcl || exit 1; \
+		OUT_DIR=$(1) STA_CORNER=$$$$corner STA_SPEF_DIR=$(1)/parasitics \
+			$$(OPENROAD_RUN) -log $(1)/logs/sta_$$$$corner.log flow/sta.tcl || exit 1; \
 	done
 
 # Hand-off views, a session for each mode's SDC and for each corner's timing model, and the checksum view of
 # every stage's result
-$(IHP)/views/diopside_slow.lib: $(IHP)/stamps/views.sha
-	@mkdir -p $(IHP)/logs
-	rm -rf $(IHP)/views
-	mkdir -p $(IHP)/views
-	cp $(IHP)/parasitics/slow.spef $(IHP)/parasitics/typ.spef $(IHP)/parasitics/fast.spef $(IHP)/views/
+$(1)/views/diopside_slow.lib: $(1)/stamps/views.sha
+	@mkdir -p $(1)/logs
+	rm -rf $(1)/views
+	mkdir -p $(1)/views
+	cp $(1)/parasitics/slow.spef $(1)/parasitics/typ.spef $(1)/parasitics/fast.spef $(1)/views/
 	for mode in func shift; do \
-		OUT_DIR=$(IHP) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(IHP)/views \
-			$(OPENROAD_RUN) -log $(IHP)/logs/views_$$mode.log flow/views.tcl || exit 1; \
+		OUT_DIR=$(1) VIEW_CORNER=slow VIEW_MODE=$$$$mode VIEW_DIR=$(1)/views \
+			$$(OPENROAD_RUN) -log $(1)/logs/views_$$$$mode.log flow/views.tcl || exit 1; \
 	done
 	for corner in fast typ slow; do \
-		OUT_DIR=$(IHP) VIEW_CORNER=$$corner VIEW_DIR=$(IHP)/views \
-			$(OPENROAD_RUN) -log $(IHP)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+		OUT_DIR=$(1) VIEW_CORNER=$$$$corner VIEW_DIR=$(1)/views \
+			$$(OPENROAD_RUN) -log $(1)/logs/views_$$$$corner.log flow/views.tcl || exit 1; \
 	done
-	$(OPENROAD) -python -no_init -no_splash -exit flow/pin_order.py $(IHP)/final.odb $(IHP)/views
-	$(OPENROAD) -python -no_init -no_splash -exit flow/spare_list.py $(IHP)/final.odb $(IHP)/views/spares.csv
-	$(PYTHON) flow/layout_checksum.py $(IHP) $(IHP)/views/layout_checksum_1.3.txt $(LAYOUT_THREADS) $(ROUTE_THREADS) \
-		$(OPENROAD) $(YOSYS) $(KLAYOUT) synth.v eco_patch.odb eco_routed.def final.odb final.def final.gds
+	$$(OPENROAD) -python -no_init -no_splash -exit flow/pin_order.py $(1)/final.odb $(1)/views
+	$$(OPENROAD) -python -no_init -no_splash -exit flow/spare_list.py $(1)/final.odb $(1)/views/spares.csv
+	$$(PYTHON) flow/layout_checksum.py $(1) $(1)/views/$(2) $$(LAYOUT_THREADS) $$(ROUTE_THREADS) \
+		$$(OPENROAD) $$(YOSYS) $$(KLAYOUT) $(3)
+endef
 
-# Estimated against extracted parasitics on a routed database: CORRELATE_ODB in $(FRESH) and its slow-corner SPEF
+$(eval $(call layout_outputs,$(IHP),layout_checksum.txt,,))
+
+# Estimated against extracted parasitics on a routed database: CORRELATE_ODB in $(IHP) and its slow-corner SPEF
 CORRELATE_ODB ?= route
-CORRELATE_SPEF ?= $(FRESH)/eco1_before/slow.spef
+CORRELATE_SPEF ?= $(IHP)/eco1_before/slow.spef
 correlate:
-	@mkdir -p $(FRESH)/logs
-	OUT_DIR=$(FRESH) CORRELATE_ODB=$(CORRELATE_ODB) CORRELATE_SPEF=$(CORRELATE_SPEF) \
-		$(OPENROAD_RUN) -log $(FRESH)/logs/correlate.log flow/reports/correlate.tcl
-	$(OPENROAD) -python -no_init -no_splash -exit flow/reports/layer_fit.py $(FRESH)/$(CORRELATE_ODB).odb \
-		$(CORRELATE_SPEF) $(FRESH)/reports
+	@mkdir -p $(IHP)/logs
+	OUT_DIR=$(IHP) CORRELATE_ODB=$(CORRELATE_ODB) CORRELATE_SPEF=$(CORRELATE_SPEF) \
+		$(OPENROAD_RUN) -log $(IHP)/logs/correlate.log flow/reports/correlate.tcl
+	$(OPENROAD) -python -no_init -no_splash -exit flow/reports/layer_fit.py $(IHP)/$(CORRELATE_ODB).odb \
+		$(CORRELATE_SPEF) $(IHP)/reports
 
 # Floorplan and scan targets, held by a check that CI can run on the placed database
-check: $(FRESH)/place.odb
-	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(FRESH)/place.odb
+check: $(IHP)/place.odb
+	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(IHP)/place.odb
 
 clean:
-	rm -rf $(IHP) $(FRESH) $(SKY130) $(BASE)
+	rm -rf $(IHP) $(SKY130) $(ECO) $(ECO_SKY130)
 
 FORCE:
 
+include eco/eco.mk
 include flow/ci.mk
 include flow/signoff.mk

@@ -1,22 +1,29 @@
-# Continuous integration: bench, coverage and mutants, the flow through placement with its floorplan check,
-# early sign-off on both levels and the project's own short checks. A failing step stops make.
+# Continuous integration: bench, coverage and mutants of the frozen design and of the ECO's patched copy, the
+# flow through placement with its floorplan check, early sign-off on every level and the project's own short
+# checks. A failing step stops make.
 CI_OUT ?= build/signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-own
+.PHONY: ci ci-function ci-eco ci-flow ci-early ci-own
 
-ci: ci-function ci-flow ci-early ci-own
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-function ci-eco ci-flow ci-early ci-own
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/diopside.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci-function
 
-ci-flow: $(FRESH)/place.odb
-	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(FRESH)/place.odb
+ci-eco: eco_source
+	signoff run signoff/diopside_eco1.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci-eco
 
-ci-early: $(FRESH)/place.odb $(SKY130)/synth.v
-	signoff run signoff/diopside.toml --early $(FRESH)/place.odb --out $(CI_OUT)/ci-early
+ci-flow: $(IHP)/place.odb
+	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(IHP)/place.odb
+
+ci-early: $(IHP)/place.odb $(SKY130)/synth.v $(ECO)/synth.v
+	signoff run signoff/diopside.toml --early $(IHP)/place.odb --out $(CI_OUT)/ci-early
 	signoff run signoff/diopside_sky130.toml --early $(SKY130)/synth.v --out $(CI_OUT)/ci-early-sky130
+	signoff run signoff/diopside_eco1.toml --early $(ECO)/synth.v --out $(CI_OUT)/ci-early-eco1
 
-ci-own:
+ci-own: eco_source
 	BUILD=$(CURDIR)/build/tests/four_state bash tests/four_state.sh
+	BUILD=$(CURDIR)/build/tests/eco1/four_state bash tests/four_state.sh $(ECO_SOURCE)
 	bash tests/rx_depths.sh
+	bash tests/eco_patch_stale.sh

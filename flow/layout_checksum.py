@@ -3,10 +3,11 @@
 
     python3 flow/layout_checksum.py BUILD OUT LAYOUT_THREADS ROUTE_THREADS OPENROAD YOSYS KLAYOUT [RESULT ...]
 
-BUILD is the build folder (build/diopside), and the RESULTs are paths in it, the stages of a fresh layout by
-default. The file holds no date, path or host name, so that a rebuild of
-the same commit with the same tools gives it byte for byte; sign-off's rebuilt check compares it with the
-committed views/layout_checksum.txt. A missing stage result, or a tool that gives no version, fails.
+BUILD is the build folder (build/diopside), and the RESULTs are paths in it, the stages of a full layout by
+default. Given RESULTs are named in a header line, which a full layout's view does not have. The file holds no
+date, path or host name, so that a rebuild of the same commit with the same tools gives it byte for byte;
+sign-off's rebuilt check compares it with the committed view. A missing stage result, or a tool that gives no
+version, fails.
 """
 import hashlib
 import subprocess
@@ -63,7 +64,7 @@ def main():
         "# Do not edit. A rebuild of this commit must give this file unchanged; sign-off's rebuilt check holds it.",
         "# It is never generated again to let a rebuild pass: a tool or kit that changes the layout makes a new release.",
         f"# Threads: {layout_threads} for every stage but global route, detailed route and the routed ECO, which run on {route_threads}.",
-        f"# Results: {', '.join(results)}",
+        *([f"# Results: {', '.join(results)}"] if sys.argv[8:] else []),
         f"# openroad: {version([openroad, '-version'])}",
         f"# yosys: {version([yosys, '-V'])}",
         f"# klayout: {version([klayout, '-v'])}",

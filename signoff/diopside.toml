@@ -8,7 +8,6 @@ layout = "build/diopside/final"
 views = "build/diopside/views"
 
 [files]
-# The synthesized netlist of the checkout's RTL, and release 1.2's layout with the metal-only patch
 synth = "build/diopside/synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
@@ -22,22 +21,11 @@ built = "$views/pins_*.csv"
 committed = "views/spares.csv"
 built = "$views/spares.csv"
 
-# Checksums of every stage's result, from the netlist to the GDS. Release 1.2's, rebuilt from its own
-# commit, proves that the patch starts from release 1.2's masks; the patched layout has its own.
+# Checksum of every stage's result, from the netlist to the GDS: a rebuild of the commit gives the layout
+# that was signed off, byte for byte
 [[rebuilt]]
 committed = "views/layout_checksum.txt"
-built = "build/release-1.2/build/diopside/views/layout_checksum.txt"
-
-[[rebuilt]]
-committed = "views/layout_checksum_1.3.txt"
-built = "$views/layout_checksum_1.3.txt"
-
-# Release 1.3 changes release 1.2's layout in Metal1 to Metal3 and their vias only
-[frozen]
-start = "build/release-1.2/build/diopside/final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "STATUS.ECC_CORRECTED is a metal-only patch on release 1.2's spares, routed in Metal1 to Metal3, so the cells, pins, outline and every mask from Via3 up stay as released"
+built = "$views/layout_checksum.txt"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -87,13 +75,13 @@ reason = "the APB registers are 16 bits wide or less, and these read data bits a
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]",
+names = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]",
          "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
          "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
          "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no APB register has write bits above bit 5"
+reason = "no APB register has write bits above bit 4"
 
 [[allow]]
 what = "unread_input"

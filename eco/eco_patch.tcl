@@ -1,6 +1,6 @@
 # Metal-only patch of release 1.2: STATUS.ECC_CORRECTED (bit 5) and ID bit 1, on the spare clusters
 # spare_062 (APB inputs, pclk) and spare_014 (STATUS, clk). Only connections change, and no cell is
-# added, moved or resized. Each changed net loses its wires, and flow/eco_route.tcl routes it again.
+# added, moved or resized. Each changed net loses its wires, and eco/eco_route.tcl routes it again.
 source flow/common.tcl
 
 read_libraries
@@ -153,7 +153,7 @@ hook $status SCE net18029
 hook $status SCD {apb_regs.status\[4\]}
 hook {apb_regs.snapshot\[1\]_reg} SCD {apb_regs.status\[5\]}
 
-# Changed nets lose their wires. flow/eco_hold.py checks that none of them had any above Metal3.
+# Changed nets lose their wires. eco/eco_hold.py checks that none of them had any above Metal3.
 set changed [lsort -unique $changed]
 set list [open $out_dir/eco_changed_nets.txt w]
 foreach name $changed {

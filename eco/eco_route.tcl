@@ -1,4 +1,4 @@
-# Routing of the patch's changed nets, every other net held as a special net (flow/eco_hold.py), in the
+# Routing of the patch's changed nets, every other net held as a special net (eco/eco_hold.py), in the
 # layers of ECO_ROUTING_LAYERS only. A marker or an antenna violation fails the stage, since a metal-only
 # patch can add no diode.
 source flow/common.tcl

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Routing input of the metal-only patch, in which every net but the changed ones is held.
 
-    python3 flow/eco_hold.py check START_DEF CHANGED TOP_LAYER
-    python3 flow/eco_hold.py hold PATCH_DEF CHANGED TECH_LEF OUT_DEF
-    python3 flow/eco_hold.py splice PATCH_DEF ROUTED_DEF CHANGED OUT_DEF
+    python3 eco/eco_hold.py check START_DEF CHANGED TOP_LAYER
+    python3 eco/eco_hold.py hold PATCH_DEF CHANGED TECH_LEF OUT_DEF
+    python3 eco/eco_hold.py splice PATCH_DEF ROUTED_DEF CHANGED OUT_DEF
 
 check fails if a changed net had wires above TOP_LAYER in the start layout, since the patch routes it again
 below. hold writes the patched DEF with each held net moved to SPECIALNETS, its wires and vias as special

@@ -1,7 +1,7 @@
 """Picture of the release 1.3 patch: the changed nets over the cells of the APB corner.
 
-Run as: klayout -zz -r flow/reports/patch_picture.py -rd gds_file=G -rd routed_def=D -rd png_file=P
-G is the final GDS, D the routing session's DEF (build/diopside/eco_routed.def), whose NETS section holds
+Run as: klayout -zz -r eco/patch_picture.py -rd gds_file=G -rd routed_def=D -rd png_file=P
+G is the final GDS, D the routing session's DEF (build/diopside_eco1/eco_routed.def), whose NETS section holds
 the changed nets alone.
 """
 import os
