@@ -33,7 +33,7 @@ CLOCK_PINS_LAYOUT=$(1) CLOCK_PINS_OUT=$(4)/clock_pins CLOCK_PINS_BASE=tests/case
 BUILD=$(4)/scan_shift bash tests/scan_shift.sh $(1)/final.odb
 $(OPENROAD) -python -no_init -no_splash -exit tests/spare_distance.py $(5) $(1)/final.odb
 BUILD=$(4)/antenna_strict bash tests/antenna_strict.sh $(1)/final.gds diopside
-STITCHED=1 BUILD=$(4)/netlist_compare bash tests/netlist_compare.sh $(1)/views/diopside.v $(2)/synth.v
+SOURCE_ROOT=$(3) STITCHED=1 BUILD=$(4)/netlist_compare bash tests/netlist_compare.sh $(1)/views/diopside.v $(2)/synth.v
 BUILD=$(4)/four_state bash tests/four_state.sh $(3)
 endef
 

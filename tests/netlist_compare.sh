@@ -6,10 +6,13 @@
 # (1 2 3 by default), and every run also starts once from all ones. STITCHED=1
 # leaves scan_out out of the comparison, for an IHP netlist whose scan chains
 # are stitched: there scan_out shows the chains' last flip-flops in functional
-# mode too, where the synthesized netlists tie it low.
+# mode too, where the synthesized netlists tie it low. SOURCE_ROOT holds the
+# tb/ and tests/cases/ that the netlists are run with (the repository by
+# default), so that the ECO's patched copy runs its own bench and cases.
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
+SOURCE_ROOT=$(cd "${SOURCE_ROOT:-$ROOT}" && pwd)
 BUILD=${BUILD:-$ROOT/build/dft/netlist_compare}
 JOBS=${JOBS:-4}
 SEEDS=${SEEDS:-1 2 3}
@@ -70,7 +73,7 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
     "$ROOT"/tests/models/sky130_udp_*.sv \
     "$SKY130_CELLS/primitives.v" "$SKY130_CELLS/sky130_fd_sc_hd.v" \
     "$BUILD/sky130_sram.v" "$BUILD/sky130_netlist.v" \
-    "$ROOT/tb/diopside_bench.sv" "$ROOT/tests/netlist_compare_tb.sv" \
+    "$SOURCE_ROOT/tb/diopside_bench.sv" "$ROOT/tests/netlist_compare_tb.sv" \
     --Mdir "$BUILD/obj" -o vsim > "$BUILD/build.log" 2>&1; then
   grep -E '%Error' "$BUILD/build.log" | head -n 10 || true
   fail "build, see $BUILD/build.log"
@@ -85,9 +88,9 @@ rm -f "$BUILD"/logs/*.log "$BUILD"/logs/*.seconds
 for run in "${runs[@]}"; do
   name=${run#+test=}
   for seed in $SEEDS; do
-    echo "$name random$seed $run +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed" >> "$jobs_file"
+    echo "$name random$seed $run +cases=$SOURCE_ROOT/tests/cases +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed" >> "$jobs_file"
   done
-  echo "$name ones $run +verilator+rand+reset+1" >> "$jobs_file"
+  echo "$name ones $run +cases=$SOURCE_ROOT/tests/cases +verilator+rand+reset+1" >> "$jobs_file"
 done
 
 run_one() {

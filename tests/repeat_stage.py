@@ -2,10 +2,22 @@
 """Run one flow stage several times from one saved input and compare the checksums of what it writes.
 
     tests/repeat_stage.py STAGE --from BUILD --work DIR [--variants plain,aslr_off,path,empty] [--jobs N]
+    tests/repeat_stage.py eco_STAGE --from ECO_BUILD --base BUILD --work DIR [...]
 
 BUILD is a build folder (build/diopside or a copy) that holds the stage's inputs: the outputs and stamps
 of every earlier stage. Each variant gets a folder of its own under DIR with copies of those inputs, and
-make builds the stage there from this checkout's flow:
+make builds the stage there from this checkout's flow, with IHP= set to that folder.
+
+The ECO stages of release 1.3 (eco_synth, eco_patch, eco_final, eco_gds, eco_parasitics, eco_views) take
+the outputs and stamps of the earlier ECO stages from ECO_BUILD (build/diopside_eco1), and all but
+eco_synth take the frozen layout's final.odb and final.def from BUILD. A variant's folder then holds
+diopside and diopside_eco1, and make gets IHP= and ECO= set to them and --old-file for the two frozen
+files, so that it takes them as they are and needs no base stage's stamp or database. ECO_SOURCE keeps
+its default, the checkout's build/diopside_eco1/source, because the ECO synthesis stamp counts the copy's
+file names. Every run calls eco/apply_patch.py on that copy, which writes nothing while the patch and the
+checkout's sources are unchanged.
+
+The variants are:
 
     plain      as the session runs it
     aslr_off   under setarch -R, so that addresses do not change from run to run
@@ -13,9 +25,9 @@ make builds the stage there from this checkout's flow:
     empty      in an empty environment but for PATH, PDK_ROOT and FLOW_HOME, with an empty HOME
 
 A variant may be named more than once. The check passes only when every run finished and every output
-file has the same MD5 in every run, and in BUILD where BUILD holds that output; it prints one row a run and
-output. A run that fails, a missing output or an unknown stage fails the check. SPEF files are compared
-without the *DATE line of their header, which is the only dated line that the flow writes.
+file has the same MD5 in every run, and in the --from build where it holds that output; it prints one row
+a run and output. A run that fails, a missing output or an unknown stage fails the check. SPEF files are
+compared without the *DATE line of their header, which is the only dated line that the flow writes.
 """
 import argparse
 import concurrent.futures
@@ -27,6 +39,12 @@ import subprocess
 import sys
 import time
 from pathlib import Path
+
+VIEWS = [f"views/{name}" for name in (
+    "diopside.v", "diopside_power.v", "diopside_func.sdc", "diopside_shift.sdc", "diopside.lef",
+    "diopside_slow.lib", "diopside_typ.lib", "diopside_fast.lib", "slow.spef", "typ.spef", "fast.spef",
+    "pins_south.csv", "pins_north.csv", "pins_west.csv", "spares.csv")]
+SPEF = ["parasitics/slow.spef", "parasitics/typ.spef", "parasitics/fast.spef"]
 
 # Stage order, the make target of each stage and the files it writes, relative to the build folder
 STAGES = [
@@ -41,21 +59,38 @@ STAGES = [
     ("eco1", "eco1.odb", ["eco1.odb"]),
     ("final", "final.odb", ["final.odb"]),
     ("gds", "final.gds", ["final.def", "final.gds"]),
-    ("parasitics", "parasitics/slow.spef", ["parasitics/slow.spef", "parasitics/typ.spef", "parasitics/fast.spef"]),
-    ("views", "views/diopside_slow.lib", [f"views/{name}" for name in (
-        "diopside.v", "diopside_power.v", "diopside_func.sdc", "diopside_shift.sdc", "diopside.lef",
-        "diopside_slow.lib", "diopside_typ.lib", "diopside_fast.lib", "slow.spef", "typ.spef", "fast.spef",
-        "pins_south.csv", "pins_north.csv", "pins_west.csv", "spares.csv", "layout_checksum.txt")]),
+    ("parasitics", "parasitics/slow.spef", SPEF),
+    ("views", "views/diopside_slow.lib", VIEWS + ["views/layout_checksum.txt"]),
 ]
+
+# ECO stages in $(ECO), named by their stamps; the command line puts eco_ before the names that lack it
+ECO_STAGES = [
+    ("synth", "synth.v", ["synth.v"]),
+    ("eco_patch", "eco_patch.odb", ["eco_patch.odb", "eco_patch.def", "eco_changed_nets.txt"]),
+    ("final", "final.odb", ["eco_hold.def", "eco_routed.def", "eco_spliced.def", "final.odb"]),
+    ("gds", "final.gds", ["final.def", "final.gds"]),
+    ("parasitics", "parasitics/slow.spef", SPEF),
+    ("views", "views/diopside_slow.lib", VIEWS + ["views/layout_checksum_1.3.txt"]),
+]
+ECO_BASE_INPUTS = ["final.odb", "final.def"]
 NAMES = [stage[0] for stage in STAGES]
+ECO_NAMES = [name if name.startswith("eco_") else f"eco_{name}" for name, _target, _outputs in ECO_STAGES]
 CHECKOUT = Path(__file__).resolve().parent.parent
+
+
+def lookup(stage):
+    """Stage table that holds STAGE, and the stage's index in it."""
+    if stage in ECO_NAMES:
+        return ECO_STAGES, ECO_NAMES.index(stage)
+    return STAGES, NAMES.index(stage)
 
 
 def stage_inputs(stage):
     """Files and stamps of every stage before STAGE, which make then takes as up to date."""
-    index = NAMES.index(stage)
+    table, index = lookup(stage)
+    stage = table[index][0]
     files, stamps = [], []
-    for name, _target, outputs in STAGES[:index]:
+    for name, _target, outputs in table[:index]:
         if stage == "parasitics" and name == "gds":
             continue
         if stage == "gds" and name == "parasitics":
@@ -79,11 +114,11 @@ def md5(path):
         return hashlib.file_digest(handle, "md5").hexdigest()
 
 
-def prepare(source, folder, stage):
+def prepare(source, folder, items):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    for item in stage_inputs(stage):
+    for item in items:
         origin = source / item
         if not origin.is_file():
             sys.exit(f"repeat_stage: input {origin} is missing")
@@ -93,8 +128,7 @@ def prepare(source, folder, stage):
         shutil.copy2(origin, target)
 
 
-def command(variant, folder, target, home):
-    make = ["make", "-C", str(CHECKOUT), f"IHP={folder}", f"{folder}/{target}"]
+def command(variant, make, home):
     if variant in ("plain", "path"):
         return make, None
     if variant == "aslr_off":
@@ -110,17 +144,26 @@ def command(variant, folder, target, home):
     raise SystemExit(f"repeat_stage: unknown variant {variant}")
 
 
-def run(number, variant, source, work, stage):
-    _name, target, outputs = STAGES[NAMES.index(stage)]
+def run(number, variant, source, base_source, work, stage):
+    table, index = lookup(stage)
+    _name, target, outputs = table[index]
     base = work / f"{number}_{variant}"
     if variant == "path":
         folder = base / "another" / "build" / "folder" / "diopside"
     else:
         folder = base / "diopside"
     home = base / "home"
-    prepare(source, folder, stage)
+    make = ["make", "-C", str(CHECKOUT), f"IHP={folder}"]
+    if base_source is None:
+        prepare(source, folder, stage_inputs(stage))
+    else:
+        eco = folder.with_name("diopside_eco1")
+        prepare(source, eco, stage_inputs(stage))
+        prepare(base_source, folder, ECO_BASE_INPUTS if stage != "eco_synth" else [])
+        make += [f"ECO={eco}"] + [f"--old-file={folder}/{item}" for item in ECO_BASE_INPUTS]
+        folder = eco
     home.mkdir(parents=True, exist_ok=True)
-    argv, _env = command(variant, folder, target, home)
+    argv, _env = command(variant, make + [f"{folder}/{target}"], home)
     start = time.time()
     with open(base / "make.log", "w") as log:
         result = subprocess.run(argv, stdout=log, stderr=subprocess.STDOUT,
@@ -135,24 +178,31 @@ def run(number, variant, source, work, stage):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("stage", choices=NAMES)
+    parser.add_argument("stage", choices=NAMES + ECO_NAMES)
     parser.add_argument("--from", dest="source", required=True, type=Path)
+    parser.add_argument("--base", type=Path)
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--variants", default="plain,aslr_off,path,empty")
     parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
+    if (args.stage in ECO_NAMES) != (args.base is not None):
+        parser.error("--base is needed by the ECO stages and only by them")
     source = args.source.resolve()
+    base_source = args.base.resolve() if args.base else None
     work = args.work.resolve()
     variants = [name for name in args.variants.split(",") if name]
     if not variants:
         sys.exit("repeat_stage: no variant given")
-    _name, _target, outputs = STAGES[NAMES.index(args.stage)]
+    table, index = lookup(args.stage)
+    _name, _target, outputs = table[index]
 
     reference = {}
     for output in outputs:
         path = source / output
         reference[output] = md5(path) if path.is_file() else None
     print(f"repeat_stage {args.stage}: from {source}, {len(variants)} runs, {args.jobs} at a time")
+    if base_source:
+        print(f"  frozen layout from {base_source}")
     if any(output.endswith(".spef") for output in outputs):
         print("  SPEF files are compared without their *DATE line")
     for output in outputs:
@@ -160,7 +210,7 @@ def main():
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run, number, variant, source, work, args.stage)
+        futures = [pool.submit(run, number, variant, source, base_source, work, args.stage)
                    for number, variant in enumerate(variants, 1)]
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
