@@ -391,6 +391,26 @@ review of that job. Rows 1.2-4a to 1.2-4e are the open items of the release
      - the repeat runs of every stage (run 030), and a second clean build
        that reproduces the view (run 032)
      - passed (runs 030 and 032): repeat runs of every stage; run 032 reproduced the view from another clean checkout
+
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS.ECC_CORRECTED and ID 0x44500003 as a metal-only
+change of release 1.2. Rows 1.3-1 to 1.3-4, R20 to R22 and R24 belong to it.
+They name the paths of that release. Release 1.3.1 moved the patch scripts
+from ``flow/`` to ``eco/`` and the ECO's sign-off to the level
+``diopside_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 27 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
    * - 1.3-1
      - Software can see that a corrected error happened only by reading the
        CORRECTED count, and a monitor that reads it must clear it or lose
@@ -490,3 +510,74 @@ review of that job. Rows 1.2-4a to 1.2-4e are the open items of the release
        netlist; ``tests/netlist_compare.sh`` against the regenerated
        reference (runs 034 and 035)
      - passed (runs 034 and 035)
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 ships release 1.3's masks from a repository whose checkout
+holds the frozen design, with the change as a patch applied to a copy
+(doc/plan.rst, Metal-only changes). Rows 1.3.1-1 to 1.3.1-4 answer the items
+of that job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 27 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1.3.1-1
+     - A shallow clone of 0de50f5 cannot build release 1.3, since make takes
+       its start with ``git archive bd42365`` from the history. The checkout
+       no longer held the frozen RTL, model, bench and specification either,
+       so release 1.2's design could be read only from the history.
+     - serious
+     - The checkout holds release 1.2's design again, and make builds its
+       layout in ``build/diopside`` from it alone. The change is
+       ``eco/diopside_eco1.patch``, applied to a copy in
+       ``build/diopside_eco1/source``, with stages of its own
+       (``eco/eco.mk``) and the level ``diopside_eco1``, whose ``[frozen]``
+       table starts from ``build/diopside/final.odb`` of the same build and
+       whose rebuilt check holds both committed checksum views.
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release`` in a ``git clone --depth
+       1`` of release 1.3.1 (run 038)
+     - open until run 038 has passed
+   * - 1.3.1-2
+     - A patch that no longer applies, or applies with fuzz or at an
+       offset, would change the copy silently, at a place other than the one
+       that was checked.
+     - serious
+     - ``eco/apply_patch.py`` applies the patch in a scratch copy with GNU
+       patch ``-p1 --fuzz=0`` and fails on any reject, fuzz or offset, and
+       on a patch that changes nothing, before it writes the copy file by
+       file.
+     - ``tests/eco_patch_stale.sh`` in ``make ci``: the committed patch
+       applies, and a patch with one context line edited and a source with
+       the patched lines moved both fail
+     - passed (CI on 1041df7, run 036)
+   * - 1.3.1-3
+     - The README had grown past 500 lines with the history of every
+       release, far past its short form, so the status and the open items
+       were hard to find.
+     - minor
+     - The history, the figures of each release and the rebuild recipes
+       moved to doc/releases.rst. The README keeps the status, one table of
+       the shipped part's figures, the commands and the open items, one
+       line each.
+     - the README
+     - done: under 180 lines
+   * - 1.3.1-4
+     - ``tests/repeat_stage.py`` served only release 1.2's checkout, so the
+       ECO stages had repeated only in two sessions from one input (run 034)
+       and in one clean build (run 035).
+     - minor
+     - The tool runs the ECO stages (``eco_synth``, ``eco_patch``,
+       ``eco_final``, ``eco_gds``, ``eco_parasitics``, ``eco_views``) from
+       the ECO build's saved inputs, with the frozen layout's ``final.odb``
+       and ``final.def``.
+     - ``tests/repeat_stage.py`` on every ECO stage under every variant (run
+       037)
+     - passed (run 037): five runs of each ECO stage gave one result

@@ -4,46 +4,76 @@ Diopside integration
 Diopside is delivered as a flat hard block of 3417.12 x 854.28 um with eight
 RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs inside. The memory controller sits
 below it, the link block above it, and the sequencer, APB master and test
-controller to its west. The east edge has no pins. This document describes
-the release 1.1 layout, which run 028 built from a clean checkout of the
-release commit a71d24b (tag ``v1.1``) and signed off with the release bars
-(``make -j3 signoff SIGNOFF_FLAGS=--release``). Release 1.1 adds spare cells, a buffer
-at each clock pin, ``scan_en`` timed in shift and a check of the grid's
-current density to release 1.0 (commit ee1722a, tag ``v1.0``), whose figures
-are given beside the new ones where they changed. Unless a table says
-otherwise, every figure comes from run 028. Ports, cycles and registers are
-specified in doc/interface.rst and are not repeated here.
+controller to its west. The east edge has no pins. Ports, cycles and
+registers are specified in the interface specification and are not repeated
+here.
 
-Release 1.2 (commit bd42365, tag ``v1.2``, signed off by run 033) keeps the
-outline, pins, pin order, grid, spare list and RTL of release 1.1, and its
-layout is rebuilt byte for byte from its commit (Rebuilding the layout,
-below). Its placement differs in the mirroring of cells, 13 branch buffers
-of the register tree are ``buf_16``, and the routed ECO added 3 buffers in
-place of 52. The tables below were not measured again on it; its main
-figures (slack, skew, clock slew, insertion delay, power by group, IR drop,
-current density, cells, wire) are in the README's release 1.2 section
-(runs 031 and 033), and its own clock pin and skew checks pass.
+The part we ship has release 1.3's masks: release 1.2's layout with a
+metal-only patch that adds STATUS bit 5 (ECC_CORRECTED) and makes ID read
+0x44500003, so software tells the two parts apart by ID. Release 1.3.1
+ships the same masks from a repository whose checkout holds the frozen
+design, release 1.2's, while the change is a patch that make applies to a
+copy (doc/plan.rst, Metal-only changes). Two sets of files therefore stand
+side by side, and the integrator reads the shipped part's:
 
-Release 1.3 (tag ``v1.3``) is the release 1.2 layout with a metal-only
-patch. STATUS gains bit 5 (ECC_CORRECTED) and ID reads 0x44500003, so
-software tells the two parts apart by ID (doc/interface.rst, APB registers).
-The cells, their places, the pins, the pin order, the outline, the grid and
-every mask from Via3 up are those of release 1.2, which sign-off's frozen
-check holds against release 1.2's database rebuilt from its own commit.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Item
+     - Shipped part (release 1.3)
+     - Frozen design (release 1.2)
+   * - Specification
+     - ``build/diopside_eco1/source/doc/interface.rst``, the checkout's with
+       ``eco/diopside_eco1.patch`` applied (``make eco_source``)
+     - ``doc/interface.rst``
+   * - RTL, model, testbench
+     - ``build/diopside_eco1/source``
+     - ``rtl/``, ``model/``, ``tb/``
+   * - Layout and GDS
+     - ``build/diopside_eco1/final.odb``, ``final.gds``
+     - ``build/diopside/final.odb``, ``final.gds``
+   * - Views
+     - ``build/diopside_eco1/views``
+     - ``build/diopside/views``
+   * - Committed views
+     - ``views/pins_*.csv``, ``views/spares_1.3.csv``,
+       ``views/layout_checksum_1.3.txt``
+     - ``views/pins_*.csv``, ``views/spares.csv``,
+       ``views/layout_checksum.txt``
+   * - sky130 netlist
+     - ``build/diopside_eco1_sky130/synth.v``
+     - ``build/diopside_sky130/synth.v``, as the sky130 parts in the field
+       were built
+   * - Sign-off level
+     - ``diopside_eco1``
+     - ``diopside``
+
+For the neighbours two things change from release 1.2. ``apb_pwdata[5]`` is
+now read, through a ``sg13g2_buf_4`` from the spares, where it was an
+unloaded pin before, and scan chains 5 and 8 are one and two flip-flops
+longer (Test, below). The cells, their places, the pins, the pin order, the
+outline, the grid and every mask from Via3 up are release 1.2's, which
+sign-off's frozen check holds against the frozen layout of the same build.
 Eleven spare gates and three spare flip-flops of the clusters ``spare_014``
 and ``spare_062`` carry the change, and 38 nets were routed again in Metal1
-to Metal3. For the neighbours two things change. ``apb_pwdata[5]`` is now
-read, through a ``sg13g2_buf_4`` from the spares, where it was an unloaded
-pin before, and scan chains 5 and 8 are one and two flip-flops longer
-(Test, below). The abstract, the Liberty views and the SPEF are written
-again from the patched layout. The sky130 reference is synthesized again from
-the same RTL, so it differs from the sky130 parts already built at STATUS
-bit 5 and ID.
+to Metal3. The abstract, the Liberty views and the SPEF are written again
+from the patched layout.
+
+Most tables below were measured on release 1.1 (commit a71d24b, run 028),
+and each names its release and run. Release 1.2 (commit bd42365) keeps the
+outline, pins, pin order, grid, spare list and RTL of release 1.1, and its
+layout is rebuilt byte for byte from its commit. Its placement differs in the
+mirroring of cells, 13 branch buffers of the register tree are ``buf_16``,
+and the routed ECO added 3 buffers in place of 52. Where release 1.2 or 1.3
+measured a figure again, it is given beside, and the main figures of every
+release are in doc/releases.rst. Release 1.0 (commit ee1722a) is given
+where release 1.1 changed a figure.
 
 Abstract
 --------
 
-.. table:: Outline and layers (run 028, from final.odb, final.gds, the LEF view and sign-off's routing check)
+.. table:: Outline and layers (release 1.1, run 028, from final.odb, final.gds, the LEF view and sign-off's routing check)
 
    ========================  ====================================================
    Item                      Value
@@ -61,7 +91,7 @@ The 30.24 um strip along the east edge holds no metal, so the abstract leaves
 it open. The supply pins are the TopMetal1 stripes, each the full height of
 the block and 2.2 um wide, with VSS and VDD alternating every 37.8 um.
 
-.. table:: Supply pins on TopMetal1 (run 028, from final.odb; the grid is that of release 1.0)
+.. table:: Supply pins on TopMetal1 (release 1.1, run 028, from final.odb; the grid is that of release 1.0 and is kept since)
 
    =====  =======  ======================  ======================
    Net    Stripes  First stripe, x in um   Last stripe, x in um
@@ -79,12 +109,12 @@ block's ``VDD``.
 Supply
 ------
 
-Sign-off sets no feed points of its own (``signoff/diopside.toml`` has no
-``power.sources``), so its IR check feeds each net over all of its TopMetal1
-pin shapes as ideal supplies. The load is the power of the testbench's
+Sign-off sets no feed points of its own (``signoff/diopside_eco1.toml``,
+like ``signoff/diopside.toml``, has no ``power.sources``), so its IR check
+feeds each net over all of its TopMetal1 pin shapes as ideal supplies. The load is the power of the testbench's
 workload run on the routed netlist at the typical corner (1.2 V, 25 C).
 
-.. table:: Static drop at the workload (run 028, sign-off's power and ir checks)
+.. table:: Static drop at the workload (release 1.1, run 028, sign-off's power and ir checks)
 
    ========================  =========================================  ======================================================
    Item                      VDD                                        VSS
@@ -98,8 +128,10 @@ workload run on the routed netlist at the typical corner (1.2 V, 25 C).
 In run 028 the block draws 123.2 mW on the workload (release 1.0:
 125.5 mW), of which the SRAMs take 55.7 mW, or about 103 mA per rail
 at 1.2 V. Release 1.0 dropped 1.89 mV (0.157%) on VDD and 1.53 mV (0.128%)
-on VSS. The drop of the chip's grid adds to the block's, so the chip keeps
-its own within the last row. Note that the block's figure holds every
+on VSS. On release 1.3's masks the worst rail drops 1.53 mV (0.127%) at
+123.38 mW (run 034), so about 34.5 mV stay left for the chip's grid there
+too. The drop of the chip's grid adds to the block's, so the chip keeps its
+own within the last row. Note that the block's figure holds every
 TopMetal1 stripe at the supply over its whole length. The drop along the
 stripes between the chip's TopMetal2 straps, and in the TopVia2 arrays,
 therefore falls in the chip's share, and the straps should be close enough to
@@ -116,7 +148,7 @@ limit for its layer or cut, times the width or the cut count that the
 database gives at that place. It fails above a ratio of 1, on a layer that
 carries current without a limit, and on any line it cannot read.
 
-.. table:: Worst ratio of current to the DC limit per layer (run 028)
+.. table:: Worst ratio of current to the DC limit per layer (release 1.1, run 028)
 
    ====================  ======  ======================  ======  ======================
    Layer                 VDD     VDD, where              VSS     VSS, where
@@ -145,16 +177,17 @@ Clocks
 
 ``clk`` (140 MHz, 7.14 ns) and ``pclk`` (50 MHz, 20 ns) enter on the west edge
 at y = 434.28 and 436.38 um. They are asynchronous to each other, and every
-crossing inside the block ends in a synchronizer or a handshake. ``clk``
-drives 5,625 sinks, 16 of them the SRAM clock pins, and ``pclk`` drives 59.
-The 128 spare flip-flops have their clock pins tied low and are no sinks.
+crossing inside the block ends in a synchronizer or a handshake. In
+release 1.3 ``clk`` drives 5,626 sinks, 16 of them the SRAM clock pins, and
+``pclk`` drives 61 (5,625 and 59 up to release 1.2). The 125 spare
+flip-flops left unused have their clock pins tied low and are no sinks.
 
 Each pin drives one ``sg13g2_buf_16`` in the core's first sites beside it:
 ``clkbuf_pin_clk``, which drives the 1.5 mm trunk to the two roots of the
 ``clk`` tree in the middle of the core, and ``clkbuf_pin_pclk``, the root of
 the ``pclk`` tree. In release 1.0 the ``clk`` pin drove that trunk itself.
 
-.. table:: Clock pins, old and new, from the Liberty views and the extracted pin nets (runs 023 and 028, tests/clock_pins.tcl)
+.. table:: Clock pins of releases 1.0 and 1.1, from the Liberty views and the extracted pin nets (runs 023 and 028, tests/clock_pins.tcl)
 
    ====================  ==============  ==============  ==============  ==============
    Corner                ``clk`` pin,    ``clk``, 1.1    ``pclk`` pin,   ``pclk``, 1.1
@@ -169,7 +202,7 @@ The pin capacitance is the views' ``capacitance`` of the pin, which equals
 the extracted capacitance of the pin's net within 1 fF: one buffer input and
 the 30 um from the pin to the core's edge.
 
-.. table:: Insertion delay from the pin in ns, as the Liberty views state it (min_clock_tree_path to max_clock_tree_path; runs 023 and 028)
+.. table:: Insertion delay from the pin in ns, as the Liberty views state it (min_clock_tree_path to max_clock_tree_path; releases 1.0 and 1.1, runs 023 and 028)
 
    ====================  ===============  ===============  ==========  ===============  ===============  ==========
    Corner                ``clk``, 1.0     ``clk``, 1.1     pin buffer  ``pclk``, 1.0    ``pclk``, 1.1    pin buffer
@@ -185,7 +218,7 @@ conditions. At every corner the new figures exceed release 1.0's by less
 than that delay (for ``clk`` at slow, +0.074 and +0.054 ns against
 0.100 ns), so the trunk behind the buffer did not grow.
 
-.. table:: Clock insertion delay in ns with the SDC's driving cell (runs 023 and 028)
+.. table:: Clock insertion delay in ns with the SDC's driving cell (releases 1.0 and 1.1, runs 023 and 028)
 
    ====================  ==========  ===============  ==========  ===============  ==========  ===============
    Corner                ``clk``     ``clk``, late    ``clk``     ``clk``, late    ``pclk``    ``pclk``, late
@@ -210,9 +243,12 @@ of ``tests/clock_pins.tcl``. The SRAM clock pins are the earliest sinks on
 purpose, since an early SRAM clock helps the read path.
 
 The core-domain spread of the late arrivals, SRAM clock pins included, is
-0.462 ns at slow and 0.192 ns at fast (``tests/check_skew.py``), against
-0.483 and 0.196 ns in release 1.0, and within the 0.6 ns of the
-specification.
+0.459 ns at slow and 0.196 ns at fast on release 1.3 (``tests/check_skew.py``,
+run 034), against 0.462 and 0.192 ns in release 1.1 (run 028) and 0.483 and
+0.196 ns in release 1.0, and within the 0.6 ns of the specification. The
+patch added one sink to the ``clk`` tree and two to the ``pclk`` tree, each
+on a leaf with room under the fanout limit, and the core-domain spread did
+not move.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -225,7 +261,7 @@ neighbors' registers to the block's, taking the insertion delays above at the
 ``clk`` pin. Each side then has its own budget, and the setup uncertainty of
 0.21 ns comes off the block's side.
 
-.. table:: Budget outside the block and worst slack inside, in ns (run 028, flow/reports/port_slack.tcl)
+.. table:: Budget outside the block and worst slack inside, in ns (release 1.1, run 028, flow/reports/port_slack.tcl)
 
    ========================================================  ======  ===========  ==========  ==========
    Ports                                                     Budget  Setup, slow  Hold, slow  Hold, fast
@@ -341,7 +377,7 @@ west to east and south to north. The south and north groups fill the 545 um
 channel between the SRAM pairs, and the west group the band between the SRAM
 rows.
 
-.. table:: South edge, memory controller, Metal2 at y = 0.5 um (run 017, commit 7e4e56a)
+.. table:: South edge, memory controller, Metal2 at y = 0.5 um (release 1.0, run 017, commit 7e4e56a; unchanged since)
 
    ==========  ====================================  ====================  ==========
    Order       Ports                                 x, um                 Controller
@@ -360,7 +396,7 @@ the data held. ``mem_wcheck`` is valid only with both strobes set, so for a
 one-lane store the controller reads, corrects, merges and encodes the word
 itself.
 
-.. table:: North edge, link block, Metal2 at y = 853.78 um (run 017, commit 7e4e56a)
+.. table:: North edge, link block, Metal2 at y = 853.78 um (release 1.0, run 017, commit 7e4e56a; unchanged since)
 
    ==========  ====================================  ====================  ================
    Order       Ports                                 x, um                 Link
@@ -377,7 +413,7 @@ are still free, so the link can hold its word and valid until ready returns.
 ``tor_tx_ready`` loads the send register and pops the send queue in the cycle
 it arrives, without a register, and has the least setup margin of any port.
 
-.. table:: West edge, sequencer, APB and test, Metal3 at x = 0.5 um (run 017, commit 7e4e56a)
+.. table:: West edge, sequencer, APB and test, Metal3 at x = 0.5 um (release 1.0, run 017, commit 7e4e56a; unchanged since)
 
    ==========  ================================================  ====================
    Order       Ports                                             y, um
@@ -397,21 +433,22 @@ it arrives, without a register, and has the least setup margin of any port.
 
 The sequencer drives ``seq_cw`` and reads ``seq_flags``. Bits 95:61 of the word
 are reserved and not read inside, and should be tied to 0. The APB registers
-are 16 bits wide or less, so ``apb_pwdata[31:5]`` are not read and twelve of
-the bits ``apb_prdata[31:16]`` are always 0.
+are 16 bits wide or less, and none has write bits above bit 5, so
+``apb_pwdata[31:6]`` are not read (``apb_pwdata[31:5]`` up to release 1.2)
+and twelve of the bits ``apb_prdata[31:16]`` are always 0.
 
 The full lists follow as ``flow/pin_order.py`` writes them from the final
 database, with the center of each pin shape in um.
 
-.. csv-table:: South edge
+.. csv-table:: South edge (views/pins_south.csv, every release)
    :file: ../views/pins_south.csv
    :header-rows: 2
 
-.. csv-table:: North edge
+.. csv-table:: North edge (views/pins_north.csv, every release)
    :file: ../views/pins_north.csv
    :header-rows: 2
 
-.. csv-table:: West edge
+.. csv-table:: West edge (views/pins_west.csv, every release)
    :file: ../views/pins_west.csv
    :header-rows: 2
 
@@ -465,7 +502,7 @@ setup with 4.713 ns and recovery with 3.641 ns at slow, and hold with
 0.021 ns at fast, in the sign-off of run 028. In functional operation both
 test pins must be 0.
 
-.. table:: Worst slack of the paths from ``scan_en`` in shift, in ns (run 028, flow/reports/scan_enable_slack.tcl)
+.. table:: Worst slack of the paths from ``scan_en`` in shift, in ns (release 1.1, run 028, flow/reports/scan_enable_slack.tcl)
 
    ========================  =====  ===========  ==========  ==========  ==========
    Endpoints                 Pins   Setup, slow  Hold, slow  Hold, typ   Hold, fast
@@ -506,49 +543,65 @@ Spare cells
 -----------
 
 The base layers hold 64 clusters of spare cells for a fix in the metal and
-via layers alone, 1,088 cells in all (doc/plan.rst, Spare cells). Each
+via layers alone, 1,088 cells in all since release 1.1 (doc/plan.rst, Spare
+cells). Each
 cluster has two ``sg13g2_sdfrbpq_1`` and one each of ``nand2_1``,
 ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``,
 ``inv_1``, ``inv_4``, ``buf_4`` and ``buf_8``, with four ``sg13g2_tielo``
 holding every input low. The outputs are open, and the flip-flops' clock,
 reset, data and scan pins are tied, so the spares draw only leakage and are
-no clock sinks. Every register of the design has a complete cluster within
-140.6 um (bound 150 um, ``tests/spare_distance.py``, run 028).
-``views/spares.csv`` lists each spare with its cell and origin in um,
-generated from the final database by ``flow/spare_list.py``, and sign-off's
-rebuilt check holds it to the layout. A fix takes a spare, cuts its tie
-connection and wires it in; the names follow ``spare_NNN_CELL_K`` for
-cluster NNN, and ``spare_NNN_tielo_K`` for its ties.
+no clock sinks. On release 1.2's layout every register has a complete
+cluster within 140.6 um (bound 150 um, ``tests/spare_distance.py``, runs 028
+and 034). A fix takes a spare, cuts its tie connection and wires it in. The
+names follow ``spare_NNN_CELL_K`` for cluster NNN, and ``spare_NNN_tielo_K``
+for its ties.
+
+Release 1.3 used 14 spares of ``spare_014`` and ``spare_062``. Its three
+flip-flops now carry register names, and the eleven gates and the port
+buffer keep their ``spare_`` names. ``views/spares_1.3.csv`` lists the 1,074
+spares that the shipped part leaves unused, each with its cell and origin in
+um, written from the patched database by ``flow/spare_list.py``, and
+sign-off's rebuilt check holds it to the layout. ``views/spares.csv`` is
+release 1.2's list. The two used clusters were the only complete ones within
+reach of the APB block, so 75 APB registers now lie beyond 150 um of a
+complete cluster (worst 228.4 um, ``apb_regs.bus_address[0]``, run 034). A
+further fix there has to use the leftover cells of the two clusters or route
+farther (doc/releases.rst, Open and not covered).
 
 Rebuilding the layout
 ---------------------
 
 From release 1.2 on, a commit rebuilds its signed-off layout byte for byte
-(release 1.1's does not: README, Release 1.1). ``views/layout_checksum.txt``
-holds the MD5 sum of each stage's result, from the synthesized netlist
+(release 1.1's does not, doc/releases.rst, Release 1.1), and release 1.3.1
+builds from a shallow clone. ``views/layout_checksum.txt`` holds the MD5 sum
+of each stage's result of the frozen layout, from the synthesized netlist
 through every stage's database to the routed DEF and the GDS, which is
-written without timestamps. Its header names the generator
+written without timestamps. ``views/layout_checksum_1.3.txt`` does the same
+for the shipped part, from the copy's synthesized netlist through the
+patch's databases and its routed DEF to the final database, DEF and GDS. Its header names the generator
 (``flow/layout_checksum.py``, run by ``make views``), the stages' thread
 counts and the versions of OpenROAD, Yosys and KLayout; it holds no date,
-path or host name. Sign-off's rebuilt check compares the file that a build
-writes with the committed one, so every full sign-off of a checkout fails
-when its rebuilt layout parts from the committed one. The thread counts are
+path or host name. Sign-off's rebuilt check compares the files that a build
+writes with the committed ones (both at level ``diopside_eco1``), so every
+full sign-off of a checkout fails when either rebuilt layout parts from the
+committed one. The thread counts are
 fixed in ``flow/settings.mk`` (4 a stage, 8 for global route, detailed route
 and the routed ECO), and neither the environment, make's command line,
 ``make -j`` nor ``SIGNOFF_THREADS`` changes them.
 
-A fix in the metal layers starts from the database that this file names.
-A tool or kit update that changes the layout makes a new release; the file
-is never generated again to let a rebuild pass.
+A further fix in the metal layers starts from the shipped database, the
+one that ``views/layout_checksum_1.3.txt`` names. A tool or kit update that
+changes the layout makes a new release, and the files are never generated
+again to let a rebuild pass.
 
 What the views leave out
 ------------------------
 
 * LVS and DRC treat the SRAMs as the kit's black boxes, and nothing inside
-  them was checked. The release runs' DRC (runs 028 and 033) left out the
-  kit's extra rules, which sign-off skips for a release of over 10,000
-  cells. On release 1.0 run 020 ran all 862 rules with 0 markers; on the
-  release 1.2 layout run 031 ran them, with 0 markers.
+  them was checked. The release runs' DRC (runs 028, 033 and 035) left out
+  the kit's extra rules, which sign-off skips for a release of over 10,000
+  cells. All 862 rules gave 0 markers on release 1.0 (run 020), on release
+  1.2 (run 031) and on the GDS of release 1.3's masks, beside run 035.
 * The block carries no metal fill, and the density rules were not run. The
   chip's fill covers the block, and its capacitance is in none of the SPEF
   files.

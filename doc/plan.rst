@@ -726,11 +726,30 @@ Metal-only changes
 After masks are made, a small change of function goes into the metal and via
 layers alone, on the spare clusters that placement leaves within reach of
 every register. Release 1.3, STATUS.ECC_CORRECTED with ID 0x44500003, was
-the first. We build release 1.2 from its own commit in the same build, so the
-patch starts from the released masks, and synthesize the new RTL only for the
-equivalence check and the sky130 reference.
+the first.
 
-The patch script (``flow/eco_patch.tcl``) is written by hand from the
+The checkout holds the frozen design, the RTL, model, testbench, cases and
+specification of release 1.2 (ID 0x44500001), and make builds its layout in
+``build/diopside`` as for any release. The change itself is kept apart, in
+``eco/``. ``eco/diopside_eco1.patch`` is one unified diff of every text file
+that the change touches: ``rtl/apb_regs.sv``, the model, the bench, the case
+generator, the apb, memport and resets cases and ``doc/interface.rst``. make
+copies those paths into a scratch folder, applies the patch there with GNU
+patch (``-p1 --fuzz=0``) and writes the result to
+``build/diopside_eco1/source`` file by file (``eco/apply_patch.py``). The
+script fails on any reject, fuzz or offset. A patch that applied loosely
+could change the copy at a place that was never checked, so once the frozen
+files move, the patch has to be written again.
+
+The copy's RTL is synthesized for IHP (``build/diopside_eco1/synth.v``) and
+for sky130 (``build/diopside_eco1_sky130/synth.v``). The IHP netlist is the
+target of the equivalence check, and the sky130 one is compared with the
+patched layout's netlist cycle by cycle. The layout patch starts from
+``build/diopside/final.odb`` of the same build, whose checksum view equals
+release 1.2's, so it starts from the released masks. The stages and their
+settings are in ``eco/eco.mk``.
+
+The patch script (``eco/eco_patch.tcl``) is written by hand from the
 difference between the two synthesized netlists. Three registers are new
 (``bus_write_data[5]`` and ``request_data[5]`` in ``pclk``,
 ``status[5]`` in ``clk``). Their next-state logic and the new terms of
@@ -741,17 +760,52 @@ so each needs one to three spare gates. A spare flip-flop becomes a register
 under the RTL name, takes its clock from a nearby leaf with room under the
 fanout limit of 8, its reset from the register's own tree or from a spare
 inverter with its input tied low, and joins a scan chain of its domain.
-Sign-off's equivalence check then proves the patched netlist against the new
-synthesized netlist.
+Sign-off's equivalence check then proves the patched netlist against the
+copy's synthesized netlist.
 
 Only the changed nets are routed, in Metal1 to Metal3, and every other net is
 made a special net with its own shapes, so the router neither moves nor
-reroutes it (``flow/eco_hold.py``, ``flow/eco_route.tcl``). Their routing is
-spliced into the patched DEF. A changed net that had wires above Metal3 in
-release 1.2 would lose them, so the stage fails on one. An antenna
-violation fails too, since a diode is a base-layer cell. Spare pins under the
-Metal2 wires of their neighbours have no access, so a tied XNOR or NOR can
-stand in for an inverter.
+reroutes it (``eco/eco_hold.py``, ``eco/eco_route.tcl``). Their routing is
+spliced into the patched DEF (``eco/eco_final.tcl``). A changed net that had
+wires above Metal3 in release 1.2 would lose them, so the stage fails on
+one. An antenna violation fails too, since a diode is a base-layer cell.
+Spare pins under the Metal2 wires of their neighbours have no access, so a
+tied XNOR or NOR can stand in for an inverter.
+
+The level ``diopside_eco1`` signs off the patched part. Its design is the
+copy's RTL, bench (with ``+cases=`` pointing at the copy's cases),
+specification and model, and its limits are the block's, in a locked file of
+their own. Its ``[frozen]`` table starts from ``build/diopside/final.odb``
+and keeps the base layers, the pins, the pin order, the outline and the
+layers Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2. The frozen check's figures are held by goals, whose bounds are
+the plan of this change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``
+     - 3 to 3
+     - the three spare flip-flops renamed to ``apb_regs.bus_write_data[5]``,
+       ``apb_regs.request_data[5]`` and ``apb_regs.status[5]``
+   * - ``cells_removed``
+     - 3 to 3
+     - the same three under their spare names
+   * - ``cells_resized``
+     - at most 0
+     - the eleven spare gates and the spare ``buf_4`` that becomes the port
+       buffer of ``apb_pwdata[5]`` are only reconnected
+   * - ``cells_moved``
+     - at most 0
+     - every cell keeps its place, since the base layers are kept
+   * - ``nets_rerouted``
+     - 38 to 38
+     - the nets of the patch's connection list, routed again in Metal1 to
+       Metal3, with every other net held
 
 Measured
 --------

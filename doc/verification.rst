@@ -8,6 +8,12 @@ test through the model and writes what goes in and what must come out into a
 case file in ``tests/cases/``. The bench plays that file against the design,
 so it holds no knowledge of the arithmetic itself and needs no DPI.
 
+The checkout holds the frozen design, and with it the model, generator,
+cases and bench of release 1.2 (ID 0x44500001). Release 1.3's additions to
+them are part of the ECO's patch, and run on the patched copy in
+``build/diopside_eco1/source`` (The ECO's testbench, below). Everything else
+in this document holds for both.
+
 Structure
 ---------
 
@@ -65,15 +71,8 @@ rational arithmetic, and the model refuses an entry that is an exact tie. The
 send register, both grant formulas, the condition stacks, STATUS and the
 counts all move at the cycles of the interface. A MODE write takes effect in
 the model at once, so the generator places no load before the fourth ``clk``
-edge after the transfer, the earliest the interface allows. A few transfers
-start right after a load word, before the pipeline has drained. Such a
-transfer reaches ``clk`` well after the load's cycle 1, so the model answers it
-as it stands once the word has left the pipeline. In the clear race of the apb
-run the bench places a load against a STATUS write itself and judges the read
-that follows, since the cycle in which the write reaches ``clk`` depends on the
-phase of the two clocks. The model takes that load before the clear, and a
-write of 0x3F brings it back in step. The torus link on the
-bench's side is part of the model too: it raises ``tor_rx_valid`` on the
+edge after the transfer, the earliest the interface allows. The torus link on
+the bench's side is part of the model too: it raises ``tor_rx_valid`` on the
 cycles the case file asks for and then holds its word until it is taken.
 
 Programs that react to grants (the link run) are built by asking the model
@@ -126,17 +125,14 @@ folder, and ``+trace=1`` prints the ports in every cycle.
      - Loads with clean data, with an error in each of the 72 bit positions
        and with 36 double errors, with MODE.ECC_CORRECT at 1 and at 0, and
        error-laden data on the port in cycles without a load. The counts and
-       STATUS are read over APB and cleared, with ECC_UNCORRECTABLE and
-       ECC_CORRECTED each cleared by a write of its own bit. Eight MODE writes
-       that toggle ECC_CORRECT are each followed, after three no-ops, by a
-       load with one error, which must use the new value. It starts at the
-       fourth or fifth ``clk`` edge after the transfer. Then one-lane stores
-       through a memory controller on the bench, which reads the word,
-       corrects it, merges the strobed half and encodes it. The half that is not strobed
+       STATUS are read over APB and cleared. Eight MODE writes that toggle
+       ECC_CORRECT are each followed, after three no-ops, by a load with one
+       error, which must use the new value. It starts at the fourth or fifth
+       ``clk`` edge after the transfer. Then one-lane stores through a
+       memory controller on the bench, which reads the word, corrects it,
+       merges the strobed half and encodes it. The half that is not strobed
        differs from memory by one or two bits, and some memory words hold a
-       single error. The words are loaded back and stored in full. The last
-       STATUS read shows ECC_CORRECTED still set from the MODE probes, although
-       the count was cleared since.
+       single error. The words are loaded back and stored in full.
    * - link
      - Received words are sent back, receives issued on RX_GRANT and sends on
        TX_GRANT. First 700 cycles with random gaps in ``tor_rx_valid`` and
@@ -155,10 +151,7 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        cycles before ``rst_n`` falls, and reads started during the reset.
        Last, with ``test_mode`` at 1 and ``scan_en`` at 0, ``presetn`` after
        a MODE write of 0, then ``rst_n`` in mid-traffic, each followed by the
-       same reads and loads. ECC_CORRECTED, set by a load before the lone
-       ``presetn`` and by none of the traffic around it, is still set after
-       it, and it reads 0 after the first of the ``rst_n`` pulses that
-       overtake a read.
+       same reads and loads.
    * - clear
      - Stores and sends of never-written registers from the first cycle after
        READY, a one-lane store among them, then the a, b and c copies of every
@@ -171,30 +164,11 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        on an empty stack. Masked loads, receives and FMAs, where the masked
        receive still pops. ACTIVE and TEST are checked in every cycle.
    * - apb
-     - ID (0x44500003), MODE with its unused bits, the wait states, eight
+     - ID (0x44500001), MODE with its unused bits, the wait states, eight
        unmapped addresses with ``apb_pslverr``, a write to ID, STATUS with
        write 1 to clear, counts cleared by a write, two MODE writes in quick
        succession in both orders, and both counts saturating after 65,540
-       events. ECC_CORRECTED is left at 0 by a clean and by an uncorrectable
-       load, and set by a wrong check bit. It then holds over 200 cycles and
-       two reads with ERROR at 0, and over writes of bits 4:0 and of every bit
-       but bit 5. A write of bit 5 alone clears it and leaves ECC_UNCORRECTABLE
-       and ERROR set. A read of STATUS started in the cycle after a corrected
-       load sees the bit, and a clear started there removes it. Both reach
-       ``clk`` about nine cycles after the load's cycle 0, so a bit set after
-       cycle 8 of the load fails them. Then 42 clear races, a sweep of 21 made
-       twice. Each sets ECC_UNCORRECTABLE with a load, so that ERROR is 1,
-       starts a STATUS write of 0x30 and issues a load with one error 1 to 21
-       cycles after the first cycle that sees the setup phase. The bench takes
-       the clear's edge from ERROR, as the edge before the first cycle in which
-       ERROR is 0, and the event's edge from the load word, as the end of the
-       load's cycle 1. A STATUS read must then show ECC_CORRECTED exactly when
-       the event's edge is not before the clear's. The run fails unless the
-       races put the event one cycle before the clear, in its cycle and one
-       cycle after it. The clear takes effect at the edge 7 or 8 cycles after
-       setup, depending on the phase of ``pclk``, and the event falls one cycle
-       before it in two races, in its cycle in two and one cycle after it in
-       three. CORRECTED counts all 42 loads.
+       events.
 
 The bench runs the design at its default RX_DEPTH of 24. ``tests/rx_depths.sh``
 builds the design with Verilator at RX_DEPTH 8, 16 and 24 through a top of its
@@ -229,8 +203,7 @@ the fields start at bit 4.
      - The next word expected on the send port
    * - 6 directive
      - APB transfers, resets, ``test_mode``, idle cycles, the window of the
-       workload loop, generated link words, clear races and the check that
-       they covered the clear's cycle, the watchdog and the end
+       workload loop, generated link words, the watchdog and the end
    * - 7 repeat
      - The next word is repeated this many times
 
@@ -270,11 +243,64 @@ about eight ``pclk`` cycles, which the MODE probes of the memport run catch.
 The ``presetn`` bypass in ``test_mode`` is checked by the last part of the
 resets run.
 
+The ECO's testbench
+-------------------
+
+The patch gives the copy release 1.3's model, generator, cases and bench, in
+which STATUS bit 5 (ECC_CORRECTED) and ID 0x44500003 are checked. The ten
+runs are those above, with these additions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Added by the patch
+   * - memport
+     - ECC_UNCORRECTABLE and ECC_CORRECTED are each cleared by a write of
+       their own bit. The last STATUS read shows ECC_CORRECTED still set from
+       the MODE probes, although the count was cleared since.
+   * - resets
+     - ECC_CORRECTED, set by a load before the lone ``presetn`` and by none
+       of the traffic around it, is still set after it, and it reads 0 after
+       the first of the ``rst_n`` pulses that overtake a read.
+   * - apb
+     - ID reads 0x44500003. ECC_CORRECTED is left at 0 by a clean and by an
+       uncorrectable load, and set by a wrong check bit. It then holds over 200
+       cycles and two reads with ERROR at 0, and over writes of bits 4:0 and of
+       every bit but bit 5. A write of bit 5 alone clears it and leaves
+       ECC_UNCORRECTABLE and ERROR set. A read of STATUS started in the cycle
+       after a corrected load sees the bit, and a clear started there removes
+       it. Both reach ``clk`` about nine cycles after the load's cycle 0, so a
+       bit set after cycle 8 of the load fails them. Then 42 clear races, a
+       sweep of 21 made twice. Each sets ECC_UNCORRECTABLE with a load, so that
+       ERROR is 1, starts a STATUS write of 0x30 and issues a load with one
+       error 1 to 21 cycles after the first cycle that sees the setup phase.
+       The bench takes the clear's edge from ERROR, as the edge before the
+       first cycle in which ERROR is 0, and the event's edge from the load
+       word, as the end of the load's cycle 1. A STATUS read must then show
+       ECC_CORRECTED exactly when the event's edge is not before the clear's.
+       The run fails unless the races put the event one cycle before the clear,
+       in its cycle and one cycle after it. The clear takes effect at the edge
+       7 or 8 cycles after setup, depending on the phase of ``pclk``, and the
+       event falls one cycle before it in two races, in its cycle in two and
+       one cycle after it in three. CORRECTED counts all 42 loads.
+
+A few of the new transfers start right after a load word, before the
+pipeline has drained. Such a transfer reaches ``clk`` well after the load's
+cycle 1, so the model answers it as it stands once the word has left the
+pipeline. In the clear race the bench places a load against a STATUS write
+itself and judges the read that follows, since the cycle in which the write
+reaches ``clk`` depends on the phase of the two clocks. The model takes that
+load before the clear, and a write of 0x3F brings it back in step. The
+races and the check that they covered the clear's cycle are directives of
+the case file (kind 6).
+
 The draw has no mutant in the STATUS logic, so ECC_CORRECTED was also checked
-on copies of ``rtl/apb_regs.sv`` changed by hand. Copies in which the bit is
-never set, is part of ERROR, is not cleared by a write of bit 5, is cleared by
-bit 4 of a write instead, also clears ECC_UNCORRECTABLE, is cleared by
-``presetn`` or is read at bit 6 each fail the apb, memport or resets run.
+on copies of the patched ``rtl/apb_regs.sv`` changed by hand. Copies in which
+the bit is never set, is part of ERROR, is not cleared by a write of bit 5, is
+cleared by bit 4 of a write instead, also clears ECC_UNCORRECTABLE, is cleared
+by ``presetn`` or is read at bit 6 each fail the apb, memport or resets run.
 Copies that set the bit one or seven cycles late fail the clear races of the
 apb run, which read the bit set after a clear that came a cycle or more after
 the event. A copy in which a clear wins over an event in its cycle fails the
@@ -297,7 +323,8 @@ parameters or hold two designs.
        ``RX_DEPTH`` 8, 16 and 24.
    * - ``tests/four_state.sh``
      - The RTL in Icarus from an all-X start. No output is X or Z from the
-       cycle in which its domain's reset has acted.
+       cycle in which its domain's reset has acted. Run on the checkout and
+       on the patched copy.
    * - ``tests/scan_shift.sh``
      - Traces the nine chains of a placed or routed database from
        ``scan_out`` back to ``scan_in``, then shifts an alternating and a
@@ -310,14 +337,16 @@ parameters or hold two designs.
        netlist side by side, from three random starts and from all ones, and
        compares all outputs in every ``clk`` cycle from cycle 5 on. Both run
        at 7.14 ns, since the simulation has no delays. ``make signoff`` gives
-       it the patched layout's netlist with ``STITCHED=1``, which leaves
+       it each layout's netlist with ``STITCHED=1``, which leaves
        ``scan_out`` out, since the stitched chains drive it in functional
-       mode too.
+       mode too: the frozen layout's ``build/diopside/views/diopside.v``
+       with the sky130 reference, and the patched layout's with the copy's
+       sky130 netlist.
    * - ``tests/spare_distance.py``
      - Every register of a database has a complete spare cluster (all of
        ``SPARE_MIX``, no cell of it used) whose farthest cell lies within
        ``SPARE_BOUND`` (150 um) of the register, between cell centres.
-       ``make signoff`` holds release 1.2's database to it, the start of any
+       ``make signoff`` holds the frozen layout to it, the start of any
        metal-only fix, and runs it with ``--figures`` on the patched layout,
        where it reports the used clusters and the registers left beyond the
        bound without a verdict.
@@ -341,8 +370,15 @@ parameters or hold two designs.
        another path, in an empty environment), each in a folder of its own,
        and fails unless every run finishes and every result has one MD5,
        the build's own among them. SPEF files are compared without their
-       ``*DATE`` line. Run by hand (runs 029 and 030), not by ``make
+       ``*DATE`` line. The ECO stages (``eco_synth`` to ``eco_views``) take
+       their inputs from the ECO build and the frozen layout. Run by hand
+       (runs 029 and 030, and run 037 on the ECO stages), not by ``make
        signoff``.
+   * - ``tests/eco_patch_stale.sh``
+     - ``eco/apply_patch.py`` must apply the committed patch to the
+       checkout's sources, and must fail on a copy of the patch with one
+       context line edited and on sources with a line added above the
+       patched RTL, so that every hunk would need an offset.
 
 The flow's own floorplan check (``flow/check_floorplan.py``, in ``make ci``)
 holds a placed database to the outline, SRAM rows and halos, pin edges and
@@ -471,6 +507,67 @@ as a layout would, and leaves the netlist file and the committed SDC as they
 are. Data paths then meet with 3.513 ns to spare, reset recovery with
 7.912 ns and removal with 0.266 ns (runs/021-sky130-estimate.rst).
 
+Levels, CI and make signoff
+---------------------------
+
+The frozen design and the patched copy are separate sign-off levels, and CI
+(``make ci``) and ``make signoff`` run each check on the level it belongs
+to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Target
+     - Level
+     - What it runs
+   * - ``ci-function``
+     - ``diopside``
+     - lock, design, bench, coverage and mutants on the checkout
+   * - ``ci-eco``
+     - ``diopside_eco1``
+     - lock, design, bench and mutants on the patched copy
+   * - ``ci-flow``
+     - ``diopside``
+     - the frozen layout through placement, with ``flow/check_floorplan.py``
+   * - ``ci-early``
+     - all three
+     - early sign-off of ``diopside`` on ``place.odb``, and of
+       ``diopside_sky130`` and ``diopside_eco1`` on their synthesized
+       netlists
+   * - ``ci-own``
+     - both sources
+     - four-state on the checkout and on the copy, receive depths, and
+       ``tests/eco_patch_stale.sh``
+   * - ``signoff-ihp``
+     - ``diopside``
+     - every check on release 1.2's layout
+   * - ``signoff-eco``
+     - ``diopside_eco1``
+     - every check on the patched layout, the frozen check and its goals
+       included
+   * - ``signoff-sky130``
+     - ``diopside_sky130``
+     - lock, design, bench, coverage, mutants, size and goals, then the
+       early check
+   * - ``signoff-own``
+     - ``diopside``
+     - skew, clock pins, scan shift, spare distance, strict antenna, netlist
+       compare with the reference, four-state and receive depths
+   * - ``signoff-eco-own``
+     - ``diopside_eco1``
+     - skew with the new sinks, clock pins, scan shift with the new
+       registers on chains 5 and 8, spare figures (``--figures``), strict
+       antenna, netlist compare with the copy's sky130 netlist, and
+       four-state on the copy
+   * - ``signoff-density``, ``signoff-eco-density``
+     - each IHP level
+     - current density from that level's IR check
+
+The receive depths run on the checkout only, because the patch does not
+touch the receive buffer. The copy's sky130 netlist has no level of its own
+and is read only by the netlist compare.
+
 Not covered
 -----------
 
@@ -483,7 +580,7 @@ Not covered
   multiples of 4.
 * An event of STATUS bits 0 to 4 in the ``clk`` cycle in which a STATUS write
   clears its bit. These bits follow the rule of ECC_CORRECTED (bit 5), which
-  the clear races cover, but they are part of ERROR, from which the bench
+  the clear races of the ECO's bench cover, but they are part of ERROR, from which the bench
   takes the clear's edge. Apart from the races, APB transfers run with the
   core idle, or beside traffic at a time that the model cannot place.
 * Gate-level timing. The same bench runs on the netlists with the kit's

@@ -42,3 +42,5 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 033-release-1.2-clean-checkout,2026-12-21,bd42365,final,0.254,0.000,0.029,0,0,56.7% of 2.66 mm2,"fresh clone of the release commit, empty build, empty environment, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed, rebuilt 5 of 5); every own check passes; 1 h 29 min; clock slew 74 ps; IR 0.127%; 123.4 mW; tagged v1.2; CI passed"
 034-metal-only-patch,2026-12-21,12b37d2,final,0.253,0.000,0.029,0,,56.7% of 2.66 mm2,"release 1.3 patch on release 1.2 built from bd42365: 3 spare flip-flops and 11 spare gates of spare_014 and spare_062, 38 nets routed in Metal1 to Metal3 with every other net held; first route 6 markers at spare inverters under Metal2 wires and a chain net, then 0 markers; frozen 12 of 12 (3 added, 3 removed, 0 moved, 38 rerouted), equiv and rtl pass; every check but drc passes without the release bars (--record); own checks pass; netlist compare with the new sky130 netlist passes with scan_out left out"
 035-release-1.3-clean-checkout,2026-12-22,0de50f5,final,0.253,0.000,0.029,0,0,56.7% of 2.66 mm2,"fresh clone with history, empty build, empty environment, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: release 1.2 built from bd42365 equal to its checksum view, patched layout equal to run 034's; SIGNOFF PASS diopside (32 passed, frozen 12 of 12 with 0 changes, rebuilt 6 of 6); every own check passes; 1 h 13 min; tagged v1.3; CI passed"
+036-eco-level,2026-12-22,1041df7,final,0.253,0.000,0.029,0,0,56.7% of 2.66 mm2,"frozen design back in the checkout and the ECO as a patch applied to a copy: both checksum views, both spare lists and the pins equal the committed ones; make -j2 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed) and diopside_eco1 (32 passed, frozen 12 of 12, goals 11 of 11: 3 added, 3 removed, 0 resized, 0 moved, 38 rerouted); own checks pass but the ECO netlist compare, run with the frozen bench (fixed by SOURCE_ROOT, then passed); 59.7 min; CI 16 min 43 s"
+037-eco-stage-repeats,2026-12-22,d752d5d,final,,,,,,,"tests/repeat_stage.py adapted to the release 1.3 ECO stages (--base for the frozen final.odb and final.def, make with IHP=, ECO= and --old-file): eco_synth, eco_patch, eco_final, eco_gds, eco_parasitics and eco_views 5 of 5 runs each (plain, setarch -R, other path, empty environment, plain) with one MD5 an output equal to build/diopside_eco1, eco_final one run at a time at 3.8 to 4.1 min; base views 2 of 2; a one-byte change in a reference eco_changed_nets.txt fails the check"
