@@ -544,7 +544,7 @@ of that job.
        whose rebuilt check holds both committed checksum views.
      - ``make -j3 signoff SIGNOFF_FLAGS=--release`` in a ``git clone --depth
        1`` of release 1.3.1 (run 038)
-     - open until run 038 has passed
+     - passed (run 038)
    * - 1.3.1-2
      - A patch that no longer applies, or applies with fuzz or at an
        offset, would change the copy silently, at a place other than the one
@@ -568,7 +568,7 @@ of that job.
        the shipped part's figures, the commands and the open items, one
        line each.
      - the README
-     - done: under 180 lines
+     - done: 179 lines after release 1.3.1
    * - 1.3.1-4
      - ``tests/repeat_stage.py`` served only release 1.2's checkout, so the
        ECO stages had repeated only in two sessions from one input (run 034)

@@ -16,7 +16,7 @@ release of its own.
      - Signed off by
      - Change
    * - 1.3.1
-     - tag ``v1.3.1``
+     - ad53a11 (tag ``v1.3.1``)
      - run 038
      - release 1.3's masks, with the frozen design in the checkout and the
        ECO as a patch applied to a copy
@@ -56,6 +56,7 @@ is enough:
 .. code-block:: sh
 
    git clone --depth 1 --branch v1.3.1 $REPOSITORY diopside && cd diopside
+   git log -1 --format=%h                      # ad53a11
    ln -sfn /var/cache/diopside-build build     # any empty folder
    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
@@ -81,7 +82,7 @@ checksum views in ``views/`` are never generated again to let a rebuild pass.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is the commit tagged ``v1.3.1``, signed off by run
+Release 1.3.1 is commit ad53a11 (tag ``v1.3.1``), signed off by run
 038 from a shallow clone (``git clone --depth 1``). It ships release 1.3's
 masks and rearranges the repository so that a checkout alone builds them.
 Release 1.3 had changed the checkout's RTL, model, testbench and
@@ -124,7 +125,13 @@ commit 1041df7, on a build that started from run 035's release 1.2 stages)
 both IHP levels gave SIGNOFF PASS with the release bars, the frozen check
 again found 3 cells added, 3 removed, 0 resized, 0 moved and 38 nets
 rerouted, and every own check passed once the ECO's netlist compare ran the
-copy's bench. The release is signed off by run 038 from a shallow clone.
+copy's bench. Run 038 signed off the release from ``git clone --depth 1`` of
+ad53a11 with an empty build folder and an empty environment, in 1 hour 26
+minutes: SIGNOFF PASS for ``diopside_eco1`` (32 passed, ``[frozen]`` 12 of
+12, goals 11 of 11) and for ``diopside`` (31 passed), the sky130 reference's
+checks without a layout passed, and every own check of both IHP levels
+passed. Both layouts equalled the committed checksum views. CI passed on
+ad53a11 in 13 minutes 38 seconds.
 
 Since the masks are release 1.3's, so are the figures (Release 1.3, below).
 Left open in release 1.3.1 are the items of release 1.3 (Open and not

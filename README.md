@@ -22,14 +22,18 @@ clean clone with its history (SIGNOFF PASS with the release bars, 32 passed,
 the frozen check with 0 changes in each of its 12 items, every own check
 passed).
 
-Release 1.3.1 (tag `v1.3.1`) ships those masks from a repository that a
-shallow clone builds. The checkout holds the frozen design, release 1.2's
-part (bd42365's RTL, model, testbench and specification, ID 0x44500001), and
-the ECO is a patch in `eco/` that make applies to a copy. Sign-off's rebuilt
-check holds both layouts byte for byte to the committed checksum views. In
-development (run 036, commit 1041df7) both IHP levels gave SIGNOFF PASS with
-the release bars, and the release is signed off by run 038 from
-`git clone --depth 1` of its commit (doc/releases.rst, Release 1.3.1).
+Release 1.3.1, commit ad53a11 (tag `v1.3.1`), ships those masks from a
+repository that a shallow clone builds, and is **signed off**. The checkout
+holds the frozen design, release 1.2's part (bd42365's RTL, model, testbench
+and specification, ID 0x44500001), and the ECO is a patch in `eco/` that make
+applies to a copy. Run 038, `make -j3 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_THREADS=6` in `git clone --depth 1` of ad53a11 with an empty build
+folder and an empty environment (1 hour 26 minutes), gave SIGNOFF PASS for
+`diopside_eco1` (32 passed, `[frozen]` 12 of 12, goals 11 of 11) and for
+`diopside` (31 passed), the sky130 reference passed every check that needs
+no layout, and every own check of both IHP levels passed. Both layouts
+equalled the committed checksum views byte for byte. CI passed on ad53a11.
+The figures below are of commit ad53a11's layouts.
 
 | level | configuration | what it signs off |
 |---|---|---|
@@ -38,21 +42,19 @@ the release bars, and the release is signed off by run 038 from
 | `diopside_sky130` | `signoff/diopside_sky130.toml` | the sky130 reference of the frozen RTL, as the sky130 parts in the field were built (ID 0x44500001, STATUS bit 5 reads 0); synthesized only, so only the checks without a layout |
 
 Every target of the specification is met on release 1.3's masks (Figures),
-and what is left open is listed at the end. Release 1.3.1 mends three
-weaknesses of release 1.3 (the ECO needed the history, the README had grown
-past 500 lines, and `tests/repeat_stage.py` served only release 1.2's
-checkout), and its patch must apply exactly or the build fails.
-doc/design_review.rst, Release 1.3.1, gives each fix and what covers it
-(runs 037 and 038, and `tests/eco_patch_stale.sh` in CI). Every release, with its changes, figures
-and rebuild recipe, is in doc/releases.rst.
+and what is left open is listed at the end. Release 1.3.1 mends three faults
+of release 1.3: the ECO needed the history, the README had grown past 500
+lines, and `tests/repeat_stage.py` served only release 1.2's checkout
+(doc/design_review.rst, Release 1.3.1). Every release, with its changes,
+figures and rebuild recipe, is in doc/releases.rst.
 
 ## Figures
 
 Every figure is of release 1.3's masks, which release 1.3.1 ships. They come
 from run 034 (the flow of commit 12b37d2) and run 035 (a clean clone of
 0de50f5, which rebuilt run 034's layout byte for byte), when the ECO was
-signed off under the level name `diopside`. Run 036 gave the same figures at
-the level `diopside_eco1` (commit 1041df7). Where the patch cannot change a
+signed off under the level name `diopside`. Runs 036 (commit 1041df7) and
+038 (the release) gave the same figures at the level `diopside_eco1`. Where the patch cannot change a
 figure, the row names the release 1.2 run that measured it. Release 1.2's
 figure stands beside where it differs. runs/runs.csv lists every run,
 runs/NNN-*.rst records the decisive ones, and doc/releases.rst has the
@@ -91,10 +93,10 @@ writes the patched copy to `build/diopside_eco1/source`, synthesizes it for
 IHP and sky130, runs the ECO on `build/diopside/final.odb` into
 `build/diopside_eco1`, and then runs `signoff` on the three levels with the
 own checks of both IHP layouts. `make signoff-eco`, `make signoff-ihp` and
-`make signoff-sky130` sign off one level each. Release 1.3's run of the
-command took 1 hour 13 minutes (run 035). Release 1.3 (0de50f5) and the
-older releases need a clone with its history (doc/releases.rst, Rebuilding a
-release).
+`make signoff-sky130` sign off one level each. Release 1.3.1's run of the
+command took 1 hour 26 minutes from a shallow clone (run 038). Release 1.3
+(0de50f5) and the older releases need a clone with its history
+(doc/releases.rst, Rebuilding a release).
 
 The shipped part's views are in `build/diopside_eco1/views` and its GDS is
 `build/diopside_eco1/final.gds`. `build/diopside/views` holds release 1.2's
