@@ -206,3 +206,4 @@ FORCE:
 include eco/eco.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/speed.mk

@@ -517,7 +517,8 @@ Release 1.3.1
 Release 1.3.1 ships release 1.3's masks from a repository whose checkout
 holds the frozen design, with the change as a patch applied to a copy
 (doc/plan.rst, Metal-only changes). Rows 1.3.1-1 to 1.3.1-4 answer the items
-of that job.
+of that job. Row 1.3.2-1 is a gap in the patched copy's bench found after the
+release, fixed in the patch.
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +582,19 @@ of that job.
      - ``tests/repeat_stage.py`` on every ECO stage under every variant (run
        037)
      - passed (run 037): five runs of each ECO stage gave one result
+   * - 1.3.2-1
+     - The clear races of the ECO's apb run relied on a free-running
+       ``pclk`` drifting against ``clk``, so their coverage was checked at
+       the 140 MHz ratio only. At 6.25 ns, where 20 ns is 16/5 core
+       periods, ``pclk`` takes five phases, and no race put the event in the
+       clear's cycle (``-1 in 3, 0 in 0, +1 in 4``), so the run failed.
+     - serious
+     - Before each race's STATUS write the bench stretches one low phase of
+       ``pclk`` so that the setup edge lands at the race's phase of ``clk``.
+       The generator gives 16 phases with load offsets 1 to 10 at each, which
+       reach the clear's cycle and both neighbours for any ``clk`` period
+       from 4.5 to 20 ns, and ``race_covered`` fails unless every phase does.
+     - ``tests/period_sweep.py``: design and bench of the patched copy at
+       the 141 core periods from 5.00 to 12.00 ns (run 040), and
+       ``ci-eco-period`` at 6.25 ns in ``make ci``
+     - passed (run 040): 141 of 141 periods, each with 16 races before, in and after the clear's cycle (the old races missed a cycle at 16)

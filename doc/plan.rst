@@ -807,6 +807,70 @@ the plan of this change:
      - the nets of the patch's connection list, routed again in Metal1 to
        Metal3, with every other net held
 
+A 160 MHz speed grade
+---------------------
+
+The faster part keeps the function of release 1.3, the outline, pins, SRAMs
+and the latency of every operation, and closes at 6.25 ns. Its constraints
+are ``flow/diopside_160.sdc`` and ``flow/diopside_160_shift.sdc``, which
+``flow/sdc_period.py`` writes from the released pair. ``clk`` runs at 6.25 ns,
+crossings and reset assertion are bounded at that period, and each outside
+budget keeps its share of the period, rounded up to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Interface
+     - 140 MHz
+     - 160 MHz
+   * - Memory port and scan in ``func``
+     - 2.5 ns
+     - 2.19 ns
+   * - Torus port
+     - 2.9 ns
+     - 2.54 ns
+   * - Control word and flags
+     - 3.6 ns
+     - 3.16 ns
+   * - APB, against ``pclk`` at 20 ns
+     - 8.0 ns
+     - 8.0 ns
+
+Run 039 timed release 1.2's routed layout with them. Setup misses by 0.636
+ns at the slow corner on 289 endpoints, and hold keeps 29 ps at the fast
+corner in sign-off's reading. The misses fall in six classes: the ECC path from the memory port to
+the error counters, operand to FMA stage 1, the FMA's own stages, the seed
+table, the operand stage into the condition stack, and ``tor_tx_ready`` into
+the send registers. Their wires cost 29 to 51% of the delay, mostly through
+repair buffers sized for 7.14 ns and through distance, since the torus
+buffers fill the band west of the middle and push lane 1's pipe 1.1 mm east
+of the operand stage.
+
+The same floorplan and settings placed again with the new SDC meet 6.25 ns at
+global route (+0.048 ns setup, no overflow, 1,004 more cells), so placement,
+sizing and the tree can close the part without an RTL change. They leave no
+margin, though. We plan the faster part in this order:
+
+#. Clock tree. Move the capture registers' clock 0.3 ns later toward the mean
+   arrival, which is what the SRAM read needs. It has no logic and 5.57 ns of
+   SRAM access, so the clock is its only lever.
+#. Floorplan. Fence both FMA pipes and the operand stage in the middle of the
+   band, the torus buffers at its ends, the send registers at the north pins
+   and the ``clk`` error counters at the memory port (about 0.3 to 0.8 ns on
+   the four distance-bound classes).
+#. RTL within the fixed latency. Spread the adder and normalizer over two of
+   the five spare FMA stages (about 1.5 ns), move the third compressor level
+   into stage 2 (0.35 ns), compute the ECC syndrome ahead of the memory port's
+   input register (1.0 ns), give each lane its own copy of the operation
+   kind register (0.5 ns) and test the condition on every forwarding
+   candidate (0.5 ns).
+
+The port budgets count from the registers' mean clock arrival, 2.6 ns at the
+slow corner. A neighbour that counts from the clock pin would lose that on
+every output, which the flags (3.09 ns left) and the torus outputs (3.71 ns)
+cannot carry, so the 160 MHz part keeps the convention of the 140 MHz one.
+
 Measured
 --------
 

@@ -22,7 +22,8 @@ default parameters and the player ``diopside_bench`` from
 ``tb/diopside_bench.sv``, connected port to port. The player drives ``clk``
 with the period from ``+period_ns`` (7.14 ns if absent) and ``pclk`` at 20 ns
 with an offset of 3.3 ns, holds both resets low for eight cycles from time 0
-and then reads the case file record by record.
+and then reads the case file record by record. Only the clear races of the
+ECO's apb run move the phase of ``pclk`` (The ECO's testbench, below).
 
 Inputs change 0.2 of a period after the rising edge of ``clk`` and outputs are
 sampled at 0.85 of it. In every cycle the player compares
@@ -272,26 +273,45 @@ runs are those above, with these additions:
        ECC_UNCORRECTABLE and ERROR set. A read of STATUS started in the cycle
        after a corrected load sees the bit, and a clear started there removes
        it. Both reach ``clk`` about nine cycles after the load's cycle 0, so a
-       bit set after cycle 8 of the load fails them. Then 42 clear races, a
-       sweep of 21 made twice. Each sets ECC_UNCORRECTABLE with a load, so that
-       ERROR is 1, starts a STATUS write of 0x30 and issues a load with one
-       error 1 to 21 cycles after the first cycle that sees the setup phase.
-       The bench takes the clear's edge from ERROR, as the edge before the
-       first cycle in which ERROR is 0, and the event's edge from the load
-       word, as the end of the load's cycle 1. A STATUS read must then show
-       ECC_CORRECTED exactly when the event's edge is not before the clear's.
-       The run fails unless the races put the event one cycle before the clear,
-       in its cycle and one cycle after it. The clear takes effect at the edge
-       7 or 8 cycles after setup, depending on the phase of ``pclk``, and the
-       event falls one cycle before it in two races, in its cycle in two and
-       one cycle after it in three. CORRECTED counts all 42 loads.
+       bit set after cycle 8 of the load fails them. Then 160 clear races
+       (below). CORRECTED counts all 160 loads.
+
+Each clear race sets ECC_UNCORRECTABLE with a load, so that ERROR is 1,
+and starts a STATUS write of 0x30. The bench places the write's setup edge of
+``pclk`` at the race's phase, (k + 1/2)/64 of a ``clk`` period after a rising
+edge of ``clk``, by stretching the low phase of ``pclk`` before that edge by
+at most one ``clk`` period, so ``pclk`` never runs faster than 20 ns. The
+``clk`` cycle that holds this edge is the start cycle, and a load with one
+error is issued 1 + offset cycles after it. The generator gives 16 phases (k
+= 0, 4, ..., 60) and offsets 1 to 10 at each. The bench takes the clear's
+edge from ERROR, as the edge before the first cycle in which ERROR is 0, and
+the event's edge from the load word, as the end of the load's cycle 1. A
+STATUS read must then show ECC_CORRECTED exactly when the event's edge is not
+before the clear's. The run fails unless the races put the event one cycle
+before the clear, in its cycle and one cycle after it, at each phase.
+
+With the phase fixed, the clear takes effect at a fixed edge of ``clk``. In
+every race at every period tried it was edge 3 + floor(f + 40/P) after the
+start cycle's, for a phase f (as a fraction of the period) and a ``clk``
+period of P ns. Offsets 1 to 10 therefore put the event before, in and after
+the clear's cycle at each phase for any P from 4.5 to 20 ns, whatever the
+ratio of the two periods. The phase set also covers a ratio at which a
+free-running ``pclk`` would land at few phases, or at one. Before the phase
+was set, the races relied on the drift of a free-running ``pclk``, and at
+6.25 ns (20 ns of ``pclk`` is 16/5 periods) no race put the event in the
+clear's cycle. ``tests/period_sweep.py`` runs design and bench of the copy at
+every period from 5.00 to 12.00 ns in steps of 0.05 ns
+(runs/040-bench-core-periods.rst), and ``make ci`` runs it at 6.25 ns.
+At 7.14 ns each phase puts the event once before, once in and once after the
+clear's cycle.
 
 A few of the new transfers start right after a load word, before the
 pipeline has drained. Such a transfer reaches ``clk`` well after the load's
 cycle 1, so the model answers it as it stands once the word has left the
 pipeline. In the clear race the bench places a load against a STATUS write
 itself and judges the read that follows, since the cycle in which the write
-reaches ``clk`` depends on the phase of the two clocks. The model takes that
+reaches ``clk`` depends on the ``clk`` period, which the case file does not
+know, as well as on the phase of the two clocks. The model takes that
 load before the clear, and a write of 0x3F brings it back in step. The
 races and the check that they covered the clear's cycle are directives of
 the case file (kind 6).
@@ -379,6 +399,16 @@ parameters or hold two designs.
        checkout's sources, and must fail on a copy of the patch with one
        context line edited and on sources with a line added above the
        patched RTL, so that every hunk would need an offset.
+   * - ``tests/period_sweep.py``
+     - Design and bench of the patched copy with ``clk`` at each period from
+       5.00 to 12.00 ns in steps of 0.05 ns and ``pclk`` at 20 ns, one
+       ``signoff run --only design,bench`` each, with the clear race counts
+       of the apb run in a table. A run that times out or leaves no report
+       fails its period. ``make ci`` runs it at 6.25 ns alone.
+   * - ``tests/sdc_period_drift.sh``
+     - ``flow/sdc_period.py --check`` must find the 160 MHz constraints equal
+       to the released pair converted at 6.25 ns, and must fail once a budget
+       of either file is edited alone or a shift bound is not the core period.
 
 The flow's own floorplan check (``flow/check_floorplan.py``, in ``make ci``)
 holds a placed database to the outline, SRAM rows and halos, pin edges and
@@ -409,6 +439,12 @@ four runs from one ``place.odb``) and global-route stage (two in three), run
 029, and on the parasitics stage before it left the ``*DATE`` line out. The
 clock pin check also failed on the first release 1.2 build, whose capture
 registers came 0.086 ns late at typical (run 030).
+The period sweep failed at 6.25 ns on a copy made from release 1.3.1's patch,
+whose clear races missed the clear's cycle there (run 040).
+The constraints check failed on copies with the torus budget of
+``flow/diopside.sdc`` raised to 3.0 ns, the memory budget of
+``flow/diopside_160.sdc`` lowered to 2.0 ns, and a shift crossing bound of
+8 ns, each run by ``make ci`` (run 039).
 
 Spare flip-flops are on no chain. The three chain checks, the end of the
 stitching in ``flow/place.tcl``, ``flow/check_floorplan.py`` and
@@ -527,6 +563,10 @@ to:
    * - ``ci-eco``
      - ``diopside_eco1``
      - lock, design, bench and mutants on the patched copy
+   * - ``ci-eco-period``
+     - ``diopside_eco1``
+     - design and bench on the patched copy with ``clk`` at 6.25 ns
+       (``tests/period_sweep.py``)
    * - ``ci-flow``
      - ``diopside``
      - the frozen layout through placement, with ``flow/check_floorplan.py``
@@ -537,8 +577,8 @@ to:
        netlists
    * - ``ci-own``
      - both sources
-     - four-state on the checkout and on the copy, receive depths, and
-       ``tests/eco_patch_stale.sh``
+     - four-state on the checkout and on the copy, receive depths,
+       ``tests/eco_patch_stale.sh`` and ``tests/sdc_period_drift.sh``
    * - ``signoff-ihp``
      - ``diopside``
      - every check on release 1.2's layout

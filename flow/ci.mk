@@ -1,18 +1,23 @@
 # Continuous integration: bench, coverage and mutants of the frozen design and of the ECO's patched copy, the
-# flow through placement with its floorplan check, early sign-off on every level and the project's own short
-# checks. A failing step stops make.
+# copy's bench at a second core period, the flow through placement with its floorplan check, early sign-off on
+# every level and the project's own short checks. A failing step stops make.
 CI_OUT ?= build/signoff
 
-.PHONY: ci ci-function ci-eco ci-flow ci-early ci-own
+.PHONY: ci ci-function ci-eco ci-eco-period ci-flow ci-early ci-own
 
-ci: ci-function ci-eco ci-flow ci-early ci-own
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function ci-eco ci-eco-period ci-flow ci-early ci-own
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/diopside.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci-function
 
 ci-eco: eco_source
 	signoff run signoff/diopside_eco1.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci-eco
+
+# The copy's bench again at 6.25 ns, where 20 ns of pclk is 16/5 core periods and a free-running pclk takes
+# only five phases against clk
+ci-eco-period: eco_source
+	$(PYTHON) tests/period_sweep.py --periods 6.25 --jobs 1 --cores $(THREADS) --out $(CI_OUT)/ci-eco-period
 
 ci-flow: $(IHP)/place.odb
 	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(IHP)/place.odb
@@ -27,3 +32,4 @@ ci-own: eco_source
 	BUILD=$(CURDIR)/build/tests/eco1/four_state bash tests/four_state.sh $(ECO_SOURCE)
 	bash tests/rx_depths.sh
 	bash tests/eco_patch_stale.sh
+	bash tests/sdc_period_drift.sh
