@@ -2,7 +2,7 @@ Diopside releases
 =================
 
 Diopside, the floating-point datapath of our lattice-QCD node chip, has been
-released as an IHP SG13G2 hard block five times. Every release is one commit,
+released as an IHP SG13G2 hard block six times. Every release is one commit,
 signed off with the release bars (``--release``) from a clean checkout. Its
 layout, GDS and views are rebuilt from the commit and are not committed. The sky130 reference is synthesized only and has no
 release of its own.
@@ -15,6 +15,11 @@ release of its own.
      - Commit
      - Signed off by
      - Change
+   * - 1.3.2
+     - tag ``v1.3.2``
+     - run 041
+     - release 1.3's masks, with the ECO's testbench holding at any core
+       period, and release 1.2's layout timed at 160 MHz
    * - 1.3.1
      - ad53a11 (tag ``v1.3.1``)
      - run 038
@@ -51,12 +56,12 @@ Each release is rebuilt by the same command in an empty build folder. Only
 the way its commit is fetched differs. Tags do not travel with every clone,
 so the recipes name commits, and ``$REPOSITORY`` stands for the project's
 repository. Release 1.3.1 needs no history, so a shallow clone of its commit
-is enough:
+is enough, and so does release 1.3.2:
 
 .. code-block:: sh
 
-   git clone --depth 1 --branch v1.3.1 $REPOSITORY diopside && cd diopside
-   git log -1 --format=%h                      # ad53a11
+   git clone --depth 1 --branch v1.3.2 $REPOSITORY diopside && cd diopside
+   git log -1 --format=%h                      # the commit of release 1.3.2; v1.3.1 gives ad53a11
    ln -sfn /var/cache/diopside-build build     # any empty folder
    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
@@ -78,6 +83,33 @@ gives a layout of its own (Release 1.1, below).
 
 A tool or kit update that changes the layout makes a new release. The
 checksum views in ``views/`` are never generated again to let a rebuild pass.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 is the commit tagged ``v1.3.2``, signed off by run 041 from a
+shallow clone. It ships release 1.3's masks, rebuilt byte for byte, and
+changes nothing that makes them.
+
+The ECO's testbench checked the clear race on STATUS bit 5 at the 140 MHz
+ratio of the two clocks only. Its races relied on ``pclk`` drifting against
+``clk``, and at 6.25 ns no race put the event in the clear's cycle, so the
+apb run failed (doc/design_review.rst, row 1.3.2-1). The bench now stretches
+one low phase of ``pclk`` before each race, so that the STATUS write's setup
+edge lands at the race's phase of ``clk``, and the generator gives 16 phases
+with 10 load offsets each. The change is in ``eco/diopside_eco1.patch``
+(bench, generator and ``apb.hex``). The patched RTL is unchanged, and so are
+the copy's ``synth.v`` and both checksum views. ``tests/period_sweep.py``
+passes the copy's design and bench at every core period from 5.00 to 12.00
+ns (run 040), and ``make ci`` runs it at 6.25 ns.
+
+Release 1.2's layout was also timed with the constraints of a 160 MHz part,
+``flow/diopside_160.sdc`` and ``flow/diopside_160_shift.sdc``. They are
+generated from the released pair by ``flow/sdc_period.py``, which CI holds
+them to, and no sign-off configuration reads them. The layout misses 6.25 ns
+by 0.636 ns on 289 endpoints, and a trial of placement, tree and global
+route with the new constraints alone meets it by 0.048 ns (run 039,
+doc/plan.rst, A 160 MHz speed grade).
 
 Release 1.3.1
 -------------
@@ -584,11 +616,22 @@ layer average, which a global route cannot see.
 Open and not covered
 --------------------
 
-These items hold for release 1.3's masks, and so for release 1.3.1. The
-README lists each in one line.
+These items hold for release 1.3's masks, and so for releases 1.3.1 and
+1.3.2. The README lists each in one line.
 
 Open:
 
+- The 160 MHz part is studied, not built. Run 039's trial stopped at global
+  route by plan, so detailed routing, the routed ECO and extraction at 6.25
+  ns were not run, and neither was synthesis at that period. No fix of its
+  table was tried, and its gains are estimates from the measured paths.
+  Power, IR drop and the electrical checks at 160 MHz were not looked at.
+- In the clear races, the edge at which the clear takes effect was measured
+  from traces of every race at the 141 periods of run 040 (3 + floor(f +
+  40/P) edges after the race's start). It is not derived from the
+  specification, and the sweep's coverage from 4.5 to 20 ns rests on it. At
+  five pairs of period and phase a later ``pclk`` edge meets a ``clk`` edge
+  to the picosecond, after the race's STATUS read.
 - Release 1.3 used the only two complete clusters within reach of the APB
   block, so 75 APB registers now lie beyond 150 um of a complete cluster
   (worst 228.4 um, ``apb_regs.bus_address[0]``, run 034). ``spare_041`` is

@@ -45,3 +45,5 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 036-eco-level,2026-12-22,1041df7,final,0.253,0.000,0.029,0,0,56.7% of 2.66 mm2,"frozen design back in the checkout and the ECO as a patch applied to a copy: both checksum views, both spare lists and the pins equal the committed ones; make -j2 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS diopside (31 passed) and diopside_eco1 (32 passed, frozen 12 of 12, goals 11 of 11: 3 added, 3 removed, 0 resized, 0 moved, 38 rerouted); own checks pass but the ECO netlist compare, run with the frozen bench (fixed by SOURCE_ROOT, then passed); 59.7 min; CI 16 min 43 s"
 037-eco-stage-repeats,2026-12-22,d752d5d,final,,,,,,,"tests/repeat_stage.py adapted to the release 1.3 ECO stages (--base for the frozen final.odb and final.def, make with IHP=, ECO= and --old-file): eco_synth, eco_patch, eco_final, eco_gds, eco_parasitics and eco_views 5 of 5 runs each (plain, setarch -R, other path, empty environment, plain) with one MD5 an output equal to build/diopside_eco1, eco_final one run at a time at 3.8 to 4.1 min; base views 2 of 2; a one-byte change in a reference eco_changed_nets.txt fails the check"
 038-release-1.3.1-shallow-clone,2026-12-22,ad53a11,final,0.253,0.000,0.029,0,0,56.7% of 2.66 mm2,"git clone --depth 1 of the release commit, empty build, empty environment, one uninterrupted make -j3 signoff SIGNOFF_FLAGS=--release: release 1.2 built from the checkout equal to views/layout_checksum.txt, the ECO equal to views/layout_checksum_1.3.txt; SIGNOFF PASS diopside (31 passed) and diopside_eco1 (32 passed, frozen 12 of 12, goals 11 of 11); sky130 checks without a layout pass; every own check of both levels passes; 1 h 26 min; tagged v1.3.1; CI passed in 13 min 38 s"
+039-160mhz-timing,2026-12-22,d7cf17b,grt,0.048,0.000,0.042,0,,57.1% of 2.66 mm2,"release 1.2's final layout timed with flow/diopside_160.sdc at 6.25 ns: -0.636 ns, TNS -70.51 ns, 289 endpoints in six classes (sign-off's slack check -0.636 ns, 297 endpoints); the figures are of the trial: place, cts and grt again from release 1.2's pdn.odb with the new SDC alone, +0.048 ns at global route, no overflow, 44,825 cells; not routed"
+040-bench-core-periods,2026-12-22,d7cf17b,bench,,,,,,,"the ECO's bench with the phase of pclk set for each clear race: design and bench pass at 141 of 141 core periods from 5.00 to 12.00 ns (the old races missed a cycle at 16, 6.25 ns among them); function checks of the copy pass (coverage 99.878% lines, 99.783% branches, mutants 30 of 30 and 19 of 20); synth.v and both checksum views unchanged"

@@ -22,18 +22,28 @@ clean clone with its history (SIGNOFF PASS with the release bars, 32 passed,
 the frozen check with 0 changes in each of its 12 items, every own check
 passed).
 
-Release 1.3.1, commit ad53a11 (tag `v1.3.1`), ships those masks from a
-repository that a shallow clone builds, and is **signed off**. The checkout
-holds the frozen design, release 1.2's part (bd42365's RTL, model, testbench
-and specification, ID 0x44500001), and the ECO is a patch in `eco/` that make
-applies to a copy. Run 038, `make -j3 signoff SIGNOFF_FLAGS=--release
-SIGNOFF_THREADS=6` in `git clone --depth 1` of ad53a11 with an empty build
-folder and an empty environment (1 hour 26 minutes), gave SIGNOFF PASS for
-`diopside_eco1` (32 passed, `[frozen]` 12 of 12, goals 11 of 11) and for
-`diopside` (31 passed), the sky130 reference passed every check that needs
-no layout, and every own check of both IHP levels passed. Both layouts
-equalled the committed checksum views byte for byte. CI passed on ad53a11.
-The figures below are of commit ad53a11's layouts.
+Release 1.3.2 (tag `v1.3.2`) ships the same masks and is signed off by run
+041 from `git clone --depth 1` of its commit (doc/releases.rst, Release
+1.3.2). It changes only the ECO's testbench and adds a study for a faster
+part:
+
+- The clear race on STATUS bit 5 now sets the phase of `pclk` for each race,
+  so the bench holds at any core period. It passes at all 141 periods from
+  5.00 to 12.00 ns (run 040), where the old races missed the clear's cycle at
+  16 of them, 6.25 ns among them. The patched RTL and both checksum views are
+  unchanged.
+- Release 1.2's layout was timed at 160 MHz (6.25 ns) with
+  `flow/diopside_160.sdc`, which `flow/sdc_period.py` writes from the
+  released constraints. It misses by 0.636 ns on 289 endpoints in six
+  classes, and the same floorplan and settings placed again with that SDC
+  meet it at global route with +0.048 ns (run 039). doc/plan.rst, A 160 MHz
+  speed grade, gives the cause, fix and gain for each class. No sign-off
+  configuration reads the new SDC.
+
+Release 1.3.1, commit ad53a11 (tag `v1.3.1`), first built those masks from a
+shallow clone, with the frozen design in the checkout and the ECO as a patch
+in `eco/` that make applies to a copy (run 038). The figures below are of
+those masks, which every later release rebuilds byte for byte.
 
 | level | configuration | what it signs off |
 |---|---|---|
@@ -42,19 +52,16 @@ The figures below are of commit ad53a11's layouts.
 | `diopside_sky130` | `signoff/diopside_sky130.toml` | the sky130 reference of the frozen RTL, as the sky130 parts in the field were built (ID 0x44500001, STATUS bit 5 reads 0); synthesized only, so only the checks without a layout |
 
 Every target of the specification is met on release 1.3's masks (Figures),
-and what is left open is listed at the end. Release 1.3.1 mends three faults
-of release 1.3: the ECO needed the history, the README had grown past 500
-lines, and `tests/repeat_stage.py` served only release 1.2's checkout
-(doc/design_review.rst, Release 1.3.1). Every release, with its changes,
+and what is left open is listed at the end. Every release, with its changes,
 figures and rebuild recipe, is in doc/releases.rst.
 
 ## Figures
 
-Every figure is of release 1.3's masks, which release 1.3.1 ships. They come
+Every figure is of release 1.3's masks, which release 1.3.2 ships. They come
 from run 034 (the flow of commit 12b37d2) and run 035 (a clean clone of
 0de50f5, which rebuilt run 034's layout byte for byte), when the ECO was
 signed off under the level name `diopside`. Runs 036 (commit 1041df7) and
-038 (the release) gave the same figures at the level `diopside_eco1`. Where the patch cannot change a
+038 (release 1.3.1) gave the same figures at the level `diopside_eco1`. Where the patch cannot change a
 figure, the row names the release 1.2 run that measured it. Release 1.2's
 figure stands beside where it differs. runs/runs.csv lists every run,
 runs/NNN-*.rst records the decisive ones, and doc/releases.rst has the
@@ -82,7 +89,7 @@ figures of every release.
 
 ## Building and signing off
 
-In a checkout of release 1.3.1, with `build/` a link to a folder of your
+In a checkout of release 1.3.2, with `build/` a link to a folder of your
 choice, one command builds and signs off every level:
 
     ln -sfn /var/cache/diopside-build build     # any empty folder
@@ -130,12 +137,14 @@ the kits is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of the frozen design; bench and mutants of the patched copy; the frozen layout through placement with the floorplan check; early sign-off of every level; four-state on both sources, receive depths and the stale-patch check |
+| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of the frozen design; bench and mutants of the patched copy, and its bench again at 6.25 ns; the frozen layout through placement with the floorplan check; early sign-off of every level; four-state on both sources, receive depths, the stale-patch check and the 160 MHz SDC check |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco1`, `final`, `gds`, `parasitics`, `views`, `timing` | release 1.2's layout from the checkout, one stage each, in `build/diopside`; each stage is redone when the content of its inputs changes |
 | `make eco_source`, `eco_synth`, `eco_synth_sky130` | the patched copy in `build/diopside_eco1/source`, and its synthesis for IHP and for sky130 (`build/diopside_eco1_sky130`) |
 | `make eco_patch`, `eco_final`, `eco_gds`, `eco_parasitics`, `eco_views`, `eco_timing`, `eco` | the ECO on the frozen layout, its GDS, parasitics, views and own timing, in `build/diopside_eco1`; `make eco` builds them all |
 | `make synth_sky130`, `make timing_sky130` | the sky130 reference synthesis of the frozen RTL, and its own timing estimate at the slow corner without wires, after buffering high-fanout nets |
 | `make signoff` | every level to GDS and views, `signoff` on each, the own checks of both IHP layouts (`signoff-own`, `signoff-eco-own`) and their current density (`signoff-density`, `signoff-eco-density`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (in a run of its own) |
+| `make speed_released`, `speed_trial`, `speed_signoff`, `speed_sdc` | release 1.2's layout timed by class at 6.25 ns with `flow/diopside_160.sdc`, one trial of place, cts and grt with that SDC in `build/diopside_160`, sign-off's slack check of the same layout, and the check that the SDC follows the released one |
+| `python3 tests/period_sweep.py` | design and bench of the patched copy at every core period from 5.00 to 12.00 ns (`--periods 6.25` for one), with the clear race counts in a table |
 | `make correlate` | placement and global-route estimates against extraction on a routed database of `build/diopside` (`CORRELATE_ODB`) |
 | `python3 tests/repeat_stage.py STAGE --from build/diopside --work DIR` | one stage again from the build's saved inputs, once a variant (`--variants plain,aslr_off,path,empty`), failing unless every result has the build's MD5; an ECO stage is named `eco_STAGE` and takes `--from build/diopside_eco1 --base build/diopside` |
 
@@ -148,6 +157,8 @@ unless another place is named.
 
 Open:
 
+- The 160 MHz part is studied, not built: the trial was not routed or extracted, no fix of run 039 was tried, and its gains are estimates.
+- The clear race's relation between phase and clear edge was measured from traces at 141 periods, not derived (run 040).
 - 75 APB registers lie beyond 150 um of a complete spare cluster after the ECO (worst 228.4 um, run 034).
 - The patch is written by hand from the two synthesized netlists and rests on sign-off's equivalence proof (run 034).
 - The clear race of the ECO's testbench covers STATUS bit 5 only (doc/verification.rst, Not covered).
