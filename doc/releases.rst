@@ -102,6 +102,9 @@ with 10 load offsets each. The change is in ``eco/diopside_eco1.patch``
 the copy's ``synth.v`` and both checksum views. ``tests/period_sweep.py``
 passes the copy's design and bench at every core period from 5.00 to 12.00
 ns (run 040), and ``make ci`` runs it at 6.25 ns.
+``.ci/run`` now runs ``make ci`` three steps at a time (``make -j3
+--output-sync=target``), since the new step had taken it close to its 20
+minutes.
 
 Release 1.2's layout was also timed with the constraints of a 160 MHz part,
 ``flow/diopside_160.sdc`` and ``flow/diopside_160_shift.sdc``. They are

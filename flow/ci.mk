@@ -1,6 +1,7 @@
 # Continuous integration: bench, coverage and mutants of the frozen design and of the ECO's patched copy, the
 # copy's bench at a second core period, the flow through placement with its floorplan check, early sign-off on
-# every level and the project's own short checks. A failing step stops make.
+# every level and the project's own short checks. A failing step stops make. The steps share no files but the
+# patched copy and the layout through placement, which make builds once, so .ci/run runs three at a time.
 CI_OUT ?= build/signoff
 
 .PHONY: ci ci-function ci-eco ci-eco-period ci-flow ci-early ci-own
