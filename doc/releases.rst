@@ -16,7 +16,7 @@ release of its own.
      - Signed off by
      - Change
    * - 1.3.2
-     - tag ``v1.3.2``
+     - 030bdb9 (tag ``v1.3.2``)
      - run 041
      - release 1.3's masks, with the ECO's testbench holding at any core
        period, and release 1.2's layout timed at 160 MHz
@@ -61,7 +61,7 @@ is enough, and so does release 1.3.2:
 .. code-block:: sh
 
    git clone --depth 1 --branch v1.3.2 $REPOSITORY diopside && cd diopside
-   git log -1 --format=%h                      # the commit of release 1.3.2; v1.3.1 gives ad53a11
+   git log -1 --format=%h                      # 030bdb9 for v1.3.2; v1.3.1 gives ad53a11
    ln -sfn /var/cache/diopside-build build     # any empty folder
    make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
@@ -87,9 +87,14 @@ checksum views in ``views/`` are never generated again to let a rebuild pass.
 Release 1.3.2
 -------------
 
-Release 1.3.2 is the commit tagged ``v1.3.2``, signed off by run 041 from a
-shallow clone. It ships release 1.3's masks, rebuilt byte for byte, and
-changes nothing that makes them.
+Release 1.3.2 is commit 030bdb9 (tag ``v1.3.2``), signed off by run 041
+from a shallow clone (``git clone --depth 1``) in 1 hour 29 minutes: SIGNOFF
+PASS with the release bars for ``diopside`` (31 passed) and
+``diopside_eco1`` (32 passed, frozen 12 of 12, goals 11 of 11), both
+checksum views and both spare lists rebuilt equal to the committed ones, the
+sky130 checks without a layout passed, and every own check of both IHP
+levels passed. Its figures equal runs 036 and 038's. It ships release 1.3's
+masks, rebuilt byte for byte, and changes nothing that makes them.
 
 The ECO's testbench checked the clear race on STATUS bit 5 at the 140 MHz
 ratio of the two clocks only. Its races relied on ``pclk`` drifting against
@@ -104,7 +109,8 @@ passes the copy's design and bench at every core period from 5.00 to 12.00
 ns (run 040), and ``make ci`` runs it at 6.25 ns.
 ``.ci/run`` now runs ``make ci`` three steps at a time (``make -j3
 --output-sync=target``), since the new step had taken it close to its 20
-minutes.
+minutes: on an idle machine, 17 minutes 28 seconds one step at a time on
+5656ca9 and 10 minutes 25 seconds three at a time on 030bdb9 (run 041).
 
 Release 1.2's layout was also timed with the constraints of a 160 MHz part,
 ``flow/diopside_160.sdc`` and ``flow/diopside_160_shift.sdc``. They are

@@ -548,7 +548,9 @@ Levels, CI and make signoff
 
 The frozen design and the patched copy are separate sign-off levels, and CI
 (``make ci``) and ``make signoff`` run each check on the level it belongs
-to:
+to. ``.ci/run`` runs the six CI targets three at a time (``make -j3
+--output-sync=target ci``), each at four threads; it passed in 10 minutes
+25 seconds on commit 030bdb9 (run 041):
 
 .. list-table::
    :header-rows: 1

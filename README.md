@@ -22,10 +22,13 @@ clean clone with its history (SIGNOFF PASS with the release bars, 32 passed,
 the frozen check with 0 changes in each of its 12 items, every own check
 passed).
 
-Release 1.3.2 (tag `v1.3.2`) ships the same masks and is signed off by run
-041 from `git clone --depth 1` of its commit (doc/releases.rst, Release
-1.3.2). It changes only the ECO's testbench and adds a study for a faster
-part:
+Release 1.3.2, commit 030bdb9 (tag `v1.3.2`), ships the same masks and was
+signed off by run 041 from `git clone --depth 1` of that commit: SIGNOFF
+PASS with the release bars for `diopside` (31 passed) and `diopside_eco1`
+(32 passed, frozen 12 of 12), both layouts rebuilt equal to their checksum
+views, every own check passed, 1 hour 29 minutes (doc/releases.rst, Release
+1.3.2). It changes only the ECO's testbench and CI, and adds a study for a
+faster part:
 
 - The clear race on STATUS bit 5 now sets the phase of `pclk` for each race,
   so the bench holds at any core period. It passes at all 141 periods from
@@ -39,6 +42,10 @@ part:
   meet it at global route with +0.048 ns (run 039). doc/plan.rst, A 160 MHz
   speed grade, gives the cause, fix and gain for each class. No sign-off
   configuration reads the new SDC.
+- CI (`.ci/run`, which calls `make ci`; the Commands table lists what it
+  runs) now runs three steps at a time. On 030bdb9 it passed in 10 minutes
+  25 seconds from a fresh clone on an idle machine; one step at a time it
+  had taken 17 minutes 28 seconds on 5656ca9 (run 041).
 
 Release 1.3.1, commit ad53a11 (tag `v1.3.1`), first built those masks from a
 shallow clone, with the frozen design in the checkout and the ECO as a patch
@@ -60,8 +67,9 @@ figures and rebuild recipe, is in doc/releases.rst.
 Every figure is of release 1.3's masks, which release 1.3.2 ships. They come
 from run 034 (the flow of commit 12b37d2) and run 035 (a clean clone of
 0de50f5, which rebuilt run 034's layout byte for byte), when the ECO was
-signed off under the level name `diopside`. Runs 036 (commit 1041df7) and
-038 (release 1.3.1) gave the same figures at the level `diopside_eco1`. Where the patch cannot change a
+signed off under the level name `diopside`. Runs 036 (commit 1041df7), 038
+(release 1.3.1, ad53a11) and 041 (release 1.3.2, 030bdb9) gave the same
+figures at the level `diopside_eco1`. Where the patch cannot change a
 figure, the row names the release 1.2 run that measured it. Release 1.2's
 figure stands beside where it differs. runs/runs.csv lists every run,
 runs/NNN-*.rst records the decisive ones, and doc/releases.rst has the
@@ -100,8 +108,9 @@ writes the patched copy to `build/diopside_eco1/source`, synthesizes it for
 IHP and sky130, runs the ECO on `build/diopside/final.odb` into
 `build/diopside_eco1`, and then runs `signoff` on the three levels with the
 own checks of both IHP layouts. `make signoff-eco`, `make signoff-ihp` and
-`make signoff-sky130` sign off one level each. Release 1.3.1's run of the
-command took 1 hour 26 minutes from a shallow clone (run 038). Release 1.3
+`make signoff-sky130` sign off one level each. Release 1.3.2's run of the
+command took 1 hour 29 minutes from a shallow clone on an idle machine (run
+041). Release 1.3
 (0de50f5) and the older releases need a clone with its history
 (doc/releases.rst, Rebuilding a release).
 
@@ -137,7 +146,7 @@ the kits is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, coverage and mutants of the frozen design; bench and mutants of the patched copy, and its bench again at 6.25 ns; the frozen layout through placement with the floorplan check; early sign-off of every level; four-state on both sources, receive depths, the stale-patch check and the 160 MHz SDC check |
+| `make ci` | the test command (`.ci/run` calls it as `make -j3 --output-sync=target ci`, 10 min 25 s on 030bdb9, run 041): bench, coverage and mutants of the frozen design; bench and mutants of the patched copy, and its bench again at 6.25 ns; the frozen layout through placement with the floorplan check; early sign-off of every level; four-state on both sources, receive depths, the stale-patch check and the 160 MHz SDC check |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco1`, `final`, `gds`, `parasitics`, `views`, `timing` | release 1.2's layout from the checkout, one stage each, in `build/diopside`; each stage is redone when the content of its inputs changes |
 | `make eco_source`, `eco_synth`, `eco_synth_sky130` | the patched copy in `build/diopside_eco1/source`, and its synthesis for IHP and for sky130 (`build/diopside_eco1_sky130`) |
 | `make eco_patch`, `eco_final`, `eco_gds`, `eco_parasitics`, `eco_views`, `eco_timing`, `eco` | the ECO on the frozen layout, its GDS, parasitics, views and own timing, in `build/diopside_eco1`; `make eco` builds them all |
