@@ -375,11 +375,11 @@ On a load the syndrome is the check byte computed from ``mem_rdata`` XOR
    * - 0
      - None
    * - equal to H[j]
-     - Data bit j is inverted (when MODE.ECC_CORRECT is 1), and one corrected
-       error is counted
+     - Data bit j is inverted (when MODE.ECC_CORRECT is 1), one corrected
+       error is counted and STATUS.ECC_CORRECTED is set
    * - one bit set
-     - The check byte was wrong, the data is used as it is, and one corrected
-       error is counted
+     - The check byte was wrong, the data is used as it is, one corrected
+       error is counted and STATUS.ECC_CORRECTED is set
    * - any other value
      - The data is used as it is, one uncorrectable error is counted and
        STATUS.ECC_UNCORRECTABLE is set
@@ -459,9 +459,13 @@ that are in cycles 2 to 4 after the edge.
 A sequencer that issues receives and sends only on grants never underflows the
 receive buffer or drops a send, and can issue one of each per cycle.
 
-Events and their cycles: RX_UNDERFLOW in cycle 1 of the receive, ECC events in
-cycle 1 of the load, COND_OVERFLOW and COND_UNDERFLOW in cycle 3, TX_OVERFLOW
-in cycle 4. The STATUS bit is set at the end of the event's cycle.
+Events and their cycles: RX_UNDERFLOW in cycle 1 of the receive,
+ECC_UNCORRECTABLE and ECC_CORRECTED in cycle 1 of the load, COND_OVERFLOW and
+COND_UNDERFLOW in cycle 3, TX_OVERFLOW in cycle 4. The STATUS bit is set at the
+end of the event's cycle. An event in the cycle in which a write clears its bit
+leaves the bit set. ECC_CORRECTED is set by the same event that counts a
+corrected error, so a monitor can see that an error was corrected without
+reading and clearing the count.
 
 APB registers
 -------------
@@ -484,7 +488,7 @@ several. Unmapped addresses read 0 and answer with ``apb_pslverr``.
      - ID
      - RO
      - pclk
-     - 0x44500001
+     - 0x44500003
    * - 0x04
      - MODE
      - RW
@@ -495,7 +499,8 @@ several. Unmapped addresses read 0 and answer with ``apb_pslverr``.
      - RO, W1C
      - clk
      - Bits 0 RX_UNDERFLOW, 1 TX_OVERFLOW, 2 COND_OVERFLOW, 3 COND_UNDERFLOW,
-       4 ECC_UNCORRECTABLE (sticky, write 1 to clear); bit 8 READY (live)
+       4 ECC_UNCORRECTABLE, 5 ECC_CORRECTED (sticky, write 1 to clear); bit 8
+       READY (live). Other bits read 0.
    * - 0x0C
      - CORRECTED
      - RO
@@ -506,6 +511,11 @@ several. Unmapped addresses read 0 and answer with ``apb_pslverr``.
      - RO
      - clk
      - Uncorrectable errors, 16 bits, saturating. A write clears it.
+
+ECC_CORRECTED exists from ID 0x44500003 on, in both kits. Parts that read
+ID 0x44500001 (IHP release 1.2 and earlier, and the sky130 parts built
+before it) read STATUS bit 5 as 0, so software checks ID before it relies on
+the bit.
 
 A MODE write completes after one wait state, and the new value reaches the core
 through a handshake. Every load whose cycle 0 begins at the fourth rising edge
@@ -538,6 +548,7 @@ Resets
    * - ``presetn`` alone
      - Clears MODE in ``pclk`` and the core's copy of it, both to their reset
        value, and ends any handshake. ``apb_pready`` is 0 during the reset.
+       STATUS and the error counts are kept.
        The core pipeline is not disturbed, except that loads use the reset
        MODE from a few cycles after ``presetn`` falls.
    * - both

@@ -27,13 +27,18 @@ TX_OVERFLOW = 1 << 1
 COND_OVERFLOW = 1 << 2
 COND_UNDERFLOW = 1 << 3
 ECC_UNCORRECTABLE = 1 << 4
+ECC_CORRECTED = 1 << 5
+
+# ERROR is the OR of bits 4:0 alone, and a write clears any of bits 5:0
+STATUS_ERRORS = 0x1F
+STATUS_STICKY = 0x3F
 
 ADDR_ID = 0x00
 ADDR_MODE = 0x04
 ADDR_STATUS = 0x08
 ADDR_CORRECTED = 0x0C
 ADDR_UNCORRECTABLE = 0x10
-ID_VALUE = 0x44500001
+ID_VALUE = 0x44500003
 
 FLAG_READY = 1 << 0
 FLAG_RX_GRANT = 1 << 1
@@ -467,9 +472,9 @@ class Diopside:
             self.mode_core = data & 1
             return False
         if address == ADDR_STATUS:
-            self.status &= ~(data & 0x1F)
+            self.status &= ~(data & STATUS_STICKY)
             self.status_history = deque([self.status, self.status], maxlen=2)
-            self.error_flag = 1 if self.status & 0x1F else 0
+            self.error_flag = 1 if self.status & STATUS_ERRORS else 0
             return False
         if address == ADDR_CORRECTED:
             self.corrected = 0
@@ -563,6 +568,7 @@ class Diopside:
             head.loaded = data
             if kind == ECC_KIND_CORRECTED:
                 self.corrected = min(0xFFFF, self.corrected + 1)
+                status_events |= ECC_CORRECTED
             elif kind == ECC_KIND_UNCORRECTABLE:
                 self.uncorrectable = min(0xFFFF, self.uncorrectable + 1)
                 status_events |= ECC_UNCORRECTABLE
@@ -616,7 +622,7 @@ class Diopside:
         self.tx_grant = [self.tx_grant[1], 1 if tx_next >= 1 else 0]
 
         # Clock edge: status and ERROR, two cycles after the event
-        self.error_flag = 1 if self.status_history[-1] & 0x1F else 0
+        self.error_flag = 1 if self.status_history[-1] & STATUS_ERRORS else 0
         self.status |= status_events
         self.status_history.append(self.status)
         self.active = [self.mask(0), self.mask(1)]

@@ -29,7 +29,7 @@ module apb_regs (
   input  logic        ecc_uncorrectable
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4450_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4450_0003;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_MODE = 8'h04;
@@ -46,7 +46,7 @@ module apb_regs (
   logic bus_enable;
   logic bus_write;
   logic [7:0] bus_address;
-  logic [4:0] bus_write_data;
+  logic [5:0] bus_write_data;
   logic unused_write_data;
 
   always_ff @(posedge pclk or negedge rst_apb_n) begin
@@ -62,10 +62,10 @@ module apb_regs (
   always_ff @(posedge pclk) begin
     bus_write <= apb_pwrite;
     bus_address <= apb_paddr;
-    bus_write_data <= apb_pwdata[4:0];
+    bus_write_data <= apb_pwdata[5:0];
   end
 
-  assign unused_write_data = ^apb_pwdata[31:5];
+  assign unused_write_data = ^apb_pwdata[31:6];
 
   // Address decode
   // The registered setup phase starts the response, so a pclk register
@@ -166,7 +166,7 @@ module apb_regs (
   // Core access request, pclk side
   logic [1:0] request_register;
   logic request_write;
-  logic [4:0] request_data;
+  logic [5:0] request_data;
 
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
@@ -224,16 +224,16 @@ module apb_regs (
   end
 
   // Status and error counts
-  logic [4:0] status;
-  logic [4:0] status_next;
-  logic [4:0] status_clear;
+  logic [5:0] status;
+  logic [5:0] status_next;
+  logic [5:0] status_clear;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
   logic clear_corrected;
   logic clear_uncorrectable;
 
   always_comb begin
-    status_clear = 5'h00;
+    status_clear = 6'h00;
     clear_corrected = 1'b0;
     clear_uncorrectable = 1'b0;
     if (execute && request_write) begin
@@ -241,14 +241,15 @@ module apb_regs (
         CORE_STATUS:        status_clear = request_data;
         CORE_CORRECTED:     clear_corrected = 1'b1;
         CORE_UNCORRECTABLE: clear_uncorrectable = 1'b1;
-        default:            status_clear = 5'h00;
+        default:            status_clear = 6'h00;
       endcase
     end
   end
 
-  // An event in the cycle of a clear is kept
+  // An event in the cycle of a clear is kept. ECC_CORRECTED (bit 5) stays out of
+  // the error flag.
   assign status_next = (status & ~status_clear)
-                       | {ecc_uncorrectable, cond_underflow, cond_overflow, tx_overflow, rx_underflow};
+                       | {ecc_corrected, ecc_uncorrectable, cond_underflow, cond_overflow, tx_overflow, rx_underflow};
 
   function automatic logic [15:0] count_event(input logic [15:0] count, input logic clear,
                                               input logic event_pulse);
@@ -263,13 +264,13 @@ module apb_regs (
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      status <= 5'h00;
+      status <= 6'h00;
       error_flag <= 1'b0;
       corrected_count <= 16'h0;
       uncorrectable_count <= 16'h0;
     end else begin
       status <= status_next;
-      error_flag <= |status_next;
+      error_flag <= |status_next[4:0];
       corrected_count <= count_event(corrected_count, clear_corrected, ecc_corrected);
       uncorrectable_count <= count_event(uncorrectable_count, clear_uncorrectable, ecc_uncorrectable);
     end
@@ -280,7 +281,7 @@ module apb_regs (
       case (request_register)
         CORE_CORRECTED:     snapshot <= corrected_count;
         CORE_UNCORRECTABLE: snapshot <= uncorrectable_count;
-        default:            snapshot <= {7'h00, ready, 3'h0, status};
+        default:            snapshot <= {7'h00, ready, 2'h0, status};
       endcase
     end
   end

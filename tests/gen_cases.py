@@ -2,6 +2,7 @@
 """Writes the testbench case files in tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -42,8 +43,13 @@ DIR_RESET_SWEEP = 0x14
 DIR_READ_ABORT = 0x15
 DIR_READ_IN_RESET = 0x16
 DIR_TEST_MODE = 0x17
+DIR_CLEAR_RACE = 0x18
+DIR_RACE_COVERED = 0x19
 
 DEFAULT_SEED = 7
+
+# Phases of pclk against clk that the bench can set for a clear race, in 64ths of a clk period
+PCLK_PHASES = 64
 
 ONE = 0x3F800000
 HALF = 0x3F000000
@@ -289,6 +295,73 @@ class Case:
 
     def set_mode(self, value):
         self.apb_write(dm.ADDR_MODE, value, waits=1)
+
+    # APB behind the last word
+
+    def apb_behind(self, address, data=None, expect=None):
+        """A transfer started right after the last word, without waiting for the pipeline to drain.
+
+        A core register is reached at least eight clk cycles after that word's cycle 0, so
+        the transfer sees the word's events of cycle 1, and the model answers as it stands
+        once the word has left the pipeline."""
+        ahead = copy.deepcopy(self.model)
+        for _ in range(200):
+            if ahead.is_quiet():
+                break
+            ahead.step()
+        else:
+            raise AssertionError("%s: model does not settle" % self.name)
+        if data is None:
+            value, error = ahead.apb_read(address)
+            if expect is not None:
+                assert value == expect, "%s: model reads %x at %02x, not %x" % (self.name, value, address, expect)
+            self.directive(DIR_APB_READ, self.apb_arguments(address, value, error, 0))
+            self.settle(0)
+            return value
+        error = ahead.apb_write(address, data)
+        self.directive(DIR_APB_WRITE, self.apb_arguments(address, data, error, 0))
+        self.directive(DIR_IDLE, 16)
+        self.settle(0)
+        self.model.apb_write(address, data)
+        return None
+
+    # STATUS clear against an event
+
+    def clear_race(self, bits, load, offset, data, phase):
+        """A STATUS write of data, and a corrected load that the bench places 1 + offset cycles after the
+        cycle of the write's setup edge, an edge of pclk that the bench puts (phase + 1/2) / 64 of a clk
+        period after a rising edge of clk.
+
+        The clear's cycle cannot be modelled, so the bench finds it from the fall of ERROR and judges
+        the read of STATUS itself. The model takes the load before the clear, and a write of every
+        sticky bit brings it back in step."""
+        self.settle(0)
+        race_bit = dm.ECC_CORRECTED.bit_length() - 1
+        status = self.model.status
+        assert dm.ecc_decode(load[0], load[1])[1] == dm.ECC_KIND_CORRECTED
+        assert status & dm.STATUS_ERRORS and not status & ~data & dm.STATUS_STICKY, \
+            "%s: the clear must take STATUS to 0 and ERROR from 1 to 0" % self.name
+        assert not status & dm.ECC_CORRECTED and data & dm.ECC_CORRECTED
+        wanted = ("port", None, load[0], load[1])
+        if wanted != self.driven_load:
+            self.record(KIND_LOAD, (load[1] << 64) | load[0])
+            self.driven_load = wanted
+        assert 0 <= offset < 256 and 0 <= phase < PCLK_PHASES
+        self.directive(DIR_CLEAR_RACE, bits | (offset << 61) | (data << 69) | (race_bit << 75) | (phase << 78))
+
+        self.model.step(bits, load[0], load[1])
+        for _ in range(200):
+            if self.model.is_quiet():
+                break
+            self.model.step(0, load[0], load[1])
+        else:
+            raise AssertionError("%s: model does not settle" % self.name)
+        self.model.apb_write(dm.ADDR_STATUS, data)
+        self.apb_write(dm.ADDR_STATUS, dm.STATUS_STICKY)
+        self.apb_read(dm.ADDR_STATUS, expect=0x100)
+
+    def race_covered(self):
+        self.directive(DIR_RACE_COVERED, dm.ECC_CORRECTED.bit_length() - 1)
 
     # Resets
 
@@ -995,8 +1068,11 @@ def gen_memport(seed):
         uncorrectable = sum(1 for d, c in loads if dm.ecc_decode(d, c)[1] == dm.ECC_KIND_UNCORRECTABLE)
         case.apb_read(dm.ADDR_CORRECTED, expect=corrected)
         case.apb_read(dm.ADDR_UNCORRECTABLE, expect=uncorrectable)
-        case.apb_read(dm.ADDR_STATUS, expect=0x110)
+        case.apb_read(dm.ADDR_STATUS, expect=0x130)
         case.apb_write(dm.ADDR_STATUS, 0x10)
+        case.apb_read(dm.ADDR_STATUS, expect=0x120)
+        case.apb_write(dm.ADDR_STATUS, 0x20)
+        case.apb_read(dm.ADDR_STATUS, expect=0x100)
         case.apb_write(dm.ADDR_CORRECTED, 0)
         case.apb_write(dm.ADDR_UNCORRECTABLE, 0)
         case.apb_read(dm.ADDR_CORRECTED, expect=0)
@@ -1062,7 +1138,7 @@ def gen_memport(seed):
         case.word(W(store=1, rs=60 + k))
     case.apb_read(dm.ADDR_CORRECTED, expect=0)
     case.apb_read(dm.ADDR_UNCORRECTABLE, expect=0)
-    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
     case.end()
     return case
 
@@ -1226,14 +1302,18 @@ def gen_resets(seed):
     case.apb_read(dm.ADDR_MODE, waits=1, expect=1)
     mode_probe()
     case.apb_read(dm.ADDR_CORRECTED, expect=1)
+    case.apb_write(dm.ADDR_STATUS, 0x1F)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
 
-    # APB reset alone, with MODE at 0 before it
+    # APB reset alone, with MODE at 0 before it. The traffic has no corrected load, so
+    # ECC_CORRECTED after it is the bit of the probe above, kept over presetn.
     case.set_mode(0)
     lone_reset = (40, DIR_APB_RESET, 700 | (4 << 48))
     traffic(160, directives=[lone_reset])
     case.settle()
     case.directive(DIR_APB_JOIN)
     case.apb_read(dm.ADDR_MODE, waits=1, expect=1)
+    case.apb_read(dm.ADDR_STATUS, expect=0x130)
     mode_probe()
     case.apb_read(dm.ADDR_CORRECTED, expect=2)
 
@@ -1243,7 +1323,7 @@ def gen_resets(seed):
     traffic(260, reset_at=150)
     case.core_reset(hold=5, phase=90)
     mode_probe()
-    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
     case.apb_read(dm.ADDR_CORRECTED, expect=1)
     case.apb_read(dm.ADDR_MODE, expect=0)
 
@@ -1258,7 +1338,10 @@ def gen_resets(seed):
         case.apb_read(dm.ADDR_CORRECTED, expect=1)
     case.set_mode(1)
 
-    # APB reads of a core register started 0 to 3 pclk cycles before rst_n falls
+    # APB reads of a core register started 0 to 3 pclk cycles before rst_n falls. The
+    # probes above leave ECC_CORRECTED set, so the first read after a reset shows the core
+    # reset clearing it.
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
     for k in range(4):
         address = dm.ADDR_CORRECTED if k % 2 else dm.ADDR_STATUS
         expected, _ = case.model.apb_read(address)
@@ -1290,7 +1373,7 @@ def gen_resets(seed):
     traffic(160, reset_at=90)
     case.core_reset(hold=4, phase=200)
     mode_probe(register=81)
-    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
     case.apb_read(dm.ADDR_CORRECTED, expect=1)
     case.apb_read(dm.ADDR_MODE, expect=0)
     case.set_mode(1)
@@ -1473,18 +1556,73 @@ def gen_apb(seed):
     case.word(W(op=dm.OP_LOAD, we=1, rd=5), load=single)
     case.word(W(op=dm.OP_RECV, we=1, rd=6))
     case.word(W(cond_op=dm.COND_POP))
-    case.apb_read(dm.ADDR_STATUS, expect=0x119)
+    case.apb_read(dm.ADDR_STATUS, expect=0x139)
     case.apb_read(dm.ADDR_CORRECTED, expect=3)
     case.apb_read(dm.ADDR_UNCORRECTABLE, expect=2)
     case.apb_write(dm.ADDR_STATUS, 0x08)
-    case.apb_read(dm.ADDR_STATUS, expect=0x111)
+    case.apb_read(dm.ADDR_STATUS, expect=0x131)
     case.apb_write(dm.ADDR_STATUS, 0x11)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
+    case.apb_write(dm.ADDR_STATUS, 0xFFFFFFDF)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
+    case.apb_write(dm.ADDR_STATUS, 0x20)
     case.apb_read(dm.ADDR_STATUS, expect=0x100)
     case.apb_write(dm.ADDR_CORRECTED, 0xFFFF)
     case.apb_read(dm.ADDR_CORRECTED, expect=0)
     case.apb_read(dm.ADDR_UNCORRECTABLE, expect=2)
     case.apb_write(dm.ADDR_UNCORRECTABLE, 0)
     case.apb_read(dm.ADDR_UNCORRECTABLE, expect=0)
+
+    # ECC_CORRECTED: not set by a clean or an uncorrectable load
+    case.word(W(op=dm.OP_LOAD, we=1, rd=9), load=clean(rng.getrandbits(64)))
+    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+    case.word(W(op=dm.OP_LOAD, we=1, rd=9), load=double)
+    case.apb_read(dm.ADDR_STATUS, expect=0x110)
+    case.apb_write(dm.ADDR_STATUS, 0x10)
+    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+
+    # Set by a wrong check bit, then held with ERROR at 0 in every cycle and over reads
+    check_error = clean(rng.getrandbits(64))
+    check_error = (check_error[0], check_error[1] ^ 0x40)
+    case.word(W(op=dm.OP_LOAD, we=1, rd=9), load=check_error)
+    case.nop(200)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
+    case.apb_read(dm.ADDR_CORRECTED, expect=1)
+
+    # Beside ECC_UNCORRECTABLE: ERROR follows bit 4 alone, and each bit is cleared on its own
+    case.word(W(op=dm.OP_LOAD, we=1, rd=9), load=double)
+    case.nop(6)
+    case.apb_read(dm.ADDR_STATUS, expect=0x130)
+    case.apb_write(dm.ADDR_STATUS, 0x20)
+    case.nop(6)
+    case.apb_read(dm.ADDR_STATUS, expect=0x110)
+    case.apb_write(dm.ADDR_STATUS, 0x10)
+    case.nop(6)
+    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+
+    # A read and a clear started in the cycle after a corrected load both reach clk after
+    # its cycle 1, so the read sees the bit and the clear removes it
+    case.word(W(op=dm.OP_LOAD, we=1, rd=10), load=single)
+    case.apb_behind(dm.ADDR_STATUS, expect=0x120)
+    case.apb_write(dm.ADDR_STATUS, 0x20)
+    case.word(W(op=dm.OP_LOAD, we=1, rd=11), load=single)
+    case.apb_behind(dm.ADDR_STATUS, data=0x20)
+    case.apb_read(dm.ADDR_STATUS, expect=0x100)
+    case.apb_read(dm.ADDR_CORRECTED, expect=3)
+
+    # ECC_CORRECTED set by a load swept over the cycles of its clear, with ECC_UNCORRECTABLE
+    # set beforehand so that the fall of ERROR shows the clear's edge. The bench sets the phase
+    # of pclk for each race. The clear takes effect 3 + floor(f + 40 ns / P) edges after the
+    # start cycle's edge, f being the phase as a fraction of the clk period P, so offsets 1 to 10
+    # put the event before, in and after the clear's cycle at every phase for any P from 4.5 to
+    # 20 ns.
+    races = [(phase, offset) for phase in range(0, PCLK_PHASES, 4) for offset in range(1, 11)]
+    for phase, offset in races:
+        case.word(W(op=dm.OP_LOAD, we=1, rd=12), load=double)
+        case.clear_race(W(op=dm.OP_LOAD, we=1, rd=13), single, offset, 0x30, phase)
+    case.race_covered()
+    case.apb_read(dm.ADDR_CORRECTED, expect=3 + len(races))
 
     # Two MODE writes in quick succession: the core ends with the later value
     for first, second in ((0, 1), (1, 0), (0, 1)):
@@ -1504,6 +1642,8 @@ def gen_apb(seed):
             case.word(W(op=dm.OP_LOAD, we=1, rd=8), load=load)
         case.apb_read(address, expect=0xFFFF)
     case.apb_write(dm.ADDR_STATUS, 0x1F)
+    case.apb_read(dm.ADDR_STATUS, expect=0x120)
+    case.apb_write(dm.ADDR_STATUS, 0x3F)
     case.apb_read(dm.ADDR_STATUS, expect=0x100)
     case.end()
     return case
