@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Write the constraints of another core period from the released ones.
+"""Write the flow's constraints at the core period from release 1.3's 140 MHz pair.
 
-    python3 flow/sdc_period.py PERIOD_NS NAME [--check]
+    python3 flow/sdc_period.py PERIOD_NS [--check]
 
-flow/diopside.sdc and flow/diopside_shift.sdc become flow/diopside_NAME.sdc and flow/diopside_NAME_shift.sdc.
-With --check nothing is written, and any difference from the committed files fails.
+reference/release-1.3/flow/diopside.sdc and diopside_shift.sdc become flow/diopside.sdc and
+flow/diopside_shift.sdc. With --check nothing is written, and any difference from the committed files fails.
 """
 import argparse
 import math
@@ -12,7 +12,8 @@ import re
 import sys
 from pathlib import Path
 
-SOURCES = {"": Path("flow/diopside.sdc"), "_shift": Path("flow/diopside_shift.sdc")}
+REFERENCE = Path("reference/release-1.3/flow")
+SOURCES = {"": REFERENCE / "diopside.sdc", "_shift": REFERENCE / "diopside_shift.sdc"}
 
 CLOCK = re.compile(r"^create_clock -name clk -period (\S+) ")
 CORE_BUDGET = re.compile(r"^(set_(?:input|output)_delay \{\*\}\$core_clock -max )(\S+)( .*)$")
@@ -58,14 +59,13 @@ def convert(text, released, period, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("period", type=float)
-    parser.add_argument("name")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
     released = float(re.search(r"^create_clock -name clk -period (\S+) ", SOURCES[""].read_text(), re.M).group(1))
     failed = False
     for suffix, source in SOURCES.items():
-        target = source.with_name("diopside_%s%s.sdc" % (args.name, suffix))
+        target = Path("flow") / source.name
         text = convert(source.read_text(), released, args.period, source)
         if args.check:
             if not target.exists() or target.read_text() != text:
