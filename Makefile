@@ -14,7 +14,7 @@ RTL_LIST_SKY130 ?= flow/rtl_sky130.f
 include flow/settings.mk
 
 export THREADS := $(CHECK_THREADS)
-IHP ?= build/diopside
+IHP ?= build/diopside_f160
 SKY130 ?= build/diopside_sky130
 STAMP := $(PYTHON) flow/stamp.py
 # Each stage runs at its fixed thread count, which the session reads from THREADS

@@ -28,7 +28,7 @@ export SRAM_CELL := RM_IHPSG13_2P_256x32_c2_bm_bist
 # Synthesis, IHP
 export IHP_SYNTH_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export IHP_SYNTH_MACRO_LIB := $(IHP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-export IHP_ABC_PERIOD_PS := 7140
+export IHP_ABC_PERIOD_PS := 6250
 export IHP_ABC_DRIVER := sg13g2_buf_4
 export IHP_ABC_LOAD_FF := 6
 export IHP_PASS_BUFFER := sg13g2_buf_1 A X
