@@ -1,6 +1,5 @@
 # Diopside implementation flow, one target a stage (synth, floorplan, scan, pdn, place, cts, grt, route, eco1, final, gds),
-# the views and own timing of the final layout, plus synth_sky130 and check. eco/eco.mk adds the ECO of release
-# 1.3 on this layout.
+# the views and own timing of the final layout, plus synth_sky130 and check.
 # Threads of the checks and of the sky130 estimate, which change no layout. The layout stages' counts are
 # fixed in flow/settings.mk.
 CHECK_THREADS ?= 4
@@ -24,7 +23,7 @@ KLAYOUT ?= klayout
 settings = $(foreach name,$($(1)),'=$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth_sky130 timing_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check correlate clean FORCE
+.PHONY: all synth synth_sky130 timing_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check correlate sdc clean FORCE
 
 all: gds views timing synth_sky130
 
@@ -66,7 +65,7 @@ $(IHP)/stamps/place.sha: flow/place.tcl flow/mirror.tcl flow/spares.tcl flow/spa
 $(IHP)/stamps/cts.sha: flow/cts.tcl flow/mirror.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/reports/sram_hold.tcl $(IHP)/place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,CTS_SETTINGS)
 
-$(IHP)/stamps/grt.sha: flow/grt.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl $(IHP)/cts.odb FORCE
+$(IHP)/stamps/grt.sha: flow/grt.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl flow/corners.tcl flow/diopside.sdc flow/reports/timing.tcl flow/reports/clock_spread.tcl flow/classes/paths.tcl $(IHP)/cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call settings,GRT_SETTINGS)
 
 $(IHP)/stamps/route.sha: flow/route.tcl flow/pin_access.tcl $(RC_SETTINGS) flow/common.tcl $(IHP)/grt.odb FORCE
@@ -194,16 +193,19 @@ correlate:
 	$(OPENROAD) -python -no_init -no_splash -exit flow/reports/layer_fit.py $(IHP)/$(CORRELATE_ODB).odb \
 		$(CORRELATE_SPEF) $(IHP)/reports
 
+# The flow's constraints at the core period, from release 1.3's pair
+sdc:
+	$(PYTHON) flow/sdc_period.py $(CORE_PERIOD_NS)
+
 # Floorplan and scan targets, held by a check that CI can run on the placed database
 check: $(IHP)/place.odb
 	$(OPENROAD) -python -no_init -no_splash -exit flow/check_floorplan.py $(IHP)/place.odb
 
 clean:
-	rm -rf $(IHP) $(SKY130) $(ECO) $(ECO_SKY130)
+	rm -rf $(IHP) $(SKY130)
 
 FORCE:
 
-include eco/eco.mk
 include flow/ci.mk
 include flow/signoff.mk
-include flow/speed.mk
+include flow/classes.mk

@@ -598,3 +598,65 @@ release, fixed in the patch.
        the 141 core periods from 5.00 to 12.00 ns (run 040), and
        ``ci-eco-period`` at 6.25 ns in ``make ci``
      - passed (run 040): 141 of 141 periods, each with 16 races before, in and after the clear's cycle (the old races missed a cycle at 16)
+
+Release 2.0
+-----------
+
+The plan of the 160 MHz part (doc/plan.rst, A 160 MHz speed grade) was given,
+with the requirements, the locked limits, the released project and its
+160 MHz timing study, to one reviewer who had no part in it. It found no case
+in which the planned RTL changes move a port's value, and the three faults
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 27 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R25
+     - ``tor_tx_ready`` also forms the send queue's pop, which loads its read
+       select, count, grant and ``tor_tx_valid``. With the queue at the store
+       copies' end (x = 2,680 to 3,390 um) and the pins at 1,440 to 1,980 um
+       the pop crosses 1.0 to 1.6 mm and needs about 3.15 ns against 2.96.
+     - serious
+     - The send registers and every register that ``tor_tx_ready`` loads sit
+       at the north pins, fed by a buffer tree from the pin. Only the queue's
+       entries go east, behind the full-cycle head multiplexer. The pop is a
+       class of its own, with 3.50 ns (6.25 - 2.54 - 0.21).
+     - the class ``input: tor_tx_ready, send register and queue pop`` of
+       ``flow/classes/classify.py`` at placement and at sign-off, with its
+       worst path and distance
+     - open
+   * - R26
+     - The compare with release 1.3 read its netlist from a tag, but a
+       release is signed off from a shallow clone, which has no tags and, once
+       ``eco/`` left main, neither release 1.2's RTL nor the patch. The
+       140 MHz timing had no SDC on main, and the old commits fail today's
+       lock check on the bench files.
+     - serious
+     - Release 1.3's RTL (frozen RTL with the patch) and its 140 MHz
+       constraints pair stay in ``reference/release-1.3``, read-only, with a
+       README naming 030bdb9 and an MD5 list that ``tests/sources_intact.sh``
+       checks in CI. doc/releases.rst says what the old commits still give.
+     - the netlist compare and the 140 MHz timing in the release run from
+       ``git clone --depth 1``
+     - open
+   * - R27
+     - Port budgets count from the block's mean ``clk`` arrival, and 2.0 has
+       a new synthesis, regions and tree, with the capture registers moved by
+       about 0.3 ns. A chip balanced to release 1.3 sees the change at its
+       interface: 30 ps later at fast takes the 12 to 29 ps of hold on
+       ``seq_cw``, and about 0.16 ns earlier takes the neighbours' hold on
+       ``mem_wdata`` and ``seq_flags``.
+     - serious
+     - The part claims the same slot and pins only. The integration notes
+       give 2.0's insertion delay (mean and range) at slow and fast beside
+       release 1.3's, the change, and each port group's fast hold margin.
+     - the insertion delay report of both layouts at slow and fast, in
+       doc/integration.rst
+     - open

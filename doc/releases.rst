@@ -2,10 +2,12 @@ Diopside releases
 =================
 
 Diopside, the floating-point datapath of our lattice-QCD node chip, has been
-released as an IHP SG13G2 hard block six times. Every release is one commit,
-signed off with the release bars (``--release``) from a clean checkout. Its
-layout, GDS and views are rebuilt from the commit and are not committed. The sky130 reference is synthesized only and has no
-release of its own.
+released as an IHP SG13G2 hard block six times, all of them the 140 MHz part.
+Every release is one commit, signed off with the release bars
+(``--release``) from a clean checkout. Its layout, GDS and views are rebuilt
+from the commit and are not committed. The sky130 reference is synthesized
+only and has no release of its own. Main now carries release 2.0, the
+160 MHz speed grade, which is not released yet (Release 2.0, below).
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +50,54 @@ Releases 1.0 to 1.2 each have a full mask set. Release 1.2's layout is the
 frozen layout, and release 1.3 changes only its Metal1, Via1, Metal2, Via2
 and Metal3. The RTL of commit a8e711b is frozen, and release 1.3's
 specification change is the one change after it.
+
+Release 2.0, in development
+---------------------------
+
+Release 2.0 is release 1.3's block closed at 6.25 ns, under the sign-off
+level ``diopside_f160``. It keeps release 1.3's function (STATUS bit 5, ID
+0x44500003), the latency of every operation, the outline, the pins and pin
+order and the eight SRAMs in their rows. Its plan is doc/plan.rst, A 160 MHz
+speed grade.
+
+Main moved to the new part in these steps:
+
+- Release 1.3's change is folded into ``rtl/``, the model, the
+  specification, ``tests/gen_cases.py`` and the bench exactly as
+  ``eco/diopside_eco1.patch`` of 030bdb9 gave it (no fuzz, no offset). The
+  generator writes the ten case files byte for byte, and
+  ``tests/sources_intact.sh`` holds them to that in CI.
+- The testbench and the ten cases are now locked for the 160 MHz part. They
+  are release 1.3.2's patched copy, whose clear race holds at any core
+  period.
+- ``eco/``, ``signoff/diopside.toml``, ``signoff/diopside_eco1.toml``,
+  their limits, designs, flow steps and CI steps left main, and so did the
+  checksum views and spare lists of releases 1.2 and 1.3. The 2.0 layout
+  gets views of its own.
+- Release 1.3's RTL (the frozen RTL with the patch applied, with its
+  ``rtl/ihp`` and ``rtl/sky130`` wrappers) and its 140 MHz constraints pair
+  are kept read-only in ``reference/release-1.3``, whose README names the
+  commit. The netlist compare and the hand-off's 140 MHz timing read them,
+  so both run in a shallow clone.
+- ``flow/diopside.sdc`` and ``flow/diopside_shift.sdc`` are now the 6.25 ns
+  pair, which ``flow/sdc_period.py`` writes from release 1.3's pair at the
+  period of ``CORE_PERIOD_NS`` in ``flow/settings.mk``. The die is held at
+  release 1.3's 3417.12 x 854.28 um by ``DIE_SIZE`` instead of being sized
+  from the netlist.
+- ``diopside_sky130`` is synthesized from main's RTL, so it now carries
+  STATUS bit 5 and ID 0x44500003, unlike the sky130 parts already built.
+
+The 140 MHz releases and this main
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commits of releases 1.0 to 1.3.2 stay in the history. Each of them still
+rebuilds its layout equal to its committed checksum views (Rebuilding a
+release, below), and its sign-off stands as recorded in its run (run 041 for
+1.3.2). Sign-off's lock check, however, compares any checkout with the
+testbench and limits locked for the current part, so on those commits it
+now reports the bench files as changed, and a full ``signoff run`` there
+fails that check. A further metal-only fix of the 140 MHz part would need a
+sign-off level and a locked bench of its own.
 
 Rebuilding a release
 --------------------

@@ -1,7 +1,7 @@
 """Hold a placed Diopside database to the floorplan and scan targets of flow/settings.mk,
 with legal macros, every supply pin connected, capture registers beside their SRAM pins and scan_out buffered.
 
-Run inside OpenROAD: openroad -python -exit flow/check_floorplan.py build/diopside/place.odb
+Run inside OpenROAD: openroad -python -exit flow/check_floorplan.py build/diopside_f160/place.odb
 The start utilization is read from scan.odb beside it (the netlist before placement adds buffers).
 Exits nonzero with every finding listed.
 """
@@ -70,9 +70,10 @@ def utilization(block):
 
 def check_outline(block, config):
     die, core = block.getDieArea(), block.getCoreArea()
-    aspect = die.dx() / die.dy()
-    if abs(aspect - float(config["DIE_ASPECT"])) > 0.005 * float(config["DIE_ASPECT"]):
-        fail(f"die aspect {aspect:.3f}, not {config['DIE_ASPECT']}:1")
+    size = [microns(block, die.dx()), microns(block, die.dy())]
+    frozen = [float(value) for value in config["DIE_SIZE"].split()]
+    if any(abs(built - wanted) > 0.001 for built, wanted in zip(size, frozen)) or die.xMin() or die.yMin():
+        fail(f"die {size[0]:.2f} x {size[1]:.2f} um at ({die.xMin()}, {die.yMin()}), not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
     margins = [core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax()]
     if max(margins) - min(margins) > 0:
         fail(f"core margins differ: {[microns(block, m) for m in margins]} um")

@@ -43,8 +43,7 @@ if {[llength $srams] != 8} {
     error "expected 8 SRAM instances, found [llength $srams]"
 }
 
-# Core from the utilization, die 4:1 with equal margins on the site grid.
-# With core height h and margin m: (4 (h + 2m) - 2m) h = A, solved for h.
+# Die of the frozen outline, and the core inside it with equal margins on the site grid
 set site NULL
 foreach lib [$db getLibs] {
     if {[set found [$lib findSite CoreSite]] ne "NULL"} {
@@ -62,22 +61,20 @@ while {$b != 0} {
 }
 set grid [expr {$site_width * $row_height / $a}]
 set margin [expr {int(ceil([dbu $::env(CORE_MARGIN)] / double($grid))) * $grid}]
-set aspect $::env(DIE_ASPECT)
-set target [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set m [micron $margin]
-set rows [expr {round((-(2 * $aspect - 2) * $m + sqrt(pow((2 * $aspect - 2) * $m, 2) + 4 * $aspect * $target)) / (2 * $aspect) / [micron $row_height])}]
-while {($aspect * ($rows * $row_height + 2 * $margin) - 2 * $margin) % $site_width != 0} {
-    incr rows
-}
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$aspect * $die_height}]
+lassign $::env(DIE_SIZE) die_width die_height
+set die_width [dbu $die_width]
+set die_height [dbu $die_height]
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+    error "the core of the frozen die is off the site grid"
+}
 lassign [list [micron $die_width] [micron $die_height] [micron $core_width] [micron $core_height] [micron $margin]] \
     die_width die_height core_width core_height margin
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set channel [expr {$core_width - 4 * $macro_width}]
-puts [format "Floorplan: cells %.0f um2 (scan flops included), SRAMs %.0f um2, target core %.0f um2 at %.0f%%" \
-    $cell_area $macro_area $target [expr {100 * $::env(CORE_UTILIZATION)}]]
+puts [format "Floorplan: cells %.0f um2 (scan flops included), SRAMs %.0f um2, %.1f%% of the core" \
+    $cell_area $macro_area [expr {100 * $utilization}]]
 puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, margin %.2f um, SRAM channel %.1f um" \
     $die_width $die_height $core_width $core_height $margin $channel]
 if {$channel < 0.5 * $::env(SRAM_CHANNEL)} {

@@ -186,3 +186,8 @@ report_corner_slack grt
 report_clock_spread clk $report_dir/grt_clock_spread.rpt
 drop_pin_access
 write_stage grt
+
+# Paths by class on the same estimate, for flow/classes/classify.py
+set classes_dir $out_dir/classes/grt
+set classes_checks {{setup_slow slow max} {hold_slow slow min} {hold_fast fast min}}
+source flow/classes/paths.tcl

@@ -3,7 +3,7 @@
 
     python3 flow/layout_checksum.py BUILD OUT LAYOUT_THREADS ROUTE_THREADS OPENROAD YOSYS KLAYOUT [RESULT ...]
 
-BUILD is the build folder (build/diopside), and the RESULTs are paths in it, the stages of a full layout by
+BUILD is the build folder (build/diopside_f160), and the RESULTs are paths in it, the stages of a full layout by
 default. Given RESULTs are named in a header line, which a full layout's view does not have. The file holds no
 date, path or host name, so that a rebuild of the same commit with the same tools gives it byte for byte;
 sign-off's rebuilt check compares it with the committed view. A missing stage result, or a tool that gives no

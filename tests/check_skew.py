@@ -8,8 +8,8 @@ import sys
 from pathlib import Path
 
 SKEW_LIMIT_NS = 0.6
-DEFAULT_REPORTS = ["build/diopside/reports/final_slow_clock_spread.rpt",
-                   "build/diopside/reports/final_fast_clock_spread.rpt"]
+DEFAULT_REPORTS = ["build/diopside_f160/reports/final_slow_clock_spread.rpt",
+                   "build/diopside_f160/reports/final_fast_clock_spread.rpt"]
 
 
 def spread(path):

@@ -18,8 +18,8 @@ JOBS=${JOBS:-4}
 SEEDS=${SEEDS:-1 2 3}
 # Both netlists on the IHP clock. The simulation has no delays, and the sky130 SRAM
 # model's read data arrives 3 ns after the falling edge, ahead of the next rising one.
-PERIOD_NS=7.14
-IHP_NETLIST=$(realpath -m "${1:-$ROOT/build/diopside/synth.v}")
+PERIOD_NS=6.25
+IHP_NETLIST=$(realpath -m "${1:-$ROOT/build/diopside_f160/synth.v}")
 SKY130_NETLIST=$(realpath -m "${2:-$ROOT/build/diopside_sky130/synth.v}")
 IHP_SRAM=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SKY130_CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -35,8 +35,8 @@ fail() {
 mkdir -p "$BUILD/logs"
 cd "$ROOT"
 
-mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/diopside.json)
-[ "${#runs[@]}" -gt 0 ] || fail "no runs in designs/diopside.json"
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/diopside_f160.json)
+[ "${#runs[@]}" -gt 0 ] || fail "no runs in designs/diopside_f160.json"
 
 # The sky130 top renamed, in a copy
 sed -E 's/^module diopside\(/module diopside_sky130(/' "$SKY130_NETLIST" > "$BUILD/sky130_netlist.v"

@@ -2,20 +2,10 @@
 """Run one flow stage several times from one saved input and compare the checksums of what it writes.
 
     tests/repeat_stage.py STAGE --from BUILD --work DIR [--variants plain,aslr_off,path,empty] [--jobs N]
-    tests/repeat_stage.py eco_STAGE --from ECO_BUILD --base BUILD --work DIR [...]
 
-BUILD is a build folder (build/diopside or a copy) that holds the stage's inputs: the outputs and stamps
+BUILD is a build folder (build/diopside_f160 or a copy) that holds the stage's inputs: the outputs and stamps
 of every earlier stage. Each variant gets a folder of its own under DIR with copies of those inputs, and
 make builds the stage there from this checkout's flow, with IHP= set to that folder.
-
-The ECO stages of release 1.3 (eco_synth, eco_patch, eco_final, eco_gds, eco_parasitics, eco_views) take
-the outputs and stamps of the earlier ECO stages from ECO_BUILD (build/diopside_eco1), and all but
-eco_synth take the frozen layout's final.odb and final.def from BUILD. A variant's folder then holds
-diopside and diopside_eco1, and make gets IHP= and ECO= set to them and --old-file for the two frozen
-files, so that it takes them as they are and needs no base stage's stamp or database. ECO_SOURCE keeps
-its default, the checkout's build/diopside_eco1/source, because the ECO synthesis stamp counts the copy's
-file names. Every run calls eco/apply_patch.py on that copy, which writes nothing while the patch and the
-checkout's sources are unchanged.
 
 The variants are:
 
@@ -63,32 +53,18 @@ STAGES = [
     ("views", "views/diopside_slow.lib", VIEWS + ["views/layout_checksum.txt"]),
 ]
 
-# ECO stages in $(ECO), named by their stamps; the command line puts eco_ before the names that lack it
-ECO_STAGES = [
-    ("synth", "synth.v", ["synth.v"]),
-    ("eco_patch", "eco_patch.odb", ["eco_patch.odb", "eco_patch.def", "eco_changed_nets.txt"]),
-    ("final", "final.odb", ["eco_hold.def", "eco_routed.def", "eco_spliced.def", "final.odb"]),
-    ("gds", "final.gds", ["final.def", "final.gds"]),
-    ("parasitics", "parasitics/slow.spef", SPEF),
-    ("views", "views/diopside_slow.lib", VIEWS + ["views/layout_checksum_1.3.txt"]),
-]
-ECO_BASE_INPUTS = ["final.odb", "final.def"]
 NAMES = [stage[0] for stage in STAGES]
-ECO_NAMES = [name if name.startswith("eco_") else f"eco_{name}" for name, _target, _outputs in ECO_STAGES]
 CHECKOUT = Path(__file__).resolve().parent.parent
 
 
 def lookup(stage):
     """Stage table that holds STAGE, and the stage's index in it."""
-    if stage in ECO_NAMES:
-        return ECO_STAGES, ECO_NAMES.index(stage)
     return STAGES, NAMES.index(stage)
 
 
 def stage_inputs(stage):
     """Files and stamps of every stage before STAGE, which make then takes as up to date."""
     table, index = lookup(stage)
-    stage = table[index][0]
     files, stamps = [], []
     for name, _target, outputs in table[:index]:
         if stage == "parasitics" and name == "gds":
@@ -144,7 +120,7 @@ def command(variant, make, home):
     raise SystemExit(f"repeat_stage: unknown variant {variant}")
 
 
-def run(number, variant, source, base_source, work, stage):
+def run(number, variant, source, work, stage):
     table, index = lookup(stage)
     _name, target, outputs = table[index]
     base = work / f"{number}_{variant}"
@@ -154,14 +130,7 @@ def run(number, variant, source, base_source, work, stage):
         folder = base / "diopside"
     home = base / "home"
     make = ["make", "-C", str(CHECKOUT), f"IHP={folder}"]
-    if base_source is None:
-        prepare(source, folder, stage_inputs(stage))
-    else:
-        eco = folder.with_name("diopside_eco1")
-        prepare(source, eco, stage_inputs(stage))
-        prepare(base_source, folder, ECO_BASE_INPUTS if stage != "eco_synth" else [])
-        make += [f"ECO={eco}"] + [f"--old-file={folder}/{item}" for item in ECO_BASE_INPUTS]
-        folder = eco
+    prepare(source, folder, stage_inputs(stage))
     home.mkdir(parents=True, exist_ok=True)
     argv, _env = command(variant, make + [f"{folder}/{target}"], home)
     start = time.time()
@@ -178,17 +147,13 @@ def run(number, variant, source, base_source, work, stage):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("stage", choices=NAMES + ECO_NAMES)
+    parser.add_argument("stage", choices=NAMES)
     parser.add_argument("--from", dest="source", required=True, type=Path)
-    parser.add_argument("--base", type=Path)
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--variants", default="plain,aslr_off,path,empty")
     parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
-    if (args.stage in ECO_NAMES) != (args.base is not None):
-        parser.error("--base is needed by the ECO stages and only by them")
     source = args.source.resolve()
-    base_source = args.base.resolve() if args.base else None
     work = args.work.resolve()
     variants = [name for name in args.variants.split(",") if name]
     if not variants:
@@ -201,8 +166,6 @@ def main():
         path = source / output
         reference[output] = md5(path) if path.is_file() else None
     print(f"repeat_stage {args.stage}: from {source}, {len(variants)} runs, {args.jobs} at a time")
-    if base_source:
-        print(f"  frozen layout from {base_source}")
     if any(output.endswith(".spef") for output in outputs):
         print("  SPEF files are compared without their *DATE line")
     for output in outputs:
@@ -210,7 +173,7 @@ def main():
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run, number, variant, source, base_source, work, args.stage)
+        futures = [pool.submit(run, number, variant, source, work, args.stage)
                    for number, variant in enumerate(variants, 1)]
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())

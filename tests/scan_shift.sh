@@ -2,7 +2,7 @@
 # Scan shift check of the layout: every chain passes an alternating and a random pattern.
 #
 # Usage: tests/scan_shift.sh [DATABASE]
-# DATABASE is build/diopside/final.odb by default, or place.odb before routing.
+# DATABASE is build/diopside_f160/final.odb by default, or place.odb before routing.
 # NETLIST=FILE simulates that netlist in place of the one written from the
 # database, with the chain lengths still taken from the database, so that an
 # edited copy can be checked against the layout's chains.
@@ -20,8 +20,8 @@ fail() {
 
 database=${1:-}
 if [ -z "$database" ]; then
-  database=$ROOT/build/diopside/final.odb
-  [ -f "$database" ] || database=$ROOT/build/diopside/place.odb
+  database=$ROOT/build/diopside_f160/final.odb
+  [ -f "$database" ] || database=$ROOT/build/diopside_f160/place.odb
 fi
 [ -f "$database" ] || fail "no database $database"
 echo "scan_shift: $database"

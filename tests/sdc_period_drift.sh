@@ -1,17 +1,17 @@
 #!/bin/bash
-# The 160 MHz constraints must follow the released ones: flow/sdc_period.py --check passes on the checkout, and
-# fails once either file is edited alone.
+# The flow's constraints must follow release 1.3's at the core period: flow/sdc_period.py --check passes on the
+# checkout, and fails once either file is edited alone.
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BUILD:-$ROOT/build/tests/sdc_period_drift}
-FILES=(flow/diopside.sdc flow/diopside_shift.sdc flow/diopside_160.sdc flow/diopside_160_shift.sdc)
+FILES=(reference/release-1.3/flow/diopside.sdc reference/release-1.3/flow/diopside_shift.sdc flow/diopside.sdc flow/diopside_shift.sdc)
 failed=0
 
 expect() {
   local outcome=$1 name=$2
   local status=0
-  (cd "$BUILD/$name" && python3 "$ROOT/flow/sdc_period.py" 6.25 160 --check) > "$BUILD/$name.log" 2>&1 || status=$?
+  (cd "$BUILD/$name" && python3 "$ROOT/flow/sdc_period.py" 6.25 --check) > "$BUILD/$name.log" 2>&1 || status=$?
   if { [ "$outcome" = pass ] && [ "$status" -eq 0 ]; } || { [ "$outcome" = fail ] && [ "$status" -ne 0 ]; }; then
     echo "sdc_period_drift: $name: as expected, $outcome"
   else
@@ -21,27 +21,27 @@ expect() {
 }
 
 copy() {
-  mkdir -p "$BUILD/$1/flow"
-  (cd "$ROOT" && cp "${FILES[@]}" "$BUILD/$1/flow/")
+  mkdir -p "$BUILD/$1"
+  (cd "$ROOT" && cp --parents "${FILES[@]}" "$BUILD/$1/")
 }
 
 rm -rf "$BUILD"
 copy committed
 expect pass committed
 
-# A budget of the released constraints changed, and the 160 MHz file not generated again
+# A budget of release 1.3's constraints changed, and the flow's file not generated again
 copy released_edited
-sed -i 's/-max 2.9 \$torus_in/-max 3.0 $torus_in/' "$BUILD/released_edited/flow/diopside.sdc"
+sed -i 's/-max 2.9 \$torus_in/-max 3.0 $torus_in/' "$BUILD/released_edited/reference/release-1.3/flow/diopside.sdc"
 expect fail released_edited
 
-# The 160 MHz file edited by hand
+# The flow's file edited by hand
 copy derived_edited
-sed -i 's/-max 2.19 \$memory_in/-max 2.0 $memory_in/' "$BUILD/derived_edited/flow/diopside_160.sdc"
+sed -i 's/-max 2.19 \$memory_in/-max 2.0 $memory_in/' "$BUILD/derived_edited/flow/diopside.sdc"
 expect fail derived_edited
 
 # A crossing bound of the shift constraints changed
 copy shift_edited
-sed -i '0,/-ignore_clock_latency 7.14/s//-ignore_clock_latency 8.0/' "$BUILD/shift_edited/flow/diopside_shift.sdc"
+sed -i '0,/-ignore_clock_latency 7.14/s//-ignore_clock_latency 8.0/' "$BUILD/shift_edited/reference/release-1.3/flow/diopside_shift.sdc"
 expect fail shift_edited
 
 [ "$failed" -eq 0 ] && echo "sdc_period_drift: PASS" || echo "sdc_period_drift: FAIL"

@@ -1,7 +1,7 @@
 """Distance from every register to its nearest complete spare cluster, against SPARE_BOUND.
 
 Run inside OpenROAD: openroad -python -no_init -no_splash -exit tests/spare_distance.py [--figures] [DATABASE]
-DATABASE is build/diopside/final.odb by default. A cluster's distance is that of its farthest mix member,
+DATABASE is build/diopside_f160/final.odb by default. A cluster's distance is that of its farthest mix member,
 tie cells aside, between bounding-box centres. A cluster is complete while none of its cells is used, that is
 while every input is on a tie cell and no output drives a load. With --figures, for a patched layout, the
 clusters that a patch used and the registers left beyond the bound are reported and do not fail.
@@ -64,7 +64,7 @@ def main():
     arguments = [argument for argument in arguments if argument != "--figures"]
     if len(arguments) > 1:
         sys.exit("usage: openroad -python -no_init -no_splash -exit tests/spare_distance.py [--figures] [DATABASE]")
-    path = Path(arguments[0]) if arguments else ROOT / "build/diopside/final.odb"
+    path = Path(arguments[0]) if arguments else ROOT / "build/diopside_f160/final.odb"
     print(f"spare_distance: {path}")
     if not SETTINGS.is_file():
         verdict([f"no settings file {SETTINGS}"])

@@ -1,6 +1,6 @@
-"""Outline and unit of every placed cell, for flow/speed/picture.py.
+"""Outline and unit of every placed cell, for flow/classes/picture.py.
 
-Run as: openroad -python -no_init -no_splash -exit flow/speed/cells.py ODB OUT
+Run as: openroad -python -no_init -no_splash -exit flow/classes/cells.py ODB OUT
 """
 import re
 import sys

@@ -1,14 +1,14 @@
 # Delay of each class's worst setup path with its wires taken out: the same pins, timed with pin loads alone.
-# SPEED_ODB is the layout, SPEED_DIR holds nowire_request.txt from flow/speed/classify.py.
+# CLASSES_ODB is the layout, CLASSES_DIR holds nowire_request.txt from flow/classes/classify.py.
 source flow/common.tcl
 
 read_libraries
-read_db $::env(SPEED_ODB)
+read_db $::env(CLASSES_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(SPEED_SDC)
+read_constraints
 
-set request [open $::env(SPEED_DIR)/nowire_request.txt]
-set result [open $::env(SPEED_DIR)/nowire.tsv w]
+set request [open $::env(CLASSES_DIR)/nowire_request.txt]
+set result [open $::env(CLASSES_DIR)/nowire.tsv w]
 while {[gets $request line] >= 0} {
     set fields [split $line \t]
     lassign $fields check name

@@ -1,8 +1,7 @@
 # Every endpoint's worst path, and in full the worst path of each pair of start and end register groups (a
-# name with its indices taken out), for each check in speed_checks ({name scene side}; an empty scene with
-# one corner loaded). Written to SPEED_DIR for flow/speed/classify.py.
-set speed_dir $::env(SPEED_DIR)
-file mkdir $speed_dir
+# name with its indices taken out), for each check in classes_checks ({name scene side}; an empty scene with
+# one corner loaded). Written to classes_dir for flow/classes/classify.py.
+file mkdir $classes_dir
 
 # Each call adds one JSON document to file. Path ends are only valid until the next search, so every worst
 # path is searched again on its own and written at once.
@@ -40,8 +39,8 @@ proc start_groups {} {
 }
 
 source /opt/signoff/sdc.tcl
-set figures [open $speed_dir/figures.txt a]
-foreach scene [lsort -unique [lmap check $speed_checks {lindex $check 1}]] {
+set figures [open $classes_dir/figures.txt a]
+foreach scene [lsort -unique [lmap check $classes_checks {lindex $check 1}]] {
     foreach clock {clk pclk} {
         puts $figures [format "mean_arrival %s %s %.4f" [expr {$scene eq "" ? "-" : $scene}] $clock \
             [mean_clock_arrival $clock {*}$scene]]
@@ -60,13 +59,13 @@ proc keep_worst {worst_name path_end} {
     return [list $slack $start $end]
 }
 
-foreach check $speed_checks {
+foreach check $classes_checks {
     lassign $check name scene side
     set options [list -path_delay $side -endpoint_path_count 1 -slack_max 1000]
     if {$scene ne ""} {
         lappend options -scenes $scene
     }
-    set ends [open $speed_dir/ends_$name.tsv w]
+    set ends [open $classes_dir/ends_$name.tsv w]
     set worst {}
     foreach path_end [find_timing_paths {*}$options -group_path_count 1000000] {
         lassign [keep_worst worst $path_end] slack start end
@@ -84,7 +83,7 @@ foreach check $speed_checks {
         }
     }
 
-    set file $speed_dir/worst_$name.json
+    set file $classes_dir/worst_$name.json
     close [open $file w]
     dict for {key value} $worst {
         json_path $options [lindex $value 1] [lindex $value 2] $file

@@ -1,7 +1,7 @@
 """Picture of a layout's placement by unit, with the worst setup path of the five worst classes drawn over it.
 
-Run as: klayout -zz -r flow/speed/picture.py -rd cells=CELLS -rd classes=CLASSES -rd png_file=P
-CELLS is flow/speed/cells.py's table and CLASSES flow/speed/classify.py's classes.json.
+Run as: klayout -zz -r flow/classes/picture.py -rd cells=CELLS -rd classes=CLASSES -rd png_file=P
+CELLS is flow/classes/cells.py's table and CLASSES flow/classes/classify.py's classes.json.
 """
 import json
 
