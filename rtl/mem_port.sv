@@ -1,8 +1,9 @@
 // Memory port with SEC-DED on loads and check-byte generation on stores.
-// A load word is registered at the end of cycle 0, its syndrome is formed and
-// classified in cycle 1, where the error events are raised, and the data bit
-// it names is inverted in cycle 2, so the corrected word is in load_data in
-// cycle 3. A store is encoded in cycle 4 and is on the port in cycle 5.
+// The syndrome of a load word is formed from the port ahead of the input
+// register and registered with the word at the end of cycle 0. Cycle 1
+// classifies it and raises the error events, and the data bit it names is
+// inverted in cycle 2, so the corrected word is in load_data in cycle 3. A
+// store is encoded in cycle 4 and is on the port in cycle 5.
 module mem_port (
   input  logic        clk,
   input  logic        rst_core_n,
@@ -21,38 +22,35 @@ module mem_port (
   output logic [1:0]  mem_wstrb
 );
 
-  // Load input registers
+  // Syndrome and load input registers, cycle 0
+  logic [7:0] port_check;
   logic [63:0] read_data;
-  logic [7:0] read_check;
+  logic [7:0] read_syndrome;
+
+  secded_encode load_encode (
+    .data (mem_rdata),
+    .check(port_check)
+  );
 
   always_ff @(posedge clk) begin
     read_data <= mem_rdata;
-    read_check <= mem_rcheck;
+    read_syndrome <= port_check ^ mem_rcheck;
   end
 
-  // Syndrome and error class, cycle 1
-  logic [7:0] expected_check;
-  logic [7:0] syndrome;
+  // Error class, cycle 1
   logic [63:0] syndrome_flip;
   logic check_error;
   logic data_error;
 
-  secded_encode load_encode (
-    .data (read_data),
-    .check(expected_check)
-  );
-
-  assign syndrome = expected_check ^ read_check;
-
   secded_decode load_classify (
-    .syndrome(syndrome),
+    .syndrome(read_syndrome),
     .flip    (syndrome_flip)
   );
 
-  assign check_error = syndrome != 8'h00 && (syndrome & (syndrome - 8'h01)) == 8'h00;
+  assign check_error = read_syndrome != 8'h00 && (read_syndrome & (read_syndrome - 8'h01)) == 8'h00;
   assign data_error = |syndrome_flip;
   assign corrected_event = load_cycle1 && (check_error || data_error);
-  assign uncorrectable_event = load_cycle1 && syndrome != 8'h00 && !check_error && !data_error;
+  assign uncorrectable_event = load_cycle1 && read_syndrome != 8'h00 && !check_error && !data_error;
 
   // Correction, cycle 2
   logic [63:0] held_data;
@@ -61,7 +59,7 @@ module mem_port (
 
   always_ff @(posedge clk) begin
     held_data <= read_data;
-    held_syndrome <= syndrome;
+    held_syndrome <= read_syndrome;
   end
 
   secded_decode load_correct (
