@@ -3,6 +3,7 @@
 // otherwise, so a zero field always means that nothing is done. Each field
 // travels with its word to the stage that uses it, and the destination and lane
 // write enables go on up to write-back register 1 for the forwarding compare.
+// The operation kind has a register for each lane, to be placed beside its pipe.
 module control (
   input  logic        clk,
   input  logic        rst_core_n,
@@ -27,7 +28,7 @@ module control (
   output logic [1:0]  cond_op,
   output logic [2:0]  cond_test,
   output logic        fma_valid,
-  output logic [1:0]  fma_kind,
+  output logic [1:0][1:0] fma_kind,
   output logic        store_cycle4,
   output logic        send_cycle4,
   output logic [1:0]  store_strobe,
@@ -136,16 +137,26 @@ module control (
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fma_valid <= 1'b0;
-      fma_kind <= 2'd0;
       store_cycle4 <= 1'b0;
       send_cycle4 <= 1'b0;
       store_strobe <= 2'b00;
     end else begin
       fma_valid <= executes;
-      fma_kind <= kind;
       store_cycle4 <= operand_word.store;
       send_cycle4 <= operand_word.send;
       store_strobe <= mask;
+    end
+  end
+
+  // Kind, one register per lane. The keep stops synthesis from merging the two identical copies.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_kind
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        fma_kind[lane] <= 2'd0;
+      end else begin
+        fma_kind[lane] <= kind;
+      end
     end
   end
 

@@ -104,7 +104,7 @@ module diopside #(
   logic [1:0] cond_op;
   logic [2:0] cond_test;
   logic fma_valid;
-  logic [1:0] fma_kind;
+  logic [1:0][1:0] fma_kind;
   logic store_cycle4;
   logic send_cycle4;
   logic [1:0] store_strobe;
@@ -246,7 +246,7 @@ module diopside #(
     fma fma (
       .clk    (clk),
       .valid  (fma_valid),
-      .kind   (fma_kind),
+      .kind   (fma_kind[lane]),
       .a      (operand_a[lane]),
       .b      (operand_b[lane]),
       .c      (operand_c[lane]),
