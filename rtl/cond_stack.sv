@@ -1,14 +1,13 @@
 // Condition stack of one lane, with its mask and the result of the newest push.
 // Free entries are kept at 1, so the mask is simply the AND of all sixteen
 // entries. We keep it in a register of its own, which also drives the ACTIVE
-// flag, and update it with the operation of the word in cycle 3.
+// flag, and update it with the operation of the word in cycle 3. The operand
+// stage evaluates the word's test and gives us the result.
 module cond_stack (
   input  logic       clk,
   input  logic       rst_core_n,
   input  logic [1:0] cond_op,
-  input  logic [2:0] cond_test,
-  input  logic       sign,
-  input  logic [7:0] exponent,
+  input  logic       test,
   output logic       mask,
   output logic       test_result,
   output logic       overflow_event,
@@ -17,25 +16,6 @@ module cond_stack (
 
   logic [15:0] entries;
   logic [4:0] depth;
-
-  // test
-  logic zero;
-  logic test;
-
-  assign zero = exponent == 8'h00;
-
-  always_comb begin
-    case (cond_test)
-      3'd0: test = 1'b1;
-      3'd1: test = sign & !zero;
-      3'd2: test = zero;
-      3'd3: test = sign | zero;
-      3'd4: test = !sign & !zero;
-      3'd5: test = !zero;
-      3'd6: test = !sign | zero;
-      default: test = 1'b0;
-    endcase
-  end
 
   // operation
   logic push;

@@ -183,7 +183,7 @@ module diopside #(
   // Operand stage
   logic [63:0] load_data;
   logic [63:0] receive_data;
-  logic [1:0][8:0] condition_operand;
+  logic [1:0] condition_true;
   logic [1:0][31:0] operand_a;
   logic [1:0][31:0] operand_b;
   logic [1:0][31:0] operand_c;
@@ -212,11 +212,12 @@ module diopside #(
     .swap_c            (swap_c),
     .neg_p             (neg_p),
     .neg_c             (neg_c),
+    .cond_test         (cond_test),
     .load_select       (load_select),
     .receive_select    (receive_select),
     .load_data         (load_data),
     .receive_data      (receive_data),
-    .condition_operand (condition_operand),
+    .condition_true    (condition_true),
     .operand_a         (operand_a),
     .operand_b         (operand_b),
     .operand_c         (operand_c),
@@ -234,9 +235,7 @@ module diopside #(
       .clk             (clk),
       .rst_core_n      (rst_core_n),
       .cond_op         (cond_op),
-      .cond_test       (cond_test),
-      .sign            (condition_operand[lane][8]),
-      .exponent        (condition_operand[lane][7:0]),
+      .test            (condition_true[lane]),
       .mask            (mask[lane]),
       .test_result     (test_result[lane]),
       .overflow_event  (cond_overflow[lane]),

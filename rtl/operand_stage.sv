@@ -4,7 +4,8 @@
 // The addresses are compared in cycle 2 against the words that will hold those
 // registers in cycle 3 and the chosen source is registered as a 2-bit code, so
 // cycle 3 has only the source, swap, sign and load muxes before the operand
-// registers.
+// registers. The condition test is evaluated on every candidate of read a and
+// the result is selected like the operand, so the stacks get a single bit.
 module operand_stage (
   input  logic             clk,
   input  logic [7:0]       read_address_a,
@@ -27,11 +28,12 @@ module operand_stage (
   input  logic [1:0]       swap_c,
   input  logic [1:0]       neg_p,
   input  logic [1:0]       neg_c,
+  input  logic [2:0]       cond_test,
   input  logic             load_select,
   input  logic             receive_select,
   input  logic [63:0]      load_data,
   input  logic [63:0]      receive_data,
-  output logic [1:0][8:0]  condition_operand,
+  output logic [1:0]       condition_true,
   output logic [1:0][31:0] operand_a,
   output logic [1:0][31:0] operand_b,
   output logic [1:0][31:0] operand_c,
@@ -63,9 +65,29 @@ module operand_stage (
     writeback_second <= writeback_first;
   end
 
+  // Condition test of one word, on sign and zero exponent
+  function automatic logic condition_holds(input logic [2:0] test, input logic [31:0] word);
+    logic sign;
+    logic zero;
+
+    sign = word[31];
+    zero = word[30:23] == 8'h00;
+    case (test)
+      3'd0: return 1'b1;
+      3'd1: return sign & !zero;
+      3'd2: return zero;
+      3'd3: return sign | zero;
+      3'd4: return !sign & !zero;
+      3'd5: return !zero;
+      3'd6: return !sign | zero;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // Forwarding, per read and lane
   logic [31:0] captured [4][2];
   logic [31:0] forwarded [4][2];
+  logic forwarded_true [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_capture
     assign captured[READ_A][lane] = read_data_a[lane];
@@ -109,6 +131,17 @@ module operand_stage (
       end
 
       assign forwarded[read][lane] = value;
+
+      // Condition test of each candidate, chosen by the same code
+      if (read == READ_A) begin : g_condition
+        logic [3:0] candidate_true;
+
+        assign candidate_true[0] = condition_holds(cond_test, result[lane]);
+        assign candidate_true[1] = condition_holds(cond_test, writeback_first[lane]);
+        assign candidate_true[2] = condition_holds(cond_test, writeback_second[lane]);
+        assign candidate_true[3] = condition_holds(cond_test, captured[read][lane]);
+        assign forwarded_true[lane] = candidate_true[source];
+      end
     end
   end
 
@@ -140,7 +173,7 @@ module operand_stage (
       register_neg_p <= neg_p[lane];
     end
 
-    assign condition_operand[lane] = swapped_a[31:23];
+    assign condition_true[lane] = swap_a[lane] ? forwarded_true[1 - lane] : forwarded_true[lane];
     assign operand_a[lane] = register_a;
     assign operand_b[lane] = register_b;
     assign operand_c[lane] = register_c;
