@@ -405,6 +405,17 @@ parameters or hold two designs.
        ``signoff run --only design,bench`` each, with the clear race counts
        of the apb run in a table. A run that times out or leaves no report
        fails its period. ``make ci`` runs it at 6.25 ns alone.
+   * - ``tests/equiv_release.sh``
+     - Proves with SBY that the memory port, control, and the operand stage
+       with both condition stacks give release 1.3's outputs in every cycle
+       once their pipelines are full (3, 16 and 3 cycles after a reset in the
+       first cycle). Each miter in ``tests/equiv`` holds a unit and release
+       1.3's copy from ``reference/release-1.3/rtl``, renamed in the build
+       folder, on the same inputs. Each lane's kind register is compared
+       with the single one of release 1.3. The first two proofs close by
+       k-induction. The condition stacks hold entries that no output shows
+       until a pop, so that proof uses PDR. A proof that runs out of time
+       (900 s) fails. ``make ci`` runs it in about a minute.
    * - ``tests/sdc_period_drift.sh``
      - ``flow/sdc_period.py --check`` must find the 160 MHz constraints equal
        to the released pair converted at 6.25 ns, and must fail once a budget
@@ -441,6 +452,10 @@ clock pin check also failed on the first release 1.2 build, whose capture
 registers came 0.086 ns late at typical (run 030).
 The period sweep failed at 6.25 ns on a copy made from release 1.3.1's patch,
 whose clear races missed the clear's cycle there (run 040).
+The equivalence proof failed on three copies of the RTL: one whose error
+events were classified from the held syndrome, a cycle late, one with lane
+1's kind register reset to 3, and one that swapped the condition result
+with ``swap_b`` instead of ``swap_a``.
 The constraints check failed on copies with the torus budget of
 ``flow/diopside.sdc`` raised to 3.0 ns, the memory budget of
 ``flow/diopside_160.sdc`` lowered to 2.0 ns, and a shift crossing bound of

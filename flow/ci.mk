@@ -34,3 +34,4 @@ ci-own: eco_source
 	bash tests/rx_depths.sh
 	bash tests/eco_patch_stale.sh
 	bash tests/sdc_period_drift.sh
+	BUILD=$(CURDIR)/build/tests/equiv_release bash tests/equiv_release.sh
