@@ -28,3 +28,4 @@ ci-own:
 	bash tests/rx_depths.sh
 	bash tests/sdc_period_drift.sh
 	bash tests/sources_intact.sh
+	BUILD=$(CURDIR)/build/tests/equiv_release bash tests/equiv_release.sh
