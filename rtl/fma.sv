@@ -1,8 +1,9 @@
 // Single-precision fused multiply-add of one lane, which also produces the seeds and passes loaded words.
-// A radix-4 Booth multiplier with a carry-save tree over stages 1 and 2 forms the product while c is
-// shifted into a 75-bit window beside it. Stage 3 adds them and takes the magnitude, stages 4 and 5
-// normalize and stage 6 rounds and packs. Seeds and loaded words bypass the datapath, and stages 7 to 11
-// only delay the packed word, so that layout can move logic or registers where the wires are long.
+// A radix-4 Booth multiplier with a carry-save tree of two levels in stage 1 and four in stage 2 forms the
+// product while c is shifted into a 75-bit window beside it. Stage 3 adds the low half of the window, stage 4
+// the high half and takes the magnitude, stage 5 counts its leading zeros, stage 6 normalizes, stages 7 and 8
+// round and stage 9 packs. Seeds and loaded words bypass the datapath, and stages 10 and 11 only delay the
+// packed word, so that layout can move logic or registers where the wires are long.
 module fma (
   input  logic        clk,
   input  logic        valid,
@@ -21,7 +22,9 @@ module fma (
   // 13 offsets off again. Working modulo 2^75 keeps the carry-save product exact when it meets c.
   localparam logic [WIDTH-1:0] BOOTH_OFFSET = ~(75'h1555555 << 25) + 75'd1;
 
-  localparam int SPARE_STAGES = 5;
+  // Halves of the add, bits 37:0 in stage 3 and 74:38 in stage 4
+  localparam int LOW = 38;
+  localparam int HIGH = WIDTH - LOW;
 
   // Fields that travel with each operation
   typedef struct packed {
@@ -45,7 +48,38 @@ module fma (
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  // Stage 1: unpack, exponents, Booth rows and three compressor levels
+  // Generate and propagate of each bit of one half, or of each group from bit 0 up. The high half is a
+  // bit shorter and leaves the top bit clear.
+  typedef struct packed {
+    logic [LOW-1:0] generates;
+    logic [LOW-1:0] propagates;
+  } prefix_t;
+
+  // Han-Carlson: odd bits pair up, run Kogge-Stone among themselves, and even bits finish last
+  function automatic prefix_t carry_prefix(input prefix_t bits);
+    prefix_t group;
+
+    group = bits;
+    for (int i = 1; i < LOW; i = i + 2) begin
+      group.generates[i] = group.generates[i] | (group.propagates[i] & group.generates[i-1]);
+      group.propagates[i] = group.propagates[i] & group.propagates[i-1];
+    end
+    for (int level = 1; (1 << level) < LOW; level++) begin
+      for (int i = LOW - 1; i >= (1 << level); i--) begin
+        if (i % 2 == 1) begin
+          group.generates[i] = group.generates[i] | (group.propagates[i] & group.generates[i-(1<<level)]);
+          group.propagates[i] = group.propagates[i] & group.propagates[i-(1<<level)];
+        end
+      end
+    end
+    for (int i = 2; i < LOW; i = i + 2) begin
+      group.generates[i] = group.generates[i] | (group.propagates[i] & group.generates[i-1]);
+      group.propagates[i] = group.propagates[i] & group.propagates[i-1];
+    end
+    return group;
+  endfunction
+
+  // Stage 1: unpack, exponents, Booth rows and two compressor levels
 
   logic        a_zero;
   logic        b_zero;
@@ -65,8 +99,8 @@ module fma (
   assign b_inf = b[30:23] == 8'hff;
   assign c_inf = c[30:23] == 8'hff;
 
-  // Flush to zero. Idle words also clear the Booth digits and c, so that the multiplier and the
-  // aligner stop toggling.
+  // Flush to zero. Idle words also clear the Booth bits and c, so that the multiplier and the aligner
+  // stop toggling.
   assign c_significand = (valid && !c_zero) ? {1'b1, c[22:0]} : 24'h0;
 
   assign product_sign = a[31] ^ b[31] ^ neg_p;
@@ -74,29 +108,21 @@ module fma (
   assign product_live = valid & !product_zero;
 
   // Alignment of c
+  logic [10:0] exponent_sum;
   logic [10:0] product_exponent;
-  logic [10:0] difference;
+  logic [6:0]  difference;
   logic        c_dominates;
   logic        c_far;
-  logic [6:0]  c_shift;
 
   // Biased exponent of window bit 73 with the product at bits 47:0, and the right shift of c into
   // that window. A larger c, or any c beside a zero product, is held at the top and sets the exponent,
-  // and the product then only affects the rounding.
-  assign product_exponent = {3'b0, a[30:23]} + {3'b0, b[30:23]} - 11'd100;
-  assign difference = product_exponent - {3'b0, c[30:23]};
-  assign c_dominates = product_zero | (!c_zero && (difference[10] || difference == 11'd0));
-  assign c_far = !difference[10] && difference[9:0] >= 10'd74;
-
-  always_comb begin
-    if (c_dominates) begin
-      c_shift = 7'd0;
-    end else if (c_far) begin
-      c_shift = 7'd74;
-    end else begin
-      c_shift = difference[6:0];
-    end
-  end
+  // and the product then only affects the rounding. Both tests compare the exponents rather than wait
+  // for the difference, and stage 2 applies them.
+  assign exponent_sum = {3'b0, a[30:23]} + {3'b0, b[30:23]};
+  assign product_exponent = exponent_sum - 11'd100;
+  assign difference = 7'(product_exponent - {3'b0, c[30:23]});
+  assign c_dominates = product_zero | (!c_zero && exponent_sum <= {3'b0, c[30:23]} + 11'd100);
+  assign c_far = exponent_sum >= {3'b0, c[30:23]} + 11'd174;
 
   // Seeds and loaded words
   logic [31:0] seed;
@@ -116,15 +142,16 @@ module fma (
     tag_1.infinite_sign = (a_inf | b_inf) ? product_sign : c[31];
     tag_1.zero_sign = product_sign & c[31];
     tag_1.sign = product_sign;
-    tag_1.exponent = c_dominates ? {3'b0, c[30:23]} : product_exponent;
+    tag_1.exponent = product_exponent;
     tag_1.sticky = 1'b0;
   end
 
-  // Booth rows
+  // Booth rows. A zero or flushed operand clears the product only in stage 2, so that its exponent
+  // test stays off the way to the rows. Idle words are cleared there too.
   logic [26:0]      booth_bits;
   logic [WIDTH-1:0] rows [14];
 
-  assign booth_bits = {3'b001, b[22:0], 1'b0};
+  assign booth_bits = valid ? {3'b001, b[22:0], 1'b0} : 27'h0;
 
   always_comb begin
     logic [2:0]  triplet;
@@ -136,9 +163,9 @@ module fma (
 
     for (int k = 0; k < 13; k++) begin
       triplet = booth_bits[2*k +: 3];
-      one = product_live && (triplet[1] ^ triplet[0]);
-      two = product_live && !(triplet[1] ^ triplet[0]) && (triplet[2] ^ triplet[1]);
-      negative[k] = product_live && triplet[2] && !(triplet[1] && triplet[0]);
+      one = triplet[1] ^ triplet[0];
+      two = !(triplet[1] ^ triplet[0]) && (triplet[2] ^ triplet[1]);
+      negative[k] = triplet[2] && !(triplet[1] && triplet[0]);
       multiple = ({25{one}} & {2'b01, a[22:0]}) | ({25{two}} & {1'b1, a[22:0], 1'b0});
       partial = {1'b0, multiple} ^ {26{negative[k]}};
       rows[k] = WIDTH'({!partial[25], partial[24:0]}) << (2 * k);
@@ -150,10 +177,9 @@ module fma (
     rows[13][24] = negative[12];
   end
 
-  // Compressor levels 1 to 3
+  // Compressor levels 1 and 2
   logic [WIDTH-1:0] level_1 [10];
   logic [WIDTH-1:0] level_2 [7];
-  logic [WIDTH-1:0] level_3 [5];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -168,63 +194,86 @@ module fma (
       level_2[2*i+1] = csa_carry(level_1[3*i], level_1[3*i+1], level_1[3*i+2]);
     end
     level_2[6] = level_1[9];
-
-    for (int i = 0; i < 2; i++) begin
-      level_3[2*i] = csa_sum(level_2[3*i], level_2[3*i+1], level_2[3*i+2]);
-      level_3[2*i+1] = csa_carry(level_2[3*i], level_2[3*i+1], level_2[3*i+2]);
-    end
-    level_3[4] = level_2[6];
   end
 
-  logic [WIDTH-1:0] e1_rows [5];
+  logic [WIDTH-1:0] e1_rows [7];
+  logic             e1_product_live;
   logic [23:0]      e1_c_significand;
-  logic [6:0]       e1_c_shift;
+  logic [7:0]       e1_c_exponent;
+  logic [6:0]       e1_difference;
+  logic             e1_c_dominates;
+  logic             e1_c_far;
   logic             e1_subtract;
   tag_t             e1_tag;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++) begin
-      e1_rows[i] <= level_3[i];
+    for (int i = 0; i < 7; i++) begin
+      e1_rows[i] <= level_2[i];
     end
+    e1_product_live <= product_live;
     e1_c_significand <= c_significand;
-    e1_c_shift <= c_shift;
+    e1_c_exponent <= c[30:23];
+    e1_difference <= difference;
+    e1_c_dominates <= c_dominates;
+    e1_c_far <= c_far;
     e1_subtract <= product_sign ^ c[31];
     e1_tag <= tag_1;
   end
 
-  // Stage 2: compressor levels 4 to 6, alignment of c
+  // Stage 2: compressor levels 3 to 6, alignment of c
 
+  logic [WIDTH-1:0] level_3 [5];
   logic [WIDTH-1:0] level_4 [4];
   logic [WIDTH-1:0] level_5 [3];
   logic [WIDTH-1:0] product_sum;
   logic [WIDTH-1:0] product_carry;
 
   always_comb begin
-    level_4[0] = csa_sum(e1_rows[0], e1_rows[1], e1_rows[2]);
-    level_4[1] = csa_carry(e1_rows[0], e1_rows[1], e1_rows[2]);
-    level_4[2] = e1_rows[3];
-    level_4[3] = e1_rows[4];
+    for (int i = 0; i < 2; i++) begin
+      level_3[2*i] = csa_sum(e1_rows[3*i], e1_rows[3*i+1], e1_rows[3*i+2]);
+      level_3[2*i+1] = csa_carry(e1_rows[3*i], e1_rows[3*i+1], e1_rows[3*i+2]);
+    end
+    level_3[4] = e1_rows[6];
+
+    level_4[0] = csa_sum(level_3[0], level_3[1], level_3[2]);
+    level_4[1] = csa_carry(level_3[0], level_3[1], level_3[2]);
+    level_4[2] = level_3[3];
+    level_4[3] = level_3[4];
 
     level_5[0] = csa_sum(level_4[0], level_4[1], level_4[2]);
     level_5[1] = csa_carry(level_4[0], level_4[1], level_4[2]);
     level_5[2] = level_4[3];
 
-    product_sum = csa_sum(level_5[0], level_5[1], level_5[2]);
-    product_carry = csa_carry(level_5[0], level_5[1], level_5[2]);
+    product_sum = e1_product_live ? csa_sum(level_5[0], level_5[1], level_5[2]) : '0;
+    product_carry = e1_product_live ? csa_carry(level_5[0], level_5[1], level_5[2]) : '0;
   end
 
   // c enters at bits 73:50 and moves right, and bits leaving the window only set sticky
+  logic [6:0]       c_shift;
   logic [97:0]      c_shifted;
   logic             c_sticky;
   logic [WIDTH-1:0] c_row;
   tag_t             tag_2;
 
-  assign c_shifted = {e1_c_significand, 74'h0} >> e1_c_shift;
+  always_comb begin
+    if (e1_c_dominates) begin
+      c_shift = 7'd0;
+    end else if (e1_c_far) begin
+      c_shift = 7'd74;
+    end else begin
+      c_shift = e1_difference;
+    end
+  end
+
+  assign c_shifted = {e1_c_significand, 74'h0} >> c_shift;
   assign c_sticky = |c_shifted[23:0];
   assign c_row = {1'b0, c_shifted[97:24]} ^ {WIDTH{e1_subtract}};
 
   always_comb begin
     tag_2 = e1_tag;
+    if (e1_c_dominates) begin
+      tag_2.exponent = {3'b0, e1_c_exponent};
+    end
     tag_2.sticky = c_sticky;
   end
 
@@ -244,7 +293,7 @@ module fma (
     e2_tag <= tag_2;
   end
 
-  // Stage 3: product plus c and its magnitude
+  // Stage 3: product plus c, low half of the add
 
   logic [WIDTH-1:0] add_sum;
   logic [WIDTH-1:0] add_carry;
@@ -252,196 +301,261 @@ module fma (
   assign add_sum = csa_sum(e2_product_sum, e2_product_carry, e2_c_row);
   assign add_carry = csa_carry(e2_product_sum, e2_product_carry, e2_c_row);
 
-  // One prefix tree gives both add_sum + add_carry and the same plus one
-  logic [WIDTH-1:0] propagate;
-  logic [WIDTH-1:0] group_generate;
-  logic [WIDTH-1:0] group_propagate;
-  logic [73:0]      total;
-  logic [WIDTH-1:0] total_plus_one;
+  // One prefix tree gives both the low half's sum and the same plus one, each with its carry out
+  prefix_t        low_bits;
+  prefix_t        low_group;
+  prefix_t        high_bits;
+  prefix_t        high_group_early;
+  logic [LOW-1:0] low_total;
+  logic [LOW-1:0] low_total_plus_one;
 
   always_comb begin
-    propagate = add_sum ^ add_carry;
-    group_generate = add_sum & add_carry;
-    group_propagate = propagate;
+    low_bits.generates = add_sum[LOW-1:0] & add_carry[LOW-1:0];
+    low_bits.propagates = add_sum[LOW-1:0] ^ add_carry[LOW-1:0];
+    low_group = carry_prefix(low_bits);
+    low_total = low_bits.propagates ^ {low_group.generates[LOW-2:0], 1'b0};
+    low_total_plus_one = low_bits.propagates ^
+                         {low_group.generates[LOW-2:0] | low_group.propagates[LOW-2:0], 1'b1};
 
-    // Han-Carlson: odd bits pair up, run Kogge-Stone among themselves, and even bits finish last
-    for (int i = 1; i < WIDTH; i = i + 2) begin
-      group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-1]);
-      group_propagate[i] = group_propagate[i] & group_propagate[i-1];
-    end
-    for (int level = 1; level < 7; level++) begin
-      for (int i = WIDTH - 2; i > 0; i = i - 2) begin
-        if (i >= (1 << level)) begin
-          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-(1<<level)]);
-          group_propagate[i] = group_propagate[i] & group_propagate[i-(1<<level)];
-        end
-      end
-    end
-    for (int i = 2; i < WIDTH; i = i + 2) begin
-      group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-1]);
-      group_propagate[i] = group_propagate[i] & group_propagate[i-1];
-    end
-    total = propagate[73:0] ^ {group_generate[72:0], 1'b0};
-    total_plus_one = propagate ^ {group_generate[WIDTH-2:0] | group_propagate[WIDTH-2:0], 1'b1};
+    high_bits.generates = LOW'(add_sum[WIDTH-1:LOW] & add_carry[WIDTH-1:LOW]);
+    high_bits.propagates = LOW'(add_sum[WIDTH-1:LOW] ^ add_carry[WIDTH-1:LOW]);
+
+    // The sign of the sum needs only the carry into bit 74, so the high half's carry across bits 73:38
+    // is found here, beside the low half, and stage 4 has the sign early enough to drive every select
+    high_group_early = carry_prefix(high_bits);
+  end
+
+  logic [LOW-1:0] e3_low_total;
+  logic [LOW-1:0] e3_low_total_plus_one;
+  logic           e3_low_carry;
+  logic           e3_low_carry_plus_one;
+  prefix_t        e3_high_bits;
+  logic           e3_high_generate;
+  logic           e3_high_propagate;
+  logic           e3_carry_in;
+  tag_t           e3_tag;
+
+  always_ff @(posedge clk) begin
+    e3_low_total <= low_total;
+    e3_low_total_plus_one <= low_total_plus_one;
+    e3_low_carry <= low_group.generates[LOW-1];
+    e3_low_carry_plus_one <= low_group.generates[LOW-1] | low_group.propagates[LOW-1];
+    e3_high_bits <= high_bits;
+    e3_high_generate <= high_group_early.generates[HIGH-2];
+    e3_high_propagate <= high_group_early.propagates[HIGH-2];
+    e3_carry_in <= e2_carry_in;
+    e3_tag <= e2_tag;
+  end
+
+  // Stage 4: high half of the add and the magnitude
+
+  prefix_t         high_group;
+  logic [HIGH-1:0] high_carries;
+  logic [HIGH-1:0] high_carries_plus_one;
+  logic [73:0]     total;
+  logic [73:0]     total_plus_one;
+
+  // Carries into each bit of the high half, from the bits below it in that half or through them from
+  // the low half
+  always_comb begin
+    high_group = carry_prefix(e3_high_bits);
+    high_carries = {high_group.generates[HIGH-2:0], 1'b0} |
+                   ({high_group.propagates[HIGH-2:0], 1'b1} & {HIGH{e3_low_carry}});
+    high_carries_plus_one = {high_group.generates[HIGH-2:0], 1'b0} |
+                            ({high_group.propagates[HIGH-2:0], 1'b1} & {HIGH{e3_low_carry_plus_one}});
+    total = 74'({e3_high_bits.propagates[HIGH-1:0] ^ high_carries, e3_low_total});
+    total_plus_one = 74'({e3_high_bits.propagates[HIGH-1:0] ^ high_carries_plus_one, e3_low_total_plus_one});
   end
 
   // Only a subtraction with the carry-in can go negative, and then its magnitude is the complement
   // of the sum without the carry-in.
   logic        total_negative;
   logic [73:0] magnitude;
-  tag_t        tag_3;
+  tag_t        tag_4;
 
-  assign total_negative = e2_carry_in & total_plus_one[74];
+  assign total_negative = e3_carry_in & (e3_high_bits.propagates[HIGH-1] ^
+                                         (e3_high_generate | (e3_high_propagate & e3_low_carry_plus_one)));
 
   always_comb begin
     if (total_negative) begin
-      magnitude = ~total[73:0];
-    end else if (e2_carry_in) begin
-      magnitude = total_plus_one[73:0];
+      magnitude = ~total;
+    end else if (e3_carry_in) begin
+      magnitude = total_plus_one;
     end else begin
-      magnitude = total[73:0];
+      magnitude = total;
     end
   end
 
   always_comb begin
-    tag_3 = e2_tag;
-    tag_3.sign = e2_tag.sign ^ total_negative;
+    tag_4 = e3_tag;
+    tag_4.sign = e3_tag.sign ^ total_negative;
   end
 
-  logic [73:0] e3_magnitude;
-  tag_t        e3_tag;
-
-  always_ff @(posedge clk) begin
-    e3_magnitude <= magnitude;
-    e3_tag <= tag_3;
-  end
-
-  // Stage 4: normalize by 64, 32 and 16
-
-  logic [73:0] coarse;
-  logic [2:0]  coarse_zeros;
-
-  always_comb begin
-    coarse = e3_magnitude;
-    coarse_zeros[2] = coarse[73:10] == 64'h0;
-    if (coarse_zeros[2]) begin
-      coarse = coarse << 64;
-    end
-    coarse_zeros[1] = coarse[73:42] == 32'h0;
-    if (coarse_zeros[1]) begin
-      coarse = coarse << 32;
-    end
-    coarse_zeros[0] = coarse[73:58] == 16'h0;
-    if (coarse_zeros[0]) begin
-      coarse = coarse << 16;
-    end
-  end
-
-  logic [73:0] e4_coarse;
-  logic [2:0]  e4_coarse_zeros;
+  logic [73:0] e4_magnitude;
   tag_t        e4_tag;
 
   always_ff @(posedge clk) begin
-    e4_coarse <= coarse;
-    e4_coarse_zeros <= coarse_zeros;
-    e4_tag <= e3_tag;
+    e4_magnitude <= magnitude;
+    e4_tag <= tag_4;
   end
 
-  // Stage 5: normalize by 8, 4, 2 and 1, exponent before rounding
+  // Stage 5: leading zeros of the magnitude
 
-  logic [73:0] fine;
-  logic [3:0]  fine_zeros;
-  logic [6:0]  leading_zeros;
-  tag_t        tag_5;
+  // Each level merges pairs of blocks, and a block whose upper half is all zero adds that half's width to
+  // the count of its lower half. A zero magnitude counts 127 and packs as zero.
+  logic [6:0] leading_zeros;
 
   always_comb begin
-    fine = e4_coarse;
-    fine_zeros[3] = fine[73:66] == 8'h0;
-    if (fine_zeros[3]) begin
-      fine = fine << 8;
+    logic [127:0] zero;
+    logic [6:0]   count [128];
+    logic [127:0] merged_zero;
+    logic [6:0]   merged_count [128];
+
+    zero = ~{e4_magnitude, 54'h0};
+    for (int i = 0; i < 128; i++) begin
+      count[i] = 7'd0;
     end
-    fine_zeros[2] = fine[73:70] == 4'h0;
-    if (fine_zeros[2]) begin
-      fine = fine << 4;
+    merged_zero = zero;
+    merged_count = count;
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < (64 >> level); i++) begin
+        merged_zero[i] = zero[2*i+1] & zero[2*i];
+        merged_count[i] = zero[2*i+1] ? (count[2*i] | 7'(1 << level)) : count[2*i+1];
+      end
+      zero = merged_zero;
+      count = merged_count;
     end
-    fine_zeros[1] = fine[73:72] == 2'h0;
-    if (fine_zeros[1]) begin
-      fine = fine << 2;
-    end
-    fine_zeros[0] = !fine[73];
-    if (fine_zeros[0]) begin
-      fine = fine << 1;
-    end
+    leading_zeros = count[0];
   end
 
-  assign leading_zeros = {e4_coarse_zeros, fine_zeros};
-
-  always_comb begin
-    tag_5 = e4_tag;
-    tag_5.exponent = e4_tag.exponent - {4'b0, leading_zeros};
-    tag_5.sticky = e4_tag.sticky | (fine[48:0] != 49'h0);
-  end
-
-  logic [23:0] e5_significand;
-  logic        e5_guard;
+  logic [73:0] e5_magnitude;
+  logic [6:0]  e5_leading_zeros;
   tag_t        e5_tag;
 
   always_ff @(posedge clk) begin
-    e5_significand <= fine[73:50];
-    e5_guard <= fine[49];
-    e5_tag <= tag_5;
+    e5_magnitude <= e4_magnitude;
+    e5_leading_zeros <= leading_zeros;
+    e5_tag <= e4_tag;
   end
 
-  // Stage 6: round to nearest even, special cases, pack
+  // Stage 6: normalize, exponent before rounding
+
+  logic [73:0] normalized;
+  tag_t        tag_6;
+
+  assign normalized = e5_magnitude << e5_leading_zeros;
+
+  always_comb begin
+    tag_6 = e5_tag;
+    tag_6.exponent = e5_tag.exponent - {4'b0, e5_leading_zeros};
+    tag_6.sticky = e5_tag.sticky | (normalized[48:0] != 49'h0);
+  end
+
+  logic [23:0] e6_significand;
+  logic        e6_guard;
+  tag_t        e6_tag;
+
+  always_ff @(posedge clk) begin
+    e6_significand <= normalized[73:50];
+    e6_guard <= normalized[49];
+    e6_tag <= tag_6;
+  end
+
+  // Stage 7: round to nearest even, low half of the increment
 
   logic        round_up;
+  logic        low_carry;
+  logic [11:0] low_fraction;
+
+  assign round_up = e6_guard & (e6_tag.sticky | e6_significand[0]);
+  assign {low_carry, low_fraction} = {1'b0, e6_significand[11:0]} + 13'(round_up);
+
+  logic [22:0] e7_fraction;
+  logic        e7_low_carry;
+  logic [10:0] e7_exponent_up;
+  logic        e7_zero;
+
+  // Rounding has used sticky, and the stages after it leave it unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        e7_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A zero magnitude leaves the top bit clear after normalization
+  always_ff @(posedge clk) begin
+    e7_fraction <= {e6_significand[22:12], low_fraction};
+    e7_low_carry <= low_carry;
+    e7_exponent_up <= e6_tag.exponent + 11'd1;
+    e7_zero <= !e6_significand[23];
+    e7_tag <= e6_tag;
+  end
+
+  // Stage 8: high half of the increment, exponent after rounding
+
   logic        round_carry;
-  logic [22:0] fraction;
-  logic [10:0] exponent;
+  logic [10:0] high_fraction;
+  tag_t        tag_8;
+
+  assign {round_carry, high_fraction} = {1'b0, e7_fraction[22:12]} + 12'(e7_low_carry);
+
+  always_comb begin
+    tag_8 = e7_tag;
+    tag_8.exponent = round_carry ? e7_exponent_up : e7_tag.exponent;
+  end
+
+  logic [22:0] e8_fraction;
+  logic        e8_zero;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        e8_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    e8_fraction <= {high_fraction, e7_fraction[11:0]};
+    e8_zero <= e7_zero;
+    e8_tag <= tag_8;
+  end
+
+  // Stage 9: special cases and pack
+
   logic        overflow;
   logic        underflow;
   logic [31:0] packed_result;
 
-  assign round_up = e5_guard & (e5_tag.sticky | e5_significand[0]);
-  assign {round_carry, fraction} = {1'b0, e5_significand[22:0]} + 24'(round_up);
-  assign exponent = e5_tag.exponent + 11'(round_carry);
-  assign overflow = !exponent[10] && exponent[9:0] >= 10'd255;
-  assign underflow = exponent[10] || exponent == 11'd0;
+  assign overflow = !e8_tag.exponent[10] && e8_tag.exponent[9:0] >= 10'd255;
+  assign underflow = e8_tag.exponent[10] || e8_tag.exponent == 11'd0;
 
-  // A zero magnitude leaves the top bit clear after normalization
   always_comb begin
-    if (e5_tag.bypass) begin
-      packed_result = e5_tag.bypass_word;
-    end else if (e5_tag.infinite) begin
-      packed_result = {e5_tag.infinite_sign, 8'hff, 23'h0};
-    end else if (!e5_significand[23]) begin
-      packed_result = {e5_tag.zero_sign, 31'h0};
+    if (e8_tag.bypass) begin
+      packed_result = e8_tag.bypass_word;
+    end else if (e8_tag.infinite) begin
+      packed_result = {e8_tag.infinite_sign, 8'hff, 23'h0};
+    end else if (e8_zero) begin
+      packed_result = {e8_tag.zero_sign, 31'h0};
     end else if (overflow) begin
-      packed_result = {e5_tag.sign, 8'hff, 23'h0};
+      packed_result = {e8_tag.sign, 8'hff, 23'h0};
     end else if (underflow) begin
-      packed_result = {e5_tag.sign, 31'h0};
+      packed_result = {e8_tag.sign, 31'h0};
     end else begin
-      packed_result = {e5_tag.sign, exponent[7:0], fraction};
+      packed_result = {e8_tag.sign, e8_tag.exponent[7:0], e8_fraction};
     end
   end
 
-  logic [31:0] e6_result;
+  logic [31:0] e9_result;
 
   always_ff @(posedge clk) begin
-    e6_result <= packed_result;
+    e9_result <= packed_result;
   end
 
-  // Stages 7 to 11: delay only
+  // Stages 10 and 11: delay only
 
-  logic [31:0] delay [SPARE_STAGES];
+  logic [31:0] e10_result;
+  logic [31:0] e11_result;
 
   always_ff @(posedge clk) begin
-    delay[0] <= e6_result;
-    for (int i = 1; i < SPARE_STAGES; i++) begin
-      delay[i] <= delay[i-1];
-    end
+    e10_result <= e9_result;
+    e11_result <= e10_result;
   end
 
-  assign result = delay[SPARE_STAGES-1];
+  assign result = e11_result;
 
 endmodule
