@@ -258,6 +258,62 @@ foreach inst [sram_instances] {
         [[$buffer getMaster] getName] $arrival]
 }
 
+# Capture registers clocked CAPTURE_CLOCK_DELAY after their SRAM's clock pins, with buffers between their
+# clock gate and its net. The SRAM read into them binds at 6.25 ns with no logic to move, while their path
+# onward to the operand stage has over a nanosecond to spare and the read data 4 ns of hold.
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc gated_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set inst [$iterm getInst]
+            if {[$inst findITerm A] ne "NULL" && [[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
+                lappend pins {*}[gated_clock_pins [[$inst findITerm X] getNet]]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+set delayed 0
+foreach inst [sram_instances] {
+    set gate [$block findInst [regsub {sram\.memory$} [$inst getName] capture_gate.gate]]
+    if {$gate eq "NULL"} {
+        error "no capture clock gate beside [$inst getName]"
+    }
+    set target [expr {[pin_arrival $inst A_CLK] + $::env(CAPTURE_CLOCK_DELAY)}]
+    set output [$gate findITerm GCLK]
+    set pins [gated_clock_pins [$output getNet]]
+    lassign [$gate getLocation] x y
+    while {[set arrival [mean_arrival $pins]] < $target - $::env(CLOCK_TRIM_STEP) / 2} {
+        set net [$output getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CAPTURE_CLOCK_BUFFER)] \
+            clkbuf_capture_$delayed]
+        set feed [odb::dbNet_create $block clknet_capture_$delayed]
+        $feed setSigType CLOCK
+        $output disconnect
+        $output connect $feed
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr delayed
+        estimate_parasitics -placement
+    }
+    puts [format "Capture registers of %s: %d pins at %.3f ns, target %.3f ns" [$inst getName] [llength $pins] \
+        $arrival $target]
+}
+puts "Capture clocks: $delayed buffers after the capture clock gates"
+
 # Port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints

@@ -52,7 +52,9 @@ lappend test_nets {*}$line_nets
 set test_nets [get_nets $test_nets]
 set_dont_touch $test_nets
 
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
+global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source flow/regions.tcl
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
     {*}[expr {$::env(PLACE_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}] \
     {*}[expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 unset_dont_touch $test_nets
