@@ -29,3 +29,4 @@ ci-own:
 	bash tests/sdc_period_drift.sh
 	bash tests/sources_intact.sh
 	BUILD=$(CURDIR)/build/tests/equiv_release bash tests/equiv_release.sh
+	CYCLES=2000000 BUILD=$(CURDIR)/build/tests/fma_compare bash tests/fma_compare.sh

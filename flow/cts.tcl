@@ -269,16 +269,17 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
+# Register clock pins under a net, through the tree's buffers
 proc gated_clock_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set inst [$iterm getInst]
-            if {[$inst findITerm A] ne "NULL" && [[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
-                lappend pins {*}[gated_clock_pins [[$inst findITerm X] getNet]]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend pins $iterm
-            }
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend pins {*}[gated_clock_pins [$output getNet]]
         }
     }
     return $pins
@@ -293,6 +294,9 @@ foreach inst [sram_instances] {
     set target [expr {[pin_arrival $inst A_CLK] + $::env(CAPTURE_CLOCK_DELAY)}]
     set output [$gate findITerm GCLK]
     set pins [gated_clock_pins [$output getNet]]
+    if {[llength $pins] == 0} {
+        error "no register under [$gate getName]"
+    }
     lassign [$gate getLocation] x y
     while {[set arrival [mean_arrival $pins]] < $target - $::env(CLOCK_TRIM_STEP) / 2} {
         set net [$output getNet]
