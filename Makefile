@@ -209,3 +209,4 @@ FORCE:
 include flow/ci.mk
 include flow/signoff.mk
 include flow/classes.mk
+include flow/compare.mk
