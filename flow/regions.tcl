@@ -104,13 +104,15 @@ set operand_y1 [expr {$band_middle + $height / 2}]
 make_region operands $operands [list [expr {$middle_x - $width / 2}] $operand_y0 \
     [expr {$middle_x + $width / 2}] $operand_y1]
 
-# Each pipe takes its lane's copy of the operation kind
-set pipe [region_members {g_lane\\[0\\].fma.* control.fma_kind\\[0\\]_reg control.fma_kind\\[1\\]_reg}]
+# Each pipe takes its lane's copies of the valid bit and the operation kind
+set pipe [region_members {g_lane\\[0\\].fma.* control.fma_valid\\[0\\]_reg control.fma_kind\\[0\\]_reg
+    control.fma_kind\\[1\\]_reg}]
 set height [expr {$operand_y0 - $band_y0}]
 set width [region_width $pipe $height]
 make_region pipe_0 $pipe [list [expr {$middle_x - $width / 2}] $band_y0 [expr {$middle_x + $width / 2}] $operand_y0]
 
-set pipe [region_members {g_lane\\[1\\].fma.* control.fma_kind\\[2\\]_reg control.fma_kind\\[3\\]_reg}]
+set pipe [region_members {g_lane\\[1\\].fma.* control.fma_valid\\[1\\]_reg control.fma_kind\\[2\\]_reg
+    control.fma_kind\\[3\\]_reg}]
 set height [expr {$band_y1 - $operand_y1}]
 set width [region_width $pipe $height]
 make_region pipe_1 $pipe [list [expr {$middle_x - $width / 2}] $operand_y1 [expr {$middle_x + $width / 2}] $band_y1]

@@ -27,7 +27,7 @@ module control (
   output logic        receive_select,
   output logic [1:0]  cond_op,
   output logic [2:0]  cond_test,
-  output logic        fma_valid,
+  output logic [1:0]  fma_valid,
   output logic [1:0][1:0] fma_kind,
   output logic        store_cycle4,
   output logic        send_cycle4,
@@ -136,20 +136,27 @@ module control (
   // Cycle 4
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fma_valid <= 1'b0;
       store_cycle4 <= 1'b0;
       send_cycle4 <= 1'b0;
       store_strobe <= 2'b00;
     end else begin
-      fma_valid <= executes;
       store_cycle4 <= operand_word.store;
       send_cycle4 <= operand_word.send;
       store_strobe <= mask;
     end
   end
 
-  // Kind, one register per lane. The keep stops synthesis from merging the two identical copies.
+  // Valid and kind, one register each per lane. The keep stops synthesis from merging the two identical copies.
   for (genvar lane = 0; lane < 2; lane++) begin : g_kind
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        fma_valid[lane] <= 1'b0;
+      end else begin
+        fma_valid[lane] <= executes;
+      end
+    end
+
     (* keep *)
     always_ff @(posedge clk or negedge rst_core_n) begin
       if (!rst_core_n) begin

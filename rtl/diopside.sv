@@ -103,7 +103,7 @@ module diopside #(
   logic receive_select;
   logic [1:0] cond_op;
   logic [2:0] cond_test;
-  logic fma_valid;
+  logic [1:0] fma_valid;
   logic [1:0][1:0] fma_kind;
   logic store_cycle4;
   logic send_cycle4;
@@ -244,7 +244,7 @@ module diopside #(
 
     fma fma (
       .clk    (clk),
-      .valid  (fma_valid),
+      .valid  (fma_valid[lane]),
       .kind   (fma_kind[lane]),
       .a      (operand_a[lane]),
       .b      (operand_b[lane]),

@@ -4,7 +4,7 @@
     tests/delay_register.py NETLIST REGISTER OUT_FILE
 
 REGISTER is the flip-flop instance as Yosys names it, without the leading backslash
-(for example "g_lane[1].fma.e5_significand[10]_reg"). Its Q net is moved to a new wire,
+(for example "g_lane[1].fma.e6_significand[10]_reg"). Its Q net is moved to a new wire,
 and a flip-flop of the same cell, clock and reset takes it to the old net.
 """
 

@@ -34,7 +34,7 @@ SEED=${SEED:-1}
 THREADS=${THREADS:-4}
 PERIOD_NS=6.25
 SELF_TEST_WORDS=${SELF_TEST_WORDS:-100000}
-SELF_TEST_REGISTER=${SELF_TEST_REGISTER:-g_lane[1].fma.e5_significand[10]_reg}
+SELF_TEST_REGISTER=${SELF_TEST_REGISTER:-g_lane[1].fma.e6_significand[10]_reg}
 # shellcheck source=tests/compare_sources.sh
 source "$ROOT/tests/compare_sources.sh"
 

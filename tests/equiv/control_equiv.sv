@@ -1,4 +1,4 @@
-// Control against release 1.3's, same inputs, every output compared and each lane's kind against the one kind
+// Control against release 1.3's, same inputs, every output compared and each lane's valid and kind against the one valid and kind
 module control_equiv (
   input logic        clk,
   input logic        rst_core_n,
@@ -28,7 +28,6 @@ module control_equiv (
     logic       receive_select;
     logic [1:0] cond_op;
     logic [2:0] cond_test;
-    logic       fma_valid;
     logic       store_cycle4;
     logic       send_cycle4;
     logic [1:0] store_strobe;
@@ -44,6 +43,8 @@ module control_equiv (
   outputs_t released;
   logic [1:0][1:0] current_kind;
   logic [1:0] released_kind;
+  logic [1:0] current_valid;
+  logic released_valid;
 
   control current_control (
     .*,
@@ -65,7 +66,7 @@ module control_equiv (
     .receive_select    (current.receive_select),
     .cond_op           (current.cond_op),
     .cond_test         (current.cond_test),
-    .fma_valid         (current.fma_valid),
+    .fma_valid         (current_valid),
     .store_cycle4      (current.store_cycle4),
     .send_cycle4       (current.send_cycle4),
     .store_strobe      (current.store_strobe),
@@ -97,7 +98,7 @@ module control_equiv (
     .receive_select    (released.receive_select),
     .cond_op           (released.cond_op),
     .cond_test         (released.cond_test),
-    .fma_valid         (released.fma_valid),
+    .fma_valid         (released_valid),
     .store_cycle4      (released.store_cycle4),
     .send_cycle4       (released.send_cycle4),
     .store_strobe      (released.store_strobe),
@@ -109,15 +110,15 @@ module control_equiv (
     .writeback_enable  (released.writeback_enable)
   );
 
-  // Each lane's kind against the one kind
+  // Each lane's valid and kind against the one valid and kind
   equiv_check #(
     .DEPTH (DEPTH),
-    .WIDTH ($bits(outputs_t) + 4)
+    .WIDTH ($bits(outputs_t) + 6)
   ) check (
     .clk        (clk),
     .rst_core_n (rst_core_n),
-    .current    ({current, current_kind}),
-    .released   ({released, released_kind, released_kind}),
+    .current    ({current, current_kind, current_valid}),
+    .released   ({released, released_kind, released_kind, released_valid, released_valid}),
     .full       ()
   );
 
