@@ -8,11 +8,12 @@ test through the model and writes what goes in and what must come out into a
 case file in ``tests/cases/``. The bench plays that file against the design,
 so it holds no knowledge of the arithmetic itself and needs no DPI.
 
-The checkout holds the frozen design, and with it the model, generator,
-cases and bench of release 1.2 (ID 0x44500001). Release 1.3's additions to
-them are part of the ECO's patch, and run on the patched copy in
-``build/diopside_eco1/source`` (The ECO's testbench, below). Everything else
-in this document holds for both.
+The checkout holds the 160 MHz part (release 2.0, level ``diopside_f160``),
+with release 1.3's function: STATUS bit 5 (ECC_CORRECTED) and ID
+0x44500003. The testbench ``tb/*.sv`` and the ten case files are locked for
+this part. They are the bench and cases of release 1.3.2, whose clear races
+hold at any core period, and ``tests/gen_cases.py`` writes the ten files
+byte for byte.
 
 Structure
 ---------
@@ -22,8 +23,10 @@ default parameters and the player ``diopside_bench`` from
 ``tb/diopside_bench.sv``, connected port to port. The player drives ``clk``
 with the period from ``+period_ns`` (7.14 ns if absent) and ``pclk`` at 20 ns
 with an offset of 3.3 ns, holds both resets low for eight cycles from time 0
-and then reads the case file record by record. Only the clear races of the
-ECO's apb run move the phase of ``pclk`` (The ECO's testbench, below).
+and then reads the case file record by record. Sign-off passes 6.25 ns, the
+``clk`` period of ``designs/diopside_f160.json``, and ``make ci`` also runs
+the bench at 7.14 ns, the period of the 140 MHz part. Only the clear races
+of the apb run move the phase of ``pclk`` (Clear races, below).
 
 Inputs change 0.2 of a period after the rising edge of ``clk`` and outputs are
 sampled at 0.85 of it. In every cycle the player compares
@@ -134,6 +137,9 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        merges the strobed half and encodes it. The half that is not strobed
        differs from memory by one or two bits, and some memory words hold a
        single error. The words are loaded back and stored in full.
+       ECC_UNCORRECTABLE and ECC_CORRECTED are each cleared by a write of
+       their own bit. The last STATUS read shows ECC_CORRECTED still set from
+       the MODE probes, although the count was cleared since.
    * - link
      - Received words are sent back, receives issued on RX_GRANT and sends on
        TX_GRANT. First 700 cycles with random gaps in ``tor_rx_valid`` and
@@ -152,7 +158,10 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        cycles before ``rst_n`` falls, and reads started during the reset.
        Last, with ``test_mode`` at 1 and ``scan_en`` at 0, ``presetn`` after
        a MODE write of 0, then ``rst_n`` in mid-traffic, each followed by the
-       same reads and loads.
+       same reads and loads. ECC_CORRECTED, set by a load before the lone
+       ``presetn`` and by none of the traffic around it, is still set after
+       it, and it reads 0 after the first of the ``rst_n`` pulses that
+       overtake a read.
    * - clear
      - Stores and sends of never-written registers from the first cycle after
        READY, a one-lane store among them, then the a, b and c copies of every
@@ -165,11 +174,19 @@ folder, and ``+trace=1`` prints the ports in every cycle.
        on an empty stack. Masked loads, receives and FMAs, where the masked
        receive still pops. ACTIVE and TEST are checked in every cycle.
    * - apb
-     - ID (0x44500001), MODE with its unused bits, the wait states, eight
+     - ID (0x44500003), MODE with its unused bits, the wait states, eight
        unmapped addresses with ``apb_pslverr``, a write to ID, STATUS with
        write 1 to clear, counts cleared by a write, two MODE writes in quick
        succession in both orders, and both counts saturating after 65,540
-       events.
+       events. ECC_CORRECTED is left at 0 by a clean and by an uncorrectable
+       load, and set by a wrong check bit. It then holds over 200 cycles and
+       two reads with ERROR at 0, and over writes of bits 4:0 and of every
+       bit but bit 5. A write of bit 5 alone clears it and leaves
+       ECC_UNCORRECTABLE and ERROR set. A read of STATUS started in the cycle
+       after a corrected load sees the bit, and a clear started there removes
+       it. Both reach ``clk`` about nine cycles after the load's cycle 0, so a
+       bit set after cycle 8 of the load fails them. Then 160 clear races
+       (Clear races, below). CORRECTED counts all 160 loads.
 
 The bench runs the design at its default RX_DEPTH of 24. ``tests/rx_depths.sh``
 builds the design with Verilator at RX_DEPTH 8, 16 and 24 through a top of its
@@ -229,13 +246,14 @@ Mutants
 The sign-off draw of mutants is caught by the ten runs, except for one
 mutant that no port can show:
 
-* ``control.fma_kind`` without its reset (``rtl/control.sv``). The register only
-  selects what the FMA lanes produce (a sum, a seed or a loaded word), and the
-  lane result reaches the register files and the forwarding compare only with
-  a write enable from ``write_lanes``, which the core reset clears. Without its
-  own reset the register still loads the op of the cleared operand stage at
-  every ``clk`` edge, so it is 0 one cycle into the reset, while the first
-  enabled write comes 15 cycles after READY at the earliest.
+* ``control.fma_kind`` without its reset (``rtl/control.sv``). Each lane has
+  its own copy of the register, and it only selects what that FMA lane
+  produces (a sum, a seed or a loaded word). The lane result reaches the
+  register files and the forwarding compare only with a write enable from
+  ``write_lanes``, which the core reset clears. Without its own reset the
+  register still loads the op of the cleared operand stage at every ``clk``
+  edge, so it is 0 one cycle into the reset, while the first enabled write
+  comes 15 cycles after READY at the earliest.
 
 Two mutants that the runs used to miss now have tests of their own. A MODE
 write held pending for ever (``apb_regs.mode_pending`` stuck at 1) keeps the
@@ -244,37 +262,13 @@ about eight ``pclk`` cycles, which the MODE probes of the memport run catch.
 The ``presetn`` bypass in ``test_mode`` is checked by the last part of the
 resets run.
 
-The ECO's testbench
--------------------
+Clear races
+-----------
 
-The patch gives the copy release 1.3's model, generator, cases and bench, in
-which STATUS bit 5 (ECC_CORRECTED) and ID 0x44500003 are checked. The ten
-runs are those above, with these additions:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Run
-     - Added by the patch
-   * - memport
-     - ECC_UNCORRECTABLE and ECC_CORRECTED are each cleared by a write of
-       their own bit. The last STATUS read shows ECC_CORRECTED still set from
-       the MODE probes, although the count was cleared since.
-   * - resets
-     - ECC_CORRECTED, set by a load before the lone ``presetn`` and by none
-       of the traffic around it, is still set after it, and it reads 0 after
-       the first of the ``rst_n`` pulses that overtake a read.
-   * - apb
-     - ID reads 0x44500003. ECC_CORRECTED is left at 0 by a clean and by an
-       uncorrectable load, and set by a wrong check bit. It then holds over 200
-       cycles and two reads with ERROR at 0, and over writes of bits 4:0 and of
-       every bit but bit 5. A write of bit 5 alone clears it and leaves
-       ECC_UNCORRECTABLE and ERROR set. A read of STATUS started in the cycle
-       after a corrected load sees the bit, and a clear started there removes
-       it. Both reach ``clk`` about nine cycles after the load's cycle 0, so a
-       bit set after cycle 8 of the load fails them. Then 160 clear races
-       (below). CORRECTED counts all 160 loads.
+An event of STATUS bit 5 in the ``clk`` cycle in which a STATUS write clears
+the bit must be kept. The apb run checks this rule with races, because the
+write crosses from ``pclk``, and the ``clk`` cycle in which it takes effect
+depends on the ``clk`` period and on the phase of the two clocks.
 
 Each clear race sets ECC_UNCORRECTABLE with a load, so that ERROR is 1,
 and starts a STATUS write of 0x30. The bench places the write's setup edge of
@@ -299,28 +293,29 @@ ratio of the two periods. The phase set also covers a ratio at which a
 free-running ``pclk`` would land at few phases, or at one. Before the phase
 was set, the races relied on the drift of a free-running ``pclk``, and at
 6.25 ns (20 ns of ``pclk`` is 16/5 periods) no race put the event in the
-clear's cycle. ``tests/period_sweep.py`` runs design and bench of the copy at
-every period from 5.00 to 12.00 ns in steps of 0.05 ns
-(runs/040-bench-core-periods.rst), and ``make ci`` runs it at 6.25 ns.
-At 7.14 ns each phase puts the event once before, once in and once after the
-clear's cycle.
+clear's cycle. Run 040 ran design and bench with release 1.3's RTL at every
+period from 5.00 to 12.00 ns in steps of 0.05 ns (``tests/period_sweep.py``,
+runs/040-bench-core-periods.rst). At every period each phase put the event
+once before, once in and once after the clear's cycle, and so it did on main
+at 6.25 and 7.14 ns (run 042).
 
-A few of the new transfers start right after a load word, before the
-pipeline has drained. Such a transfer reaches ``clk`` well after the load's
-cycle 1, so the model answers it as it stands once the word has left the
-pipeline. In the clear race the bench places a load against a STATUS write
-itself and judges the read that follows, since the cycle in which the write
-reaches ``clk`` depends on the ``clk`` period, which the case file does not
-know, as well as on the phase of the two clocks. The model takes that
-load before the clear, and a write of 0x3F brings it back in step. The
-races and the check that they covered the clear's cycle are directives of
-the case file (kind 6).
+A few of the transfers that check ECC_CORRECTED start right after a load word,
+before the pipeline has drained. Such a transfer reaches ``clk`` well after
+the load's cycle 1, so the model answers it as it stands once the word has
+left the pipeline. In the clear race the bench places a load against a STATUS
+write itself and judges the read that follows, since the cycle in which the
+write reaches ``clk`` depends on the ``clk`` period, which the case file does
+not know, as well as on the phase of the two clocks. The model takes that load
+before the clear, and a write of 0x3F brings it back in step. The races and
+the check that they covered the clear's cycle are directives of the case file
+(kind 6).
 
-The draw has no mutant in the STATUS logic, so ECC_CORRECTED was also checked
-on copies of the patched ``rtl/apb_regs.sv`` changed by hand. Copies in which
-the bit is never set, is part of ERROR, is not cleared by a write of bit 5, is
-cleared by bit 4 of a write instead, also clears ECC_UNCORRECTABLE, is cleared
-by ``presetn`` or is read at bit 6 each fail the apb, memport or resets run.
+No mutant of the sign-off draw changes ECC_CORRECTED alone, so the bit was
+also checked on hand-edited copies of release 1.3's ``rtl/apb_regs.sv``,
+which the checkout holds unchanged. Copies in which the bit is never set, is
+part of ERROR, is not cleared by a write of bit 5, is cleared by bit 4 of a
+write instead, also clears ECC_UNCORRECTABLE, is cleared by ``presetn`` or
+is read at bit 6 each fail the apb, memport or resets run.
 Copies that set the bit one or seven cycles late fail the clear races of the
 apb run, which read the bit set after a clear that came a cycle or more after
 the event. A copy in which a clear wins over an event in its cycle fails the
@@ -340,11 +335,10 @@ parameters or hold two designs.
      - What it checks
    * - ``tests/rx_depths.sh``
      - The link run and a fill-then-drain of the receive buffer at
-       ``RX_DEPTH`` 8, 16 and 24.
+       ``RX_DEPTH`` 8, 16 and 24, with ``clk`` at 7.14 ns.
    * - ``tests/four_state.sh``
      - The RTL in Icarus from an all-X start. No output is X or Z from the
-       cycle in which its domain's reset has acted. Run on the checkout and
-       on the patched copy.
+       cycle in which its domain's reset has acted.
    * - ``tests/scan_shift.sh``
      - Traces the nine chains of a placed or routed database from
        ``scan_out`` back to ``scan_in``, then shifts an alternating and a
@@ -353,23 +347,63 @@ parameters or hold two designs.
        chain's length. Cell models are made from the kit's Liberty
        (``tests/ihp_cell_models.sh``), the clock gate's by hand.
    * - ``tests/netlist_compare.sh``
-     - Runs every bench run on an IHP netlist and the sky130 synthesized
-       netlist side by side, from three random starts and from all ones, and
-       compares all outputs in every ``clk`` cycle from cycle 5 on. Both run
-       at 7.14 ns, since the simulation has no delays. ``make signoff`` gives
-       it each layout's netlist with ``STITCHED=1``, which leaves
-       ``scan_out`` out, since the stitched chains drive it in functional
-       mode too: the frozen layout's ``build/diopside/views/diopside.v``
-       with the sky130 reference, and the patched layout's with the copy's
-       sky130 netlist.
+     - Runs every bench run on an IHP netlist, or on the checkout's RTL
+       (``rtl``), with a second design beside it on the same inputs, from
+       three random starts and from all ones, and compares all outputs in
+       every ``clk`` cycle once both resets have acted. The second design is
+       the sky130 synthesized netlist (``REFERENCE=sky130``, the default) or
+       release 1.3's RTL from ``reference/release-1.3``
+       (``REFERENCE=release-1.3``). Both run at 6.25 ns, since the simulation
+       has no delays. ``make signoff`` gives it the final netlist
+       ``build/diopside_f160/views/diopside.v`` and the sky130 reference
+       with ``STITCHED=1``, which leaves ``scan_out`` out, since the stitched
+       chains drive it in functional mode too.
+   * - ``tests/release_compare.sh``
+     - Cycle compare of the checkout's RTL or an IHP netlist with release
+       1.3's RTL, at 6.25 ns. The default mode plays one random stream from
+       ``tests/compare_stream.py`` into both designs and stops at the first
+       output that differs. One million word records give 1,003,678 ``clk``
+       cycles, with APB traffic on a ``pclk`` of moving phase, each domain's
+       reset alone 24 times, single and double memory errors and torus
+       back-pressure. The model keeps the stream to the 11-word rule. Every
+       flip-flop and SRAM word of both designs starts random. ``--bench``
+       runs the ten bench runs side by side (``tests/netlist_compare.sh``
+       with ``REFERENCE=release-1.3``). ``--self-test`` delays one FMA
+       register of the synthesized netlist by a cycle in a copy
+       (``tests/delay_register.py``) and passes only when the copy fails.
+       ``make compare`` runs the stream and the bench on the RTL and on
+       ``build/diopside_f160/synth.v``, then the self-test.
+   * - ``tests/fma_compare.sh``
+     - The FMA beside release 1.3's FMA on the same biased random operands
+       in Verilator, with the result compared in every cycle, 10,000,000
+       cycles by default. Every coverage bin must be hit at least 100 times.
+       ``make ci`` runs 2,000,000 cycles.
+   * - ``tests/equiv_release.sh``
+     - Proves with SBY that the memory port, control, and the operand stage
+       with both condition stacks give release 1.3's outputs in every cycle
+       once their pipelines are full (3, 16 and 3 cycles after a reset in the
+       first cycle). Each miter in ``tests/equiv`` holds a unit and release
+       1.3's copy from ``reference/release-1.3/rtl``, renamed in the build
+       folder, on the same inputs. Each lane's kind and valid registers are
+       compared with the single ones of release 1.3. The first two proofs
+       close by k-induction. The condition stacks hold entries that no output
+       shows until a pop, so that proof uses PDR. A proof that runs out of
+       time (900 s) fails. The three proofs took 3 s, 52 s and 11 s when the
+       check was added (60284e3).
+   * - ``tests/sources_intact.sh``
+     - ``tests/gen_cases.py`` must write the ten case files byte for byte as
+       committed, and ``reference/release-1.3`` must match its ``MD5SUMS``.
+       Each check also runs on a broken copy, where it must fail: the cases
+       with one line of ``cond.hex`` changed, and the reference folder with
+       one character of its ``fma.sv`` changed.
    * - ``tests/spare_distance.py``
      - Every register of a database has a complete spare cluster (all of
        ``SPARE_MIX``, no cell of it used) whose farthest cell lies within
        ``SPARE_BOUND`` (150 um) of the register, between cell centres.
-       ``make signoff`` holds the frozen layout to it, the start of any
-       metal-only fix, and runs it with ``--figures`` on the patched layout,
-       where it reports the used clusters and the registers left beyond the
-       bound without a verdict.
+       ``make signoff`` holds the final layout to it, the start of any
+       metal-only fix. With ``--figures``, for a patched layout, it reports
+       the used clusters and the registers left beyond the bound without a
+       verdict.
    * - ``tests/current_density.py``
      - Each segment and via current of sign-off's IR check on ``VDD`` and
        ``VSS`` against the technology LEF's DC limit for its layer or cut,
@@ -377,58 +411,46 @@ parameters or hold two designs.
        Reports the worst ratio per layer and via layer with its place.
    * - ``tests/clock_pins.tcl``
      - Each clock pin's load (its Liberty capacitance and its net's extracted
-       capacitance, 0.03 pF at most), the insertion delay from the pin as the
-       Liberty views state it, the arrival with the SDC's driving cell and the
-       pin buffer's own delay, at each corner, one session a corner. It fails
-       where a view's insertion delay differs from the layout's by over 1 ps,
-       where the delay from the pin exceeds release 1.0's by more than the pin
-       buffer's delay, and where the figures with the driving cell do not fall
-       below 1.0's (``tests/cases/clock_pins_1.0.txt``).
+       capacitance), the insertion delay from the pin as the Liberty views
+       state it, the arrival with the SDC's driving cell and the pin buffer's
+       own delay, at each corner, one session a corner. It fails where a
+       view's insertion delay differs from the layout's by over 1 ps. With
+       ``CLOCK_PINS_BASE`` naming an earlier layout's figures, such as
+       release 1.0's in ``tests/cases/clock_pins_1.0.txt``, it also fails
+       where a pin load exceeds 0.03 pF, where the delay from the pin
+       exceeds the earlier one by more than the pin buffer's delay, and where
+       the figures with the driving cell do not fall below the earlier ones.
+       ``make signoff`` runs it without a base.
    * - ``tests/repeat_stage.py``
      - Runs one flow stage again from a build's saved inputs, once for each
        variant named (as is, under ``setarch -R``, from a build folder under
        another path, in an empty environment), each in a folder of its own,
        and fails unless every run finishes and every result has one MD5,
        the build's own among them. SPEF files are compared without their
-       ``*DATE`` line. The ECO stages (``eco_synth`` to ``eco_views``) take
-       their inputs from the ECO build and the frozen layout. Run by hand
-       (runs 029 and 030, and run 037 on the ECO stages), not by ``make
-       signoff``.
-   * - ``tests/eco_patch_stale.sh``
-     - ``eco/apply_patch.py`` must apply the committed patch to the
-       checkout's sources, and must fail on a copy of the patch with one
-       context line edited and on sources with a line added above the
-       patched RTL, so that every hunk would need an offset.
+       ``*DATE`` line. Run by hand (runs 029 and 030, on layouts of the
+       140 MHz part), not by ``make signoff``.
    * - ``tests/period_sweep.py``
-     - Design and bench of the patched copy with ``clk`` at each period from
-       5.00 to 12.00 ns in steps of 0.05 ns and ``pclk`` at 20 ns, one
-       ``signoff run --only design,bench`` each, with the clear race counts
-       of the apb run in a table. A run that times out or leaves no report
-       fails its period. ``make ci`` runs it at 6.25 ns alone.
-   * - ``tests/equiv_release.sh``
-     - Proves with SBY that the memory port, control, and the operand stage
-       with both condition stacks give release 1.3's outputs in every cycle
-       once their pipelines are full (3, 16 and 3 cycles after a reset in the
-       first cycle). Each miter in ``tests/equiv`` holds a unit and release
-       1.3's copy from ``reference/release-1.3/rtl``, renamed in the build
-       folder, on the same inputs. Each lane's kind register is compared
-       with the single one of release 1.3. The first two proofs close by
-       k-induction. The condition stacks hold entries that no output shows
-       until a pop, so that proof uses PDR. A proof that runs out of time
-       (900 s) fails. ``make ci`` runs it in about a minute.
+     - Design and bench with ``clk`` at each period given (5.00 to 12.00 ns
+       in steps of 0.05 ns by default) and ``pclk`` at 20 ns, one ``signoff
+       run --only design,bench`` each on ``designs/diopside_f160.json`` with
+       the period changed, and the clear race counts of the apb run in a
+       table. A run that times out or leaves no report fails its period.
+       ``make ci`` runs it at 7.14 ns alone.
    * - ``tests/sdc_period_drift.sh``
      - ``flow/sdc_period.py --check`` must find the 160 MHz constraints equal
        to the released pair converted at 6.25 ns, and must fail once a budget
        of either file is edited alone or a shift bound is not the core period.
 
 The flow's own floorplan check (``flow/check_floorplan.py``, in ``make ci``)
-holds a placed database to the outline, SRAM rows and halos, pin edges and
-layers, the nine scan chains (one clock each, none ending on a
-synchronizer's first stage), supply connections, a port buffer on each
-``scan_out``, and each SRAM read-data net within 100 um (half perimeter) of
-its capture register. On the routed database of run 006, made before the
-capture registers were placed by the pins, it reports 159 read-data nets
-over 100 um and 9 unbuffered ``scan_out`` ports (168 findings), and fails.
+holds a placed database to the outline (release 1.3's die of
+3417.12 x 854.28 um, from ``DIE_SIZE`` in ``flow/settings.mk``), SRAM rows
+and halos, pin edges and layers, the nine scan chains (one clock each, none
+ending on a synchronizer's first stage), supply connections, a port buffer
+on each ``scan_out``, and each SRAM read-data net within 100 um (half
+perimeter) of its capture register. On the routed database of run 006, a
+layout of the 140 MHz part made before the capture registers were placed by
+the pins, it reports 159 read-data nets over 100 um and 9 unbuffered
+``scan_out`` ports (168 findings), and fails.
 
 Each script was seen to fail once on a broken input: a copy of the RTL without
 the ``tor_tx_valid`` reset (four-state), two swapped scan connections and a
@@ -456,10 +478,17 @@ The equivalence proof failed on three copies of the RTL: one whose error
 events were classified from the held syndrome, a cycle late, one with lane
 1's kind register reset to 3, and one that swapped the condition result
 with ``swap_b`` instead of ``swap_a``.
-The constraints check failed on copies with the torus budget of
-``flow/diopside.sdc`` raised to 3.0 ns, the memory budget of
-``flow/diopside_160.sdc`` lowered to 2.0 ns, and a shift crossing bound of
-8 ns, each run by ``make ci`` (run 039).
+The FMA compare failed on four broken copies of the FMA. The release
+compare's self-test delays ``g_lane[1].fma.e6_significand[10]_reg`` of the
+synthesized netlist by one cycle, and on a stream of 100,000 words the copy
+differs from release 1.3's RTL at ``clk`` cycle 461 (``tor_tx_data``), while
+the netlist as it is passes.
+The constraints check and the sources check make their broken copies
+themselves on every run, so both are seen to fail in every ``make ci``. The
+constraints check fails on copies with the torus budget of release 1.3's
+``diopside.sdc`` raised to 3.0 ns, the memory budget of the 6.25 ns
+``flow/diopside.sdc`` lowered to 2.0 ns, and a shift crossing bound of 8 ns
+(run 039).
 
 Spare flip-flops are on no chain. The three chain checks, the end of the
 stitching in ``flow/place.tcl``, ``flow/check_floorplan.py`` and
@@ -496,12 +525,12 @@ gate. While the lower metals are being etched, such a gate has no diode yet.
 installed kit at run time, in which a diode counts for a layer only where the
 gate's own metal up to that layer reaches it. Metal that the diode already
 protects is left out of the ratio, and every gate is held to the limits for an
-unprotected gate (200 for metal in Ant.b, 20 for vias in Ant.d). The
-probe is part of ``signoff-own`` in ``make signoff`` and reads
-``final.gds`` with top cell ``diopside`` on one thread (about 19 minutes). It
-fails on any marker, on a missing, empty or unparsed report, on a klayout
-error, on a log line it does not know, when the generated deck lacks one of
-its edits, and when the log shows that a rule did not run.
+unprotected gate (200 for metal in Ant.b, 20 for vias in Ant.d). The probe is
+part of ``signoff-own`` in ``make signoff`` and reads ``final.gds`` with top
+cell ``diopside`` on one thread (about 19 minutes on a layout of the 140 MHz
+part). It fails on any marker, on a missing, empty or unparsed report, on a
+klayout error, on a log line it does not know, when the generated deck lacks
+one of its edits, and when the log shows that a rule did not run.
 
 A cumulative metal ratio (Ant.b) of up to 220 against the limit of 200 is
 accepted. Such a gate is listed and counted in the PASS line and does not
@@ -512,8 +541,8 @@ with one planted gate in the die margin at (5, 5) um. It is 0.13 x 0.50 um
 with a poly contact, and its net is a 20 x 20 um Metal1 plate with no diode
 (ratio 6154). The gate is over the limit from Metal1 on, so every cumulative
 metal rule from Ant.b_Metal1 to Ant.b_TopMetal2 marks it. Both runs below
-read the run 008 layout (commit 388ecf8) and ran side by side, one thread
-each.
+read the run 008 layout of the 140 MHz part (commit 388ecf8) and ran side by
+side, one thread each.
 
 .. list-table::
    :header-rows: 1
@@ -556,16 +585,20 @@ unbuffered, failed (-11.37 ns on its 443 loads). Since run 021 the estimate
 first buffers every net to a fanout of 8 in an OpenROAD session of its own,
 as a layout would, and leaves the netlist file and the committed SDC as they
 are. Data paths then meet with 3.513 ns to spare, reset recovery with
-7.912 ns and removal with 0.266 ns (runs/021-sky130-estimate.rst).
+7.912 ns and removal with 0.266 ns (runs/021-sky130-estimate.rst). Both
+runs timed a netlist of the 140 MHz part's RTL.
 
 Levels, CI and make signoff
 ---------------------------
 
-The frozen design and the patched copy are separate sign-off levels, and CI
-(``make ci``) and ``make signoff`` run each check on the level it belongs
-to. ``.ci/run`` runs the six CI targets three at a time (``make -j3
---output-sync=target ci``), each at four threads; it passed in 10 minutes
-25 seconds on commit 030bdb9 (run 041):
+There are two sign-off levels. ``diopside_f160`` is the IHP layout of the
+160 MHz part (``signoff/diopside_f160.toml`` with
+``designs/diopside_f160.json``, ``clk`` at 6.25 ns), and ``diopside_sky130``
+is the synthesized sky130 reference (``signoff/diopside_sky130.toml``). CI
+(``make ci``, ``flow/ci.mk``) and ``make signoff`` (``flow/signoff.mk``) run
+each check on the level it belongs to. ``.ci/run`` runs the five CI targets
+three at a time (``make -j3 --output-sync=target ci``), each at four
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -575,55 +608,46 @@ to. ``.ci/run`` runs the six CI targets three at a time (``make -j3
      - Level
      - What it runs
    * - ``ci-function``
-     - ``diopside``
-     - lock, design, bench, coverage and mutants on the checkout
-   * - ``ci-eco``
-     - ``diopside_eco1``
-     - lock, design, bench and mutants on the patched copy
-   * - ``ci-eco-period``
-     - ``diopside_eco1``
-     - design and bench on the patched copy with ``clk`` at 6.25 ns
-       (``tests/period_sweep.py``)
+     - ``diopside_f160``
+     - lock, design, bench, coverage and mutants at 6.25 ns
+   * - ``ci-period``
+     - ``diopside_f160``
+     - design and bench with ``clk`` at 7.14 ns (``tests/period_sweep.py``)
    * - ``ci-flow``
-     - ``diopside``
-     - the frozen layout through placement, with ``flow/check_floorplan.py``
+     - ``diopside_f160``
+     - synthesis and the layout through placement, with
+       ``flow/check_floorplan.py``
    * - ``ci-early``
-     - all three
-     - early sign-off of ``diopside`` on ``place.odb``, and of
-       ``diopside_sky130`` and ``diopside_eco1`` on their synthesized
-       netlists
+     - both
+     - early sign-off of ``diopside_f160`` on ``place.odb`` and of
+       ``diopside_sky130`` on its synthesized netlist
    * - ``ci-own``
-     - both sources
-     - four-state on the checkout and on the copy, receive depths,
-       ``tests/eco_patch_stale.sh`` and ``tests/sdc_period_drift.sh``
+     - sources
+     - four-state, receive depths, ``tests/sdc_period_drift.sh``,
+       ``tests/sources_intact.sh``, ``tests/equiv_release.sh`` and
+       ``tests/fma_compare.sh`` on 2,000,000 cycles
    * - ``signoff-ihp``
-     - ``diopside``
-     - every check on release 1.2's layout
-   * - ``signoff-eco``
-     - ``diopside_eco1``
-     - every check on the patched layout, the frozen check and its goals
-       included
+     - ``diopside_f160``
+     - every check on the final layout
    * - ``signoff-sky130``
      - ``diopside_sky130``
      - lock, design, bench, coverage, mutants, size and goals, then the
        early check
    * - ``signoff-own``
-     - ``diopside``
+     - ``diopside_f160``
      - skew, clock pins, scan shift, spare distance, strict antenna, netlist
-       compare with the reference, four-state and receive depths
-   * - ``signoff-eco-own``
-     - ``diopside_eco1``
-     - skew with the new sinks, clock pins, scan shift with the new
-       registers on chains 5 and 8, spare figures (``--figures``), strict
-       antenna, netlist compare with the copy's sky130 netlist, and
-       four-state on the copy
-   * - ``signoff-density``, ``signoff-eco-density``
-     - each IHP level
-     - current density from that level's IR check
+       compare with the sky130 reference, four-state and receive depths
+   * - ``signoff-density``
+     - ``diopside_f160``
+     - current density from the level's IR check
 
-The receive depths run on the checkout only, because the patch does not
-touch the receive buffer. The copy's sky130 netlist has no level of its own
-and is read only by the netlist compare.
+CI passed in 3 minutes 42 seconds at commit 8ac5a8f (run 042), before
+``tests/equiv_release.sh`` and ``tests/fma_compare.sh`` were added to
+``ci-own``. The cycle compare with release 1.3's RTL is not part of either.
+It runs with ``make compare`` (``flow/compare.mk``). ``make
+compare-stream`` and ``make compare-bench`` run one part on the design that
+``COMPARE_DUT`` names, and ``make compare-self-test`` runs the self-test
+alone.
 
 Not covered
 -----------
@@ -637,7 +661,7 @@ Not covered
   multiples of 4.
 * An event of STATUS bits 0 to 4 in the ``clk`` cycle in which a STATUS write
   clears its bit. These bits follow the rule of ECC_CORRECTED (bit 5), which
-  the clear races of the ECO's bench cover, but they are part of ERROR, from which the bench
+  the clear races cover, but they are part of ERROR, from which the bench
   takes the clear's edge. Apart from the races, APB transfers run with the
   core idle, or beside traffic at a time that the model cannot place.
 * Gate-level timing. The same bench runs on the netlists with the kit's
