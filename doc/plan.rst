@@ -810,12 +810,14 @@ the plan of this change:
 A 160 MHz speed grade
 ---------------------
 
-The faster part keeps the function of release 1.3, the outline, pins, SRAMs
+Release 2.0 keeps the function of release 1.3, the outline, pins, SRAMs
 and the latency of every operation, and closes at 6.25 ns. Its constraints
-are ``flow/diopside_160.sdc`` and ``flow/diopside_160_shift.sdc``, which
-``flow/sdc_period.py`` writes from the released pair. ``clk`` runs at 6.25 ns,
+are ``flow/diopside.sdc`` and ``flow/diopside_shift.sdc``, which
+``flow/sdc_period.py`` writes from release 1.3's pair in
+``reference/release-1.3/flow`` at ``CORE_PERIOD_NS``. ``clk`` runs at 6.25 ns,
 crossings and reset assertion are bounded at that period, and each outside
-budget keeps its share of the period, rounded up to 10 ps.
+budget keeps its share of the period, rounded up to 10 ps. The scan ports in
+``func`` take the memory port's budget.
 
 .. list-table::
    :header-rows: 1
@@ -837,39 +839,77 @@ budget keeps its share of the period, rounded up to 10 ps.
      - 8.0 ns
      - 8.0 ns
 
-Run 039 timed release 1.2's routed layout with them. Setup misses by 0.636
-ns at the slow corner on 289 endpoints, and hold keeps 29 ps at the fast
-corner in sign-off's reading. The misses fall in six classes: the ECC path from the memory port to
-the error counters, operand to FMA stage 1, the FMA's own stages, the seed
-table, the operand stage into the condition stack, and ``tor_tx_ready`` into
-the send registers. Their wires cost 29 to 51% of the delay, mostly through
-repair buffers sized for 7.14 ns and through distance, since the torus
-buffers fill the band west of the middle and push lane 1's pipe 1.1 mm east
-of the operand stage.
+Run 039 timed release 1.2's routed layout with these constraints. Setup
+missed by 0.636 ns at the slow corner on 289 endpoints in six classes: the
+ECC path from the memory port to the error counters, operand to FMA stage 1,
+the FMA's own stages, the seed table, the operand stage into the condition
+stack, and ``tor_tx_ready`` into the send registers. Their wires cost 29 to
+51% of the delay, through repair buffers sized for 7.14 ns and through
+distance, since the torus buffers filled the band west of the middle and
+pushed lane 1's pipe 1.1 mm east of the operand stage. The same netlist
+placed again with the new constraints met 6.25 ns at global route with
++0.048 ns, so the part can close, but with no margin. We take the margin
+from the RTL within the fixed latency, from the placement and from the
+clock tree.
 
-The same floorplan and settings placed again with the new SDC meet 6.25 ns at
-global route (+0.048 ns setup, no overflow, 1,004 more cells), so placement,
-sizing and the tree can close the part without an RTL change. They leave no
-margin, though. We plan the faster part in this order:
+RTL within the fixed latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. Clock tree. Move the capture registers' clock 0.3 ns later toward the mean
-   arrival, which is what the SRAM read needs. It has no logic and 5.57 ns of
-   SRAM access, so the clock is its only lever.
-#. Floorplan. Fence both FMA pipes and the operand stage in the middle of the
-   band, the torus buffers at its ends, the send registers at the north pins
-   and the ``clk`` error counters at the memory port (about 0.3 to 0.8 ns on
-   the four distance-bound classes).
-#. RTL within the fixed latency. Spread the adder and normalizer over two of
-   the five spare FMA stages (about 1.5 ns), move the third compressor level
-   into stage 2 (0.35 ns), compute the ECC syndrome ahead of the memory port's
-   input register (1.0 ns), give each lane its own copy of the operation
-   kind register (0.5 ns) and test the condition on every forwarding
-   candidate (0.5 ns).
+Every change keeps each register's cycle at the ports. A register added
+inside a pipe carries only what already moved in that cycle, the write slot
+of every operation stays cycle 15, and forwarding still compares addresses
+one cycle ahead.
 
-The port budgets count from the registers' mean clock arrival, 2.6 ns at the
-slow corner. A neighbour that counts from the clock pin would lose that on
-every output, which the flags (3.09 ns left) and the torus outputs (3.71 ns)
-cannot carry, so the 160 MHz part keeps the convention of the 140 MHz one.
+* FMA. The arithmetic now runs through stages 1 to 9 and only stages 10 and
+  11 delay the packed word. Stage 1 keeps unpacking, the exponents, the
+  seeds, the Booth rows and two compressor levels. Stage 2 takes levels 3
+  to 6 and the alignment of c. Stage 3 adds the low 38 bits and the carry
+  of the high half, stage 4 the high bits and the magnitude, stage 5 counts
+  leading zeros, stage 6 shifts, stages 7 and 8 round and stage 9 packs.
+  This costs 321 flip-flops a lane.
+* Memory port. The syndrome is formed from ``mem_rdata`` and ``mem_rcheck``
+  ahead of the input register and registered with the data, so cycle 1 only
+  classifies it. The events keep their cycle.
+* Seed table and stage 1. Each lane has its own copy of the operation kind
+  and of the valid bit, placed with its pipe.
+* Condition stack. The condition is tested on each of the four forwarding
+  candidates of read a in both lanes, and the registered source code and the
+  swap bit select the result.
+
+Placement
+~~~~~~~~~
+
+The die, core, SRAM rows and pins are release 1.3's. The registers are
+placed in regions drawn against the data flow (``flow/regions.tcl``):
+
+* the send register and every register that ``tor_tx_ready`` loads (the
+  queue's read select, count and grants and ``tor_tx_valid``) at the north
+  pins, so that the pop, which has 3.50 ns inside the block (6.25 - 2.54 -
+  0.21), stays short;
+* the memory port's check, the error counters and STATUS at the south pins;
+* the operand stage in the middle of the band, lane 0's pipe below it and
+  lane 1's above it, each with its copies of the valid and kind registers;
+* APB at the west edge, the receive buffer's entries at the west end and the
+  send queue's entries at the east end, on the store copies' side.
+
+Only registers keep their RTL names after synthesis, so a region holds
+registers, and its box is their area over ``REGION_FILL`` (0.35), which
+leaves room for their logic. The placer's own regions are hard fences for
+their members alone, and in this build they read every region's free area as
+negative, so the registers are instead spread over their boxes after the
+initial placement, and the timing-driven placement starts from there.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAM read into the capture register has no logic and 5.57 ns of access
+at slow, so only the clock moves it. The tree puts buffers after each
+capture clock gate until its registers sit ``CAPTURE_CLOCK_DELAY`` (0.3 ns)
+after the SRAM's clock pins, and global route keeps that offset when it
+aligns the clock groups. The capture registers' path on to the operand stage
+and the read's hold both have the room. With 5% OCV on a 2.6 ns insertion,
+about 0.26 ns of the offset is lost between the two branches, so the gain on
+the read is smaller than the offset.
 
 Measured
 --------

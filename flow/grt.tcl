@@ -72,7 +72,8 @@ report_clock_spread clk $report_dir/grt_routed_clock_spread.rpt
 # Clock groups aligned on routed parasitics. The upper layers speed up the long wires under the clock gates
 # more than the builder's estimate foresaw, so each gate's registers, and each SRAM's clock pins, are delayed
 # with buffers in front of the gate or the SRAM clock buffer until they sit at their target. The capture
-# registers' target follows their SRAM's by CAPTURE_CLOCK_DELAY.
+# registers' target follows their SRAM's clock pins, as they arrive, by CAPTURE_CLOCK_DELAY, so a pass that
+# delays an SRAM moves its capture registers in the next.
 proc clock_group {iterm} {
     while {1} {
         set driver NULL
@@ -131,7 +132,8 @@ proc align_clock_groups {file} {
             set target $sram_target
             set input [$inst findITerm A]
         } elseif {[string match *capture_gate.gate $name]} {
-            set target [expr {$sram_target + $::env(CAPTURE_CLOCK_DELAY)}]
+            set sram [get_pins [regsub {capture_gate\.gate$} $name sram.memory]/A_CLK]
+            set target [expr {[get_property $sram arrival_max_rise] + $::env(CAPTURE_CLOCK_DELAY)}]
             set input [$inst findITerm CLK]
         } else {
             set target [expr {$free_mean - $::env(CLOCK_GROUP_TOLERANCE)}]

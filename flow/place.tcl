@@ -58,6 +58,7 @@ global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 
     {*}[expr {$::env(PLACE_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}] \
     {*}[expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 unset_dont_touch $test_nets
+place_lane_controls
 
 # Capture registers beside their SRAM's read-data pins. Each B_DOUT pin drives one flip-flop, and the
 # SRAM's output limit of 64 fF leaves room for a short wire only. The flip-flops go just outside the halo

@@ -134,3 +134,28 @@ make_region receive $entries [list $x0 $band_y0 [expr {$x0 + [region_width $entr
 
 set entries [region_members {torus_port.tx_entry*}]
 make_region queue $entries [list [expr {$core_x1 - [region_width $entries $height]}] $band_y0 $core_x1 $band_y1]
+
+# Each lane's copies of the valid and kind registers at the middle of the stage 1 registers that they feed,
+# once global placement has put the pipe. The seeds alone left all four copies beside the control block,
+# 1.4 mm from lane 1's stage 1 (global route, run 043).
+proc place_lane_controls {} {
+    foreach lane {0 1} {
+        set sinks [region_members [list "g_lane\\\[$lane\\\].fma.e1_*"]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $sinks {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {round($sum_x / [llength $sinks])}]
+        set y [expr {round($sum_y / [llength $sinks])}]
+        set copies [region_members [list "control.fma_valid\\\[$lane\\\]_reg" \
+            "control.fma_kind\\\[[expr {2 * $lane}]\\\]_reg" "control.fma_kind\\\[[expr {2 * $lane + 1}]\\\]_reg"]]
+        foreach inst $copies {
+            $inst setLocation $x $y
+        }
+        puts [format "Lane %d: %d valid and kind registers at (%.0f, %.0f) um, the middle of %d stage 1 registers" \
+            $lane [llength $copies] [micron $x] [micron $y] [llength $sinks]]
+    }
+}

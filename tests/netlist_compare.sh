@@ -4,7 +4,7 @@
 # Usage: tests/netlist_compare.sh [DUT [SKY130_NETLIST]]
 #        REFERENCE=release-1.3 tests/netlist_compare.sh [DUT]
 # DUT is an IHP netlist (the synthesis output by default) or "rtl" for the
-# checkout's RTL. The player checks it, and the design beside it is the sky130
+# checkout's RTL. The bench drives it, and the design beside it is the sky130
 # netlist (the sky130 synthesis output by default) or, with
 # REFERENCE=release-1.3, release 1.3's RTL from reference/release-1.3. SEEDS
 # lists the random starts (1 2 3 by default), and every run also starts once
@@ -12,7 +12,7 @@
 # netlist whose scan chains are stitched: there scan_out shows the chains' last
 # flip-flops in functional mode too, where the synthesized netlists tie it low.
 # SOURCE_ROOT holds the tb/ and tests/cases/ that the designs are run with (the
-# repository by default), so that the ECO's patched copy runs its own bench
+# repository by default), so that a copy of the sources runs its own bench
 # and cases. DESIGN names the design file whose bench runs are played.
 set -euo pipefail
 

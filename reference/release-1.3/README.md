@@ -2,7 +2,7 @@
 
 This folder holds release 1.3's RTL and its 140 MHz constraints, as shipped on
 release 1.3's masks. It is read-only: nothing in it is edited, and
-`MD5SUMS` lists every file, which `tests/reference_intact.sh` checks in CI.
+`MD5SUMS` lists every file, which `tests/sources_intact.sh` checks in CI.
 
 | file | came from |
 |---|---|
