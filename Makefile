@@ -23,7 +23,7 @@ KLAYOUT ?= klayout
 settings = $(foreach name,$($(1)),'=$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth_sky130 timing_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check correlate sdc clean FORCE
+.PHONY: all synth synth_sky130 timing_sky130 floorplan scan pdn place cts grt route eco1 final gds parasitics timing views check correlate sdc timing_140 clean FORCE
 
 all: gds views timing synth_sky130
 
@@ -182,6 +182,16 @@ $(1)/views/diopside_slow.lib: $(1)/stamps/views.sha
 endef
 
 $(eval $(call layout_outputs,$(IHP),layout_checksum.txt,,))
+
+# The final layout timed with release 1.3's 140 MHz constraints, for machines that run the part at 140 MHz
+RELEASE_SDC := reference/release-1.3/flow/diopside.sdc
+timing_140: $(IHP)/reports/final_140_slow_summary.rpt
+
+$(IHP)/reports/final_140_slow_summary.rpt: flow/sta.tcl $(RELEASE_SDC) $(IHP)/parasitics/slow.spef $(IHP)/final.odb
+	for corner in slow fast; do \
+		OUT_DIR=$(IHP) STA_CORNER=$$corner STA_SPEF_DIR=$(IHP)/parasitics STA_SDC=$(RELEASE_SDC) STA_NAME=final_140 \
+			$(OPENROAD_RUN) -log $(IHP)/logs/sta_140_$$corner.log flow/sta.tcl || exit 1; \
+	done
 
 # Estimated against extracted parasitics on a routed database: CORRELATE_ODB in $(IHP) and its slow-corner SPEF
 CORRELATE_ODB ?= route

@@ -38,11 +38,43 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# SRAM clocks against the skew window on extracted parasitics. Routing speeds up the SRAM clock nets more than
+# the global-route estimate foresaw (run 044: SRAM pins at 2.39 ns against 2.56 ns at global route, a spread
+# of 0.629 ns over every clk sink), so an SRAM whose pins arrive more than CLOCK_SKEW_TARGET before the latest
+# register gets trim buffers in front of its clock buffer. Hold repair below then sees the later SRAM clock.
+proc sram_clock_trims {} {
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set target [expr {$latest - $::env(CLOCK_SKEW_TARGET)}]
+    set trims {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_sram_* [$inst getName]]} continue
+        set arrival 0.0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[[$iterm getInst] getMaster] isBlock} {
+                set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+                set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+            }
+        }
+        set count [expr {int(ceil(($target - $arrival) / $::env(CLOCK_TRIM_STEP)))}]
+        puts [format "ECO: %s, SRAM clock pins at %.3f ns, latest register %.3f ns, %d trim buffers" \
+            [$inst getName] $arrival $latest [expr {max(0, $count)}]]
+        if {$count > 0} {
+            dict set trims [$inst getName] $count
+        }
+    }
+    return $trims
+}
+set sram_trims [sram_clock_trims]
+
 set slow_setup [worst_path_slack_corner max slow]
 set hold_worst [expr {min([worst_path_slack_corner min slow], [worst_path_slack_corner min fast])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-if {$slow_setup >= 0 && $hold_worst >= 0 && $electrical == 0} {
-    puts "ECO $eco_out: setup, hold, slew, capacitance and fanout are met, nothing to change"
+if {$slow_setup >= 0 && $hold_worst >= 0 && $electrical == 0 && [dict size $sram_trims] == 0} {
+    puts "ECO $eco_out: setup, hold, slew, capacitance, fanout and the SRAM clocks are met, nothing to change"
     write_stage $eco_out
     exit
 }
@@ -170,6 +202,21 @@ foreach name [missed_drivers $report_dir/${eco_out}_before_electrical.rpt] {
     }
     set master [size_up $inst]
     puts "ECO $eco_out: $name drove a slew or capacitance miss, [expr {$master eq "" ? "no larger cell" : "now $master"}]"
+}
+
+set trim 0
+dict for {name count} $sram_trims {
+    set buffer [$block findInst $name]
+    lassign [[$buffer findITerm A] getAvgXY] ok x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::env(CLOCK_TRIM_BUFFER) -load_pins [get_pins $name/A] \
+            -location [list [micron $x] [micron $y]] -buffer_name clktrim_${eco_out}_$trim -net_name clknet_trim_${eco_out}_$trim
+        incr trim
+    }
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_parasitics $out_dir/${eco_out}_before/$corner.spef $corner
 }
 
 repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations

@@ -57,25 +57,30 @@ module fma (
 
   // Han-Carlson: odd bits pair up, run Kogge-Stone among themselves, and even bits finish last
   function automatic prefix_t carry_prefix(input prefix_t bits);
+    logic [LOW-1:0] generates;
+    logic [LOW-1:0] propagates;
     prefix_t group;
 
-    group = bits;
+    generates = bits.generates;
+    propagates = bits.propagates;
     for (int i = 1; i < LOW; i = i + 2) begin
-      group.generates[i] = group.generates[i] | (group.propagates[i] & group.generates[i-1]);
-      group.propagates[i] = group.propagates[i] & group.propagates[i-1];
+      generates[i] = generates[i] | (propagates[i] & generates[i-1]);
+      propagates[i] = propagates[i] & propagates[i-1];
     end
     for (int level = 1; (1 << level) < LOW; level++) begin
       for (int i = LOW - 1; i >= (1 << level); i--) begin
         if (i % 2 == 1) begin
-          group.generates[i] = group.generates[i] | (group.propagates[i] & group.generates[i-(1<<level)]);
-          group.propagates[i] = group.propagates[i] & group.propagates[i-(1<<level)];
+          generates[i] = generates[i] | (propagates[i] & generates[i-(1<<level)]);
+          propagates[i] = propagates[i] & propagates[i-(1<<level)];
         end
       end
     end
     for (int i = 2; i < LOW; i = i + 2) begin
-      group.generates[i] = group.generates[i] | (group.propagates[i] & group.generates[i-1]);
-      group.propagates[i] = group.propagates[i] & group.propagates[i-1];
+      generates[i] = generates[i] | (propagates[i] & generates[i-1]);
+      propagates[i] = propagates[i] & propagates[i-1];
     end
+    group.generates = generates;
+    group.propagates = propagates;
     return group;
   endfunction
 
@@ -407,9 +412,9 @@ module fma (
 
   always_comb begin
     logic [127:0] zero;
-    logic [6:0]   count [128];
+    logic [127:0][6:0] count;
     logic [127:0] merged_zero;
-    logic [6:0]   merged_count [128];
+    logic [127:0][6:0] merged_count;
 
     zero = ~{e4_magnitude, 54'h0};
     for (int i = 0; i < 128; i++) begin

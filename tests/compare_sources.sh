@@ -29,7 +29,7 @@ dut_sources() {
     return 0
   fi
   [ -f "$dut" ] || { echo "no netlist $dut"; return 1; }
-  grep -q '^module diopside(' "$dut" || { echo "no top module diopside in $dut"; return 1; }
+  grep -qE '^module diopside ?\(' "$dut" || { echo "no top module diopside in $dut"; return 1; }
   "$ROOT/tests/ihp_cell_models.sh" "$build/ihp_cells.sv" || { echo "IHP cell models, see $build/ihp_cells.sv.log"; return 1; }
   dut_files+=("$build/ihp_cells.sv" "$dut")
 }
