@@ -45,7 +45,7 @@ proc net_pins {net} {
 proc sram_clock_trims {} {
     set latest 0.0
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
         set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     set target [expr {$latest - $::env(CLOCK_SKEW_TARGET)}]
@@ -54,12 +54,12 @@ proc sram_clock_trims {} {
         if {![string match clkbuf_sram_* [$inst getName]]} continue
         set arrival 0.0
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {[[$iterm getInst] getMaster] isBlock} {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
                 set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
                 set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
             }
         }
-        set count [expr {int(ceil(($target - $arrival) / $::env(CLOCK_TRIM_STEP)))}]
+        set count [expr {int(floor(($target - $arrival) / $::env(CLOCK_TRIM_STEP) + 0.5))}]
         puts [format "ECO: %s, SRAM clock pins at %.3f ns, latest register %.3f ns, %d trim buffers" \
             [$inst getName] $arrival $latest [expr {max(0, $count)}]]
         if {$count > 0} {
