@@ -911,6 +911,67 @@ and the read's hold both have the room. With 5% OCV on a 2.6 ns insertion,
 about 0.26 ns of the offset is lost between the two branches, so the gain on
 the read is smaller than the offset.
 
+Measured gains
+~~~~~~~~~~~~~~
+
+Run 043 measured each change by the class of its worst path at the slow
+corner, against the estimate of run 039. Synthesis is without wires and
+with ideal clocks, and each placement starts from the regions above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 17 19 19
+
+   * - Class
+     - Estimate (ns)
+     - Synthesis, 1.3 to 2.0 (ns)
+     - Placement, 1.3 to 2.0 (ns)
+     - Global route, run 039's trial to 2.0 (ns)
+   * - Memory port ECC to the counters
+     - 1.0
+     - +1.617 to +3.450
+     - -0.043 to +1.656
+     - +0.106 to +1.214
+   * - FMA stages
+     - 1.5
+     - +2.543 to +3.273
+     - +0.428 to +1.113
+     - +0.074 to +0.454
+   * - Operand to FMA stage 1
+     - 0.35 and 0.8
+     - +2.400 to +3.205
+     - +0.071 to +1.312
+     - +0.121 to +0.892
+   * - Seed table
+     - 0.5
+     - +2.903 to +3.049
+     - +0.595 to +1.045
+     - +0.126 to +0.587
+   * - Operand stage to condition stack
+     - 0.5
+     - +3.684 to +4.029
+     - +1.021 to +2.115
+     - +0.142 to +1.537
+   * - ``tor_tx_ready``, send register and pop
+     - 0.3
+     - no RTL change
+     - +0.051 without regions to +1.020
+     - +0.127 to +0.688
+   * - SRAM read to capture register
+     - 0.3
+     - no RTL change
+     - +0.168 to +0.167
+     - +0.048 to +0.171
+
+The FMA change reached about half of its estimate, since synthesis maps the
+FMA for area whatever its target and the rounding stages now bind over 1.15
+mm. The SRAM read gained about 0.12 ns of the 0.3 ns offset, because OCV
+takes about 0.26 ns of any offset between two branches of a 2.6 ns tree, and
+a larger offset would push the latest capture registers past the skew
+window. At global route the worst classes became the memory inputs into the
+syndrome register (+0.140 ns), whose 72-input XOR tree now sits behind the
+2.19 ns input budget, and the SRAM read (+0.171 ns).
+
 Measured
 --------
 

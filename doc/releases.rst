@@ -87,6 +87,17 @@ Main moved to the new part in these steps:
 - ``diopside_sky130`` is synthesized from main's RTL, so it now carries
   STATUS bit 5 and ID 0x44500003, unlike the sky130 parts already built.
 
+The RTL changes of the plan (doc/plan.rst, A 160 MHz speed grade) followed,
+each proved against its release 1.3 module, and the whole design compared
+with release 1.3's RTL cycle for cycle (run 043). The first full pass at
+6.25 ns (run 044) routed with 0 markers, and its routed ECO trims the SRAM
+clocks that routing had made early. On that layout ``signoff`` with the
+release bars passed every check but ``record``, which a new level fails until
+its figures are recorded: setup +0.064 ns at slow, hold +0.011 ns at fast,
+152.2 mW, 0.157% IR drop, DRC and LVS clean. The RTL of 2.0 is frozen from
+that pass on. The release run from a shallow clone, the tag and the
+integration figures are still to come.
+
 The 140 MHz releases and this main
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

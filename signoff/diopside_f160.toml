@@ -17,6 +17,16 @@ gds = "$layout.gds"
 committed = "views/pins_*.csv"
 built = "$views/pins_*.csv"
 
+[[rebuilt]]
+committed = "views/spares.csv"
+built = "$views/spares.csv"
+
+# Checksum of every stage's result, from the netlist to the GDS: a rebuild of the commit gives the layout
+# that was signed off, byte for byte
+[[rebuilt]]
+committed = "views/layout_checksum.txt"
+built = "$views/layout_checksum.txt"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

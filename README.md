@@ -14,45 +14,48 @@ latency, outline, pins and SRAM rows, closed at 6.25 ns.
 
 ![layout](runs/layout.png)
 
-Release 1.3's layout (run 034), the shipped part. Release 2.0 has no routed
-layout yet.
+Release 2.0's layout (run 044), with the SRAM rows along the long edges and
+the logic in the band between them.
 
 ## Status
 
 The shipped part has **release 1.3's masks** at 140 MHz. Its latest release,
 1.3.2, is commit 030bdb9 (tag `v1.3.2`), signed off by run 041 from
-`git clone --depth 1` with the release bars: SIGNOFF PASS for the frozen
-design and the ECO level, every own check passed. doc/releases.rst holds
-every release, its figures and how to rebuild it from its commit.
+`git clone --depth 1` with the release bars. doc/releases.rst holds every
+release, its figures and how to rebuild it from its commit.
 
-Release 2.0 is **in development and not signed off**. What stands on main:
-
-- Release 1.3's change is folded into the RTL, model, specification and
-  generator, and the testbench and cases are locked for the new part. The
-  locked bench passes at 6.25 ns and at 7.14 ns.
-- `signoff/diopside_f160.toml` includes the locked limits at `clk` 6.25 ns.
-  The flow's constraints are the 6.25 ns pair, written from release 1.3's
-  pair, which stays with release 1.3's RTL in `reference/release-1.3`.
-- The flow keeps release 1.3's die. Its RTL, regions and clock tree have not
-  yet been changed for 6.25 ns, and no layout has been routed at that period.
+Release 2.0, the 160 MHz part, has its **first full layout at 6.25 ns, and
+its RTL is frozen** at the commit that lands run 044 (every later change is
+to the layout flow or an ECO). Run 044 ran `signoff` with the release bars on
+that layout in the working build: every check passed (30 of 30) once its
+figures were recorded, and every own check passed. The release run from a
+shallow clone, the tag and the hand-off figures of R27 are still open (Open,
+below), so release 2.0 is **not released yet**.
 
 ## Targets and figures
 
-The 2.0 column gives what has been measured on main, with the run or commit
-that measured it. The last column is release 1.3's signed-off figure at
-7.14 ns (run 034, signed off by runs 035, 038 and 041).
+Figures of release 2.0 come from run 044 (the layout of commit c61be81's
+flow, signed off in the working build). The last column is release 1.3's
+signed-off figure at 7.14 ns (run 034, signed off again by runs 035, 038 and
+041).
 
 | target (specification) | release 2.0 | run | release 1.3 at 140 MHz |
 |---|---|---|---|
-| core clock 160 MHz (6.25 ns), setup at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | not routed yet | | +0.253 ns at 7.14 ns |
-| hold at slow and fast, 50 ps uncertainty | not routed yet | | +0.029 ns fast |
-| core-domain skew 0.6 ns or less | not built yet | | 0.459 ns at slow (own check) |
-| about 32,000 cells | 27,347 logic cells at the first synthesis at 6.25 ns, 29,041 with buffers and ties | run 042 | 27,347 logic cells |
-| outline of release 1.3, die 3417.12 x 854.28 um | die 3417.12 x 854.28 um, 51.8% at the start | run 042 | same die, 51.9% |
-| same function as release 1.3, cycle for cycle | locked bench passes at 6.25 and 7.14 ns, coverage and mutants pass | run 042 | |
-| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle at 6.25 ns | run 042 | 0.500 |
-| static IR drop 3% or less per rail | not built yet | | 0.127% |
-| DRC and LVS clean | not built yet | | 0 markers, LVS pass |
+| core clock 160 MHz (6.25 ns), setup at slow (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty | setup slack +0.064 ns (func, SRAM read into its capture register); shift +3.207 ns | 044 (sign-off) | +0.253 ns at 7.14 ns |
+| hold at slow and fast, 50 ps uncertainty | +0.011 ns fast, +0.051 ns slow, both modes | 044 (sign-off) | +0.029 ns fast |
+| core-domain skew 0.6 ns or less, SRAM clock pins included | 0.470 ns at slow and 0.173 ns at fast over 6,271 sinks (tests/check_skew.py); sign-off's port skew 0.237 ns, clock slew 60 ps (limit 150 ps) | 044 | 0.459 ns at slow |
+| same latency and function as release 1.3, cycle for cycle | locked bench at 6.25 and 7.14 ns; RTL, synthesized and final netlists equal to release 1.3's RTL on 1,003,678 random cycles and the ten runs (`make compare`); each RTL change proved against its release 1.3 module | 043, 044 | |
+| about 32,000 cells | 27,530 logic cells, 29,299 synthesized cells | 043 | 27,347 and 29,063 |
+| outline and pins of release 1.3 | die 3417.12 x 854.28 um, 53.4% at the start; pin views byte-identical to release 1.3's | 044 | same die, 51.9% |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2,906,661 um of wire | 044 (sign-off) | 2,792,014 um |
+| static IR drop 3% or less per rail | 0.157% (1.88 mV) at 152.2 mW on the workload at 160 MHz | 044 (sign-off) | 0.127% at 123.38 mW |
+| grid current density (own check) | worst ratio 0.266 of the LEF's DC limit (VSS, a Metal1 cell pin) | 044 (tests/current_density.py) | 0.258 |
+| sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle | 044 (bench) | 0.500 |
+| slew, capacitance, fanout, port buffers | all met at every corner | 044 (sign-off) | |
+| DRC and LVS clean | DRC: 0 markers from the kit's main deck (590 rules); the kit's extra rules not run; LVS passes | 044 (sign-off) | 0 markers, extra rules 0 |
+| antenna, stricter than the kit's deck | 0 markers beyond those accepted (tests/antenna_strict.sh) | 044 | |
+| spare cells within 150 um of every register (own bound) | passes (tests/spare_distance.py), 1,175 spare cells listed | 044 | |
+| 140 MHz budgets (release 1.3's constraints on the 2.0 layout) | setup +0.662 ns slow; hold +0.051 ns slow, +0.011 ns fast (the flow's own timing) | 044 (make timing_140) | |
 
 ## Building and signing off
 
@@ -111,16 +114,20 @@ the kits is copied into the repository.
 
 Open on release 2.0:
 
-- The RTL changes of the plan (FMA stages, ECC ahead of the input register, per-lane operation kind, condition tested on each candidate) are not made.
-- The regions, clock tree and closure at 6.25 ns are not done; no layout is routed at that period, and the checksum view and spare list of the 2.0 layout do not exist yet.
-- The cycle compare of the 2.0 netlist with release 1.3's RTL on a random stream of a million cycles is not written.
-- The integration notes still give release 1.3's figures; the insertion delay of 2.0 beside 1.3's (R27) and the 2.0 layout timed at 140 MHz are not there.
+- The release run from `git clone --depth 1` with the release bars, the tag `v2.0` and its record are not done.
+- The integration notes still give release 1.3's figures. The `clk` insertion delay of 2.0 (mean 2.722 ns, 2.548 to 3.017 ns at slow; 1.192 ns, 1.115 to 1.288 ns at fast, run 044) is not yet set beside release 1.3's at both corners, and the fast hold margin of each port group is not tabled (R27).
+- Power by group at 160 MHz beside release 1.3's is not reported.
+- The regions only seed the placement (doc/plan.rst, Placement): the placer moved the send queue's entries to the middle of the band and lane 1's pipe to the east end, since the placer's own region groups diverge in this build.
+- Setup margin is thin: +0.064 ns on the SRAM read and +0.082 ns on the memory inputs into the syndrome register, against the plan's aim of about +0.15 ns at global route (+0.140 ns reached).
+- Sign-off's equivalence rests on 20,000 random cycles for 5 of 22,527 compare points (`mem_wcheck`), up from 2 in release 1.3.
+- The layout of run 044 was built in the working build; a second build of the commit has not yet reproduced its checksum view, and the repeat runs of each stage were not made for the new steps (regions, capture clocks, SRAM clock trims).
+- The FMA change reached about half of its 1.5 ns estimate, and the SRAM read about 0.12 ns of the 0.3 ns clock offset (doc/plan.rst, Measured gains).
 - The sky130 reference now carries STATUS bit 5 and ID 0x44500003, so it differs there from the sky130 parts already built.
+- `tests/clock_pins.tcl` runs without a base layout, so it checks that the views agree with the layout but not the 0.03 pF pin load against release 1.0.
 
 Carried over from the 140 MHz part (doc/releases.rst, Open and not covered):
 
-- Global-route slack is within 0.15 ns of extraction for 59 of the worst 200 endpoints on release 1.2's layout, not all (run 031).
 - Repeat runs cannot show that no tie is left, and other thread counts, hosts and tool builds were not tried.
 - The sky130 reference has no layout and no SIGNOFF PASS, and its timing estimate leaves out wires and the clock tree.
 
-Not covered by sign-off: the kit's density rules (no metal fill), the SRAMs' insides (black boxes), glitch power, equivalence with `scan_en` or `test_mode` at 1, and the crossing entries for the resets in shift (scheme "other").
+Not covered by sign-off: the kit's density rules (no metal fill), the kit's extra DRC rules in release runs, the SRAMs' insides (black boxes), glitch power, equivalence with `scan_en` or `test_mode` at 1, and the crossing entries for the resets in shift (scheme "other").
