@@ -631,7 +631,9 @@ below.
      - the class ``input: tor_tx_ready, send register and queue pop`` of
        ``flow/classes/classify.py`` at placement and at sign-off, with its
        worst path and distance
-     - open
+     - measured at placement (+1.020 ns, against +0.051 ns without the
+       regions) and at global route (+0.688 ns over 446 um, run 043); the
+       sign-off layout's class table is not yet committed
    * - R26
      - The compare with release 1.3 read its netlist from a tag, but a
        release is signed off from a shallow clone, which has no tags and, once
@@ -645,7 +647,8 @@ below.
        checks in CI. doc/releases.rst says what the old commits still give.
      - the netlist compare and the 140 MHz timing in the release run from
        ``git clone --depth 1``
-     - open
+     - both in ``make signoff`` and passed on run 044's layout in the
+       working build; the release run from a shallow clone is open
    * - R27
      - Port budgets count from the block's mean ``clk`` arrival, and 2.0 has
        a new synthesis, regions and tree, with the capture registers moved by
@@ -659,4 +662,6 @@ below.
        release 1.3's, the change, and each port group's fast hold margin.
      - the insertion delay report of both layouts at slow and fast, in
        doc/integration.rst
-     - open
+     - open: 2.0's figures are in doc/integration.rst beside release 1.1's
+       (run 044), release 1.3's own and the port groups' fast hold margins
+       are not measured

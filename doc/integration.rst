@@ -8,57 +8,88 @@ controller to its west. The east edge has no pins. Ports, cycles and
 registers are specified in the interface specification and are not repeated
 here.
 
-The part we ship has release 1.3's masks: release 1.2's layout with a
-metal-only patch that adds STATUS bit 5 (ECC_CORRECTED) and makes ID read
-0x44500003, so software tells the two parts apart by ID. Release 1.3.1
-ships the same masks from a repository whose checkout holds the frozen
-design, release 1.2's, while the change is a patch that make applies to a
-copy (doc/plan.rst, Metal-only changes). Two sets of files therefore stand
-side by side, and the integrator reads the shipped part's:
+The part we ship has release 1.3's masks, at 140 MHz: release 1.2's layout
+with a metal-only patch that adds STATUS bit 5 (ECC_CORRECTED) and makes ID
+read 0x44500003. Its files are built from commit 030bdb9 (doc/releases.rst,
+Rebuilding a release). The checkout now carries release 2.0, the 160 MHz
+part, which has the same function, ID, outline, pins and pin order and takes
+the same slot in the chip. Its files are ``build/diopside_f160`` (layout,
+GDS and views) and ``build/diopside_sky130/synth.v``, and its committed views
+are ``views/pins_*.csv``, ``views/spares.csv`` and
+``views/layout_checksum.txt``.
+
+Release 2.0
+-----------
+
+The 160 MHz part keeps release 1.3's port budgets as shares of the period,
+counted from the mean clock arrival at the registers as before:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 36
+   :widths: 40 20 20
 
-   * - Item
-     - Shipped part (release 1.3)
-     - Frozen design (release 1.2)
-   * - Specification
-     - ``build/diopside_eco1/source/doc/interface.rst``, the checkout's with
-       ``eco/diopside_eco1.patch`` applied (``make eco_source``)
-     - ``doc/interface.rst``
-   * - RTL, model, testbench
-     - ``build/diopside_eco1/source``
-     - ``rtl/``, ``model/``, ``tb/``
-   * - Layout and GDS
-     - ``build/diopside_eco1/final.odb``, ``final.gds``
-     - ``build/diopside/final.odb``, ``final.gds``
-   * - Views
-     - ``build/diopside_eco1/views``
-     - ``build/diopside/views``
-   * - Committed views
-     - ``views/pins_*.csv``, ``views/spares_1.3.csv``,
-       ``views/layout_checksum_1.3.txt``
-     - ``views/pins_*.csv``, ``views/spares.csv``,
-       ``views/layout_checksum.txt``
-   * - sky130 netlist
-     - ``build/diopside_eco1_sky130/synth.v``
-     - ``build/diopside_sky130/synth.v``, as the sky130 parts in the field
-       were built
-   * - Sign-off level
-     - ``diopside_eco1``
-     - ``diopside``
+   * - Neighbour and interface
+     - 140 MHz
+     - 160 MHz
+   * - Memory controller, memory port (in and out)
+     - 2.5 ns
+     - 2.19 ns
+   * - Link block, torus port (in and out)
+     - 2.9 ns
+     - 2.54 ns
+   * - Sequencer, control word and flags
+     - 3.6 ns
+     - 3.16 ns
+   * - APB master, against ``pclk``
+     - 8.0 ns
+     - 8.0 ns
 
-For the neighbours two things change from release 1.2. ``apb_pwdata[5]`` is
-now read, through a ``sg13g2_buf_4`` from the spares, where it was an
-unloaded pin before, and scan chains 5 and 8 are one and two flip-flops
-longer (Test, below). The cells, their places, the pins, the pin order, the
-outline, the grid and every mask from Via3 up are release 1.2's, which
-sign-off's frozen check holds against the frozen layout of the same build.
-Eleven spare gates and three spare flip-flops of the clusters ``spare_014``
-and ``spare_062`` carry the change, and 38 nets were routed again in Metal1
-to Metal3. The abstract, the Liberty views and the SPEF are written again
-from the patched layout.
+Its tree is new, so a chip balances its clock to 2.0's insertion delay. The
+means below are sign-off's (run 044), taken at the registers with the SDC's
+driving cell, and the ranges are the late arrivals over every ``clk`` sink,
+SRAM clock pins included, from the flow's own timing of the same layout. No
+figure of this form was measured on release 1.3 itself; release 1.1's (run
+028), whose tree releases 1.2 and 1.3 keep but for 13 branch buffers sized
+up, stand beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - ``clk`` mean, 2.0
+     - ``clk`` mean, 1.1
+     - late range, 2.0
+     - late range, 1.1
+   * - slow (1.08 V, 125 C)
+     - 2.593
+     - 2.585
+     - 2.548 to 3.017
+     - 2.408 to 2.870
+   * - typ (1.20 V, 25 C)
+     - 1.655
+     - 1.659
+     - not measured
+     - 1.542 to 1.831
+   * - fast (1.32 V, -40 C)
+     - 1.136
+     - 1.142
+     - 1.115 to 1.288
+     - 1.065 to 1.257
+
+The mean moves by 8 ps at slow and -6 ps at fast, so a chip balanced to
+release 1.1's figures keeps its balance within that. The range is later by
+0.13 to 0.15 ns at slow, because the SRAM clock pins and the capture
+registers now arrive later. ``pclk`` arrives at 0.545 ns at slow and 0.234
+ns at fast. Each port group's fast hold margin against release 1.3's tree
+has not been tabled yet.
+
+The 2.0 layout timed with release 1.3's 140 MHz constraints (``make
+timing_140``, the flow's own timing on the extracted layout) has +0.662 ns
+of setup at slow and +0.051 and +0.011 ns of hold at slow and fast, so
+machines that run the part at 140 MHz keep every budget. At 160 MHz it draws
+152.2 mW on the workload at typical (sign-off, run 044), against 123.38 mW
+for release 1.3 at 140 MHz, and the static IR drop is 0.157%.
 
 Most tables below were measured on release 1.1 (commit a71d24b, run 028),
 and each names its release and run. Release 1.2 (commit bd42365) keeps the
@@ -109,8 +140,8 @@ block's ``VDD``.
 Supply
 ------
 
-Sign-off sets no feed points of its own (``signoff/diopside_eco1.toml``,
-like ``signoff/diopside.toml``, has no ``power.sources``), so its IR check
+Sign-off sets no feed points of its own (``signoff/diopside_f160.toml`` has
+no ``power.sources``), so its IR check
 feeds each net over all of its TopMetal1 pin shapes as ideal supplies. The load is the power of the testbench's
 workload run on the routed netlist at the typical corner (1.2 V, 25 C).
 
@@ -572,27 +603,22 @@ Rebuilding the layout
 ---------------------
 
 From release 1.2 on, a commit rebuilds its signed-off layout byte for byte
-(release 1.1's does not, doc/releases.rst, Release 1.1), and release 1.3.1
-builds from a shallow clone. ``views/layout_checksum.txt`` holds the MD5 sum
-of each stage's result of the frozen layout, from the synthesized netlist
+(release 1.1's does not, doc/releases.rst, Release 1.1), and from release
+1.3.1 on a shallow clone is enough. ``views/layout_checksum.txt`` holds the
+MD5 sum of each stage's result of the layout, from the synthesized netlist
 through every stage's database to the routed DEF and the GDS, which is
-written without timestamps. ``views/layout_checksum_1.3.txt`` does the same
-for the shipped part, from the copy's synthesized netlist through the
-patch's databases and its routed DEF to the final database, DEF and GDS. Its header names the generator
+written without timestamps. Its header names the generator
 (``flow/layout_checksum.py``, run by ``make views``), the stages' thread
 counts and the versions of OpenROAD, Yosys and KLayout; it holds no date,
-path or host name. Sign-off's rebuilt check compares the files that a build
-writes with the committed ones (both at level ``diopside_eco1``), so every
-full sign-off of a checkout fails when either rebuilt layout parts from the
-committed one. The thread counts are
-fixed in ``flow/settings.mk`` (4 a stage, 8 for global route, detailed route
-and the routed ECO), and neither the environment, make's command line,
-``make -j`` nor ``SIGNOFF_THREADS`` changes them.
-
-A further fix in the metal layers starts from the shipped database, the
-one that ``views/layout_checksum_1.3.txt`` names. A tool or kit update that
-changes the layout makes a new release, and the files are never generated
-again to let a rebuild pass.
+path or host name. Sign-off's rebuilt check compares the file that a build
+writes with the committed one, so every full sign-off of a checkout fails
+when the rebuilt layout parts from it. The thread counts are fixed in
+``flow/settings.mk`` (4 a stage, 8 for global route, detailed route and the
+routed ECO), and neither the environment, make's command line, ``make -j``
+nor ``SIGNOFF_THREADS`` changes them. On the checkout of release 2.0 the
+file is that of the 160 MHz layout; release 1.3's masks are rebuilt from
+commit 030bdb9. A tool or kit update that changes the layout makes a new
+release, and the files are never generated again to let a rebuild pass.
 
 What the views leave out
 ------------------------

@@ -102,8 +102,10 @@ Skew (0.470 ns slow, 0.173 ns fast), scan shift through the nine chains,
 spare distance, the netlist compare of the final netlist with the sky130
 reference, four-state, the receive depths and the clock pin views passed.
 The final netlist (``views/diopside.v``, ``scan_out`` left out) matched release
-1.3's RTL over 1,003,675 cycles of the random stream (``make compare-stream
-COMPARE_DUT=build/diopside_f160/views/diopside.v COMPARE_STITCHED=1``), and
+1.3's RTL over 1,003,675 cycles of the random stream and in all 40 bench
+runs (ten runs from three random starts and all ones; ``make compare-stream
+compare-bench COMPARE_DUT=build/diopside_f160/views/diopside.v
+COMPARE_STITCHED=1``), the strict antenna deck found 0 markers, and
 the grid's current density has a worst ratio of 0.266 of the LEF's DC limit.
 The release 1.3 constraints on this layout (``make timing_140``) give +0.662
 ns setup at slow and +0.011 ns hold at fast on the flow's own timing.
