@@ -632,8 +632,9 @@ below.
        ``flow/classes/classify.py`` at placement and at sign-off, with its
        worst path and distance
      - measured at placement (+1.020 ns, against +0.051 ns without the
-       regions) and at global route (+0.688 ns over 446 um, run 043); the
-       sign-off layout's class table is not yet committed
+       regions), at global route (+0.688 ns over 446 um, run 043) and on the
+       extracted final layout (+0.681 ns over 446 um, run 044,
+       ``runs/044-classes-final.txt``); passed
    * - R26
      - The compare with release 1.3 read its netlist from a tag, but a
        release is signed off from a shallow clone, which has no tags and, once

@@ -95,6 +95,11 @@ The worst setup path is an SRAM read, ``g_copy[1]`` of lane 1 into
 fast, +0.011 ns. Power is 152.2 mW on the workload at typical, IR drop
 0.157%, clock slew 60 ps, port skew 0.237 ns at slow.
 
+By class on the extracted layout (``make classes_final``,
+``runs/044-classes-final.txt``) the SRAM read (+0.064 ns), the memory inputs
+into the syndrome register (+0.082 ns) and the operand stage (+0.162 ns) are
+the three tightest; the pop of ``tor_tx_ready`` has +0.681 ns over 446 um.
+
 Own checks
 ----------
 

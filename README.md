@@ -98,13 +98,15 @@ the kits is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it as `make -j3 --output-sync=target ci`; 3 min 42 s on an idle machine, run 042): lock, design, bench, coverage and mutants of `diopside_f160`; the bench again at 7.14 ns; the flow through placement with the floorplan check; early sign-off of both levels; four-state, receive depths, the constraints' drift check and the check of the cases and reference folder |
+| `make ci` | the test command (`.ci/run` calls it as `make -j3 --output-sync=target ci`; 6 min 11 s for commit c0a919f in a fresh clone with an empty HOME, beside a release run; 3 min 42 s on an idle machine before the equivalence and FMA compare steps, run 042): lock, design, bench, coverage and mutants of `diopside_f160`; the bench again at 7.14 ns; the flow through placement with the floorplan check; early sign-off of both levels; four-state, receive depths, the constraints' drift check, the check of the cases and reference folder, the formal equivalence of the changed units with release 1.3's, and the FMA compare on 2,000,000 cycles |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco1`, `final`, `gds`, `parasitics`, `views`, `timing` | the IHP layout, one stage each, in `build/diopside_f160`; each stage is redone when the content of its inputs changes |
 | `make classes_synth`, `classes_place`, `classes_grt`, `classes_final` | timing by class at the core period of the synthesized netlist (no wires), the placed and globally routed databases and the final layout |
 | `make synth_sky130`, `make timing_sky130` | the sky130 reference synthesis, and its own timing estimate at the slow corner without wires, after buffering high-fanout nets |
 | `make signoff` | every level to GDS and views, `signoff` on each, the own checks of the IHP layout (`signoff-own`) and its current density (`signoff-density`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (in a run of its own) |
 | `make sdc` | the flow's constraints at `CORE_PERIOD_NS` from release 1.3's pair |
 | `python3 tests/period_sweep.py` | design and bench at every core period from 5.00 to 12.00 ns (`--periods 6.25` for one) |
+| `make compare`, `compare-stream`, `compare-bench`, `compare-self-test` | the cycle compare with release 1.3's RTL (`reference/release-1.3`): a random stream of a million cycles and the ten runs, on the RTL or a netlist (`COMPARE_DUT`, `COMPARE_STITCHED=1` for the final one), and the check that a netlist with one register a cycle late fails |
+| `make timing_140` | the final layout timed with release 1.3's 140 MHz constraints at slow and fast |
 | `make correlate` | placement and global-route estimates against extraction on a routed database (`CORRELATE_ODB`) |
 | `python3 tests/repeat_stage.py STAGE --from build/diopside_f160 --work DIR` | one stage again from the build's saved inputs, once a variant (`--variants plain,aslr_off,path,empty`), failing unless every result has the build's MD5 |
 
