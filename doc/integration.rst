@@ -45,12 +45,12 @@ counted from the mean clock arrival at the registers as before:
      - 8.0 ns
 
 Its tree is new, so a chip balances its clock to 2.0's insertion delay. The
-means below are sign-off's (run 044), taken at the registers with the SDC's
-driving cell, and the ranges are the late arrivals over every ``clk`` sink,
-SRAM clock pins included, from the flow's own timing of the same layout. No
-figure of this form was measured on release 1.3 itself; release 1.1's (run
-028), whose tree releases 1.2 and 1.3 keep but for 13 branch buffers sized
-up, stand beside them.
+means below are sign-off's (runs 044 and 031), taken at the registers with
+the SDC's driving cell. Release 1.3's tree is release 1.2's with three
+flip-flops added on leaves that had room, so release 1.2's means stand for
+it. The ranges are the late arrivals over every ``clk`` sink, SRAM clock pins
+included, from the flow's own timing; no range was measured on release 1.2
+or 1.3, and release 1.1's (run 028) stand beside.
 
 .. list-table::
    :header-rows: 1
@@ -58,38 +58,72 @@ up, stand beside them.
 
    * - Corner
      - ``clk`` mean, 2.0
-     - ``clk`` mean, 1.1
+     - ``clk`` mean, 1.2
      - late range, 2.0
      - late range, 1.1
    * - slow (1.08 V, 125 C)
      - 2.593
-     - 2.585
+     - 2.599
      - 2.548 to 3.017
      - 2.408 to 2.870
    * - typ (1.20 V, 25 C)
      - 1.655
-     - 1.659
+     - 1.669
      - not measured
      - 1.542 to 1.831
    * - fast (1.32 V, -40 C)
      - 1.136
-     - 1.142
+     - 1.151
      - 1.115 to 1.288
      - 1.065 to 1.257
 
-The mean moves by 8 ps at slow and -6 ps at fast, so a chip balanced to
-release 1.1's figures keeps its balance within that. The range is later by
-0.13 to 0.15 ns at slow, because the SRAM clock pins and the capture
-registers now arrive later. ``pclk`` arrives at 0.545 ns at slow and 0.234
-ns at fast. Each port group's fast hold margin against release 1.3's tree
-has not been tabled yet.
+The mean is 6 ps earlier at slow and 15 ps earlier at fast than release
+1.2's, so a chip balanced to release 1.3 sees the block's budgets move by no
+more than that. The range is later by 0.13 to 0.15 ns at slow, because the
+SRAM clock pins and the capture registers now arrive later. ``pclk`` arrives
+at 0.545 ns at slow and 0.234 ns at fast. Each port group's fast hold margin
+against release 1.3's tree has not been tabled yet.
 
 The 2.0 layout timed with release 1.3's 140 MHz constraints (``make
 timing_140``, the flow's own timing on the extracted layout) has +0.662 ns
 of setup at slow and +0.051 and +0.011 ns of hold at slow and fast, so
 machines that run the part at 140 MHz keep every budget. At 160 MHz it draws
-152.2 mW on the workload at typical (sign-off, run 044), against 123.38 mW
-for release 1.3 at 140 MHz, and the static IR drop is 0.157%.
+152.2 mW on the workload at typical (sign-off, run 044), and the static IR
+drop is 0.157%. By group, against release 1.2 at 140 MHz (run 031; release
+1.3 adds 0.015 mW) and the same scaled to 160 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Group (mW)
+     - 2.0 at 160 MHz
+     - 1.2 at 140 MHz
+     - 1.2 scaled to 160 MHz
+   * - Clock network
+     - 22.82
+     - 16.31
+     - 18.64
+   * - Registers
+     - 45.92
+     - 34.94
+     - 39.93
+   * - Combinational
+     - 19.81
+     - 16.47
+     - 18.82
+   * - SRAMs
+     - 63.62
+     - 55.66
+     - 63.61
+   * - Total
+     - 152.17
+     - 123.37
+     - 141.00
+
+Beyond the frequency, the registers and the clock network take 10.2 mW more,
+for the FMA's 642 added flip-flops and their clock tree, and the
+combinational logic 1.0 mW.
 
 Most tables below were measured on release 1.1 (commit a71d24b, run 028),
 and each names its release and run. Release 1.2 (commit bd42365) keeps the

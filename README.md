@@ -48,7 +48,7 @@ signed-off figure at 7.14 ns (run 034, signed off again by runs 035, 038 and
 | about 32,000 cells | 27,530 logic cells, 29,299 synthesized cells | 043 | 27,347 and 29,063 |
 | outline and pins of release 1.3 | die 3417.12 x 854.28 um, 53.4% at the start; pin views byte-identical to release 1.3's | 044 | same die, 51.9% |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified; 0 router markers, 2,906,661 um of wire | 044 (sign-off) | 2,792,014 um |
-| static IR drop 3% or less per rail | 0.157% (1.88 mV) at 152.2 mW on the workload at 160 MHz | 044 (sign-off) | 0.127% at 123.38 mW |
+| static IR drop 3% or less per rail | 0.157% (1.88 mV) at 152.2 mW on the workload at 160 MHz (by group in doc/integration.rst, Release 2.0) | 044 (sign-off) | 0.127% at 123.38 mW |
 | grid current density (own check) | worst ratio 0.266 of the LEF's DC limit (VSS, a Metal1 cell pin) | 044 (tests/current_density.py) | 0.258 |
 | sustained rate, one complex multiply-add every two cycles | 0.500 complex results per cycle | 044 (bench) | 0.500 |
 | slew, capacitance, fanout, port buffers | all met at every corner | 044 (sign-off) | |
@@ -117,8 +117,7 @@ the kits is copied into the repository.
 Open on release 2.0:
 
 - The release run from `git clone --depth 1` with the release bars, the tag `v2.0` and its record are not done.
-- The integration notes still give release 1.3's figures. The `clk` insertion delay of 2.0 (mean 2.722 ns, 2.548 to 3.017 ns at slow; 1.192 ns, 1.115 to 1.288 ns at fast, run 044) is not yet set beside release 1.3's at both corners, and the fast hold margin of each port group is not tabled (R27).
-- Power by group at 160 MHz beside release 1.3's is not reported.
+- R27 is only partly answered: doc/integration.rst gives 2.0's `clk` means beside release 1.2's and its ranges beside release 1.1's, since no range was measured on release 1.2 or 1.3, and each port group's fast hold margin is not tabled. Most other tables of the integration notes still give 140 MHz figures, each with its release.
 - The regions only seed the placement (doc/plan.rst, Placement): the placer moved the send queue's entries to the middle of the band and lane 1's pipe to the east end, since the placer's own region groups diverge in this build.
 - Setup margin is thin: +0.064 ns on the SRAM read and +0.082 ns on the memory inputs into the syndrome register, against the plan's aim of about +0.15 ns at global route (+0.140 ns reached).
 - Sign-off's equivalence rests on 20,000 random cycles for 5 of 22,527 compare points (`mem_wcheck`), up from 2 in release 1.3.
