@@ -663,6 +663,7 @@ below.
        release 1.3's, the change, and each port group's fast hold margin.
      - the insertion delay report of both layouts at slow and fast, in
        doc/integration.rst
-     - open: 2.0's figures are in doc/integration.rst beside release 1.1's
-       (run 044), release 1.3's own and the port groups' fast hold margins
-       are not measured
+     - in part: doc/integration.rst gives 2.0's means beside release 1.2's,
+       its ranges beside release 1.1's, and each port group's fast hold
+       margin beside release 1.2's (run 044); no range was measured on
+       release 1.2 or 1.3

@@ -117,7 +117,7 @@ the kits is copied into the repository.
 Open on release 2.0:
 
 - The release run from `git clone --depth 1` with the release bars, the tag `v2.0` and its record are not done.
-- R27 is only partly answered: doc/integration.rst gives 2.0's `clk` means beside release 1.2's and its ranges beside release 1.1's, since no range was measured on release 1.2 or 1.3, and each port group's fast hold margin is not tabled. Most other tables of the integration notes still give 140 MHz figures, each with its release.
+- R27 is answered in part: doc/integration.rst gives 2.0's `clk` means and each port group's fast hold margin beside release 1.2's, but its insertion ranges only beside release 1.1's, since no range was measured on release 1.2 or 1.3. Most other tables of the integration notes still give 140 MHz figures, each with its release.
 - The regions only seed the placement (doc/plan.rst, Placement): the placer moved the send queue's entries to the middle of the band and lane 1's pipe to the east end, since the placer's own region groups diverge in this build.
 - Setup margin is thin: +0.064 ns on the SRAM read and +0.082 ns on the memory inputs into the syndrome register, against the plan's aim of about +0.15 ns at global route (+0.140 ns reached).
 - Sign-off's equivalence rests on 20,000 random cycles for 5 of 22,527 compare points (`mem_wcheck`), up from 2 in release 1.3.
