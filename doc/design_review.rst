@@ -648,8 +648,8 @@ below.
        checks in CI. doc/releases.rst says what the old commits still give.
      - the netlist compare and the 140 MHz timing in the release run from
        ``git clone --depth 1``
-     - both in ``make signoff`` and passed on run 044's layout in the
-       working build; the release run from a shallow clone is open
+     - passed: both ran in ``make signoff`` of the release run from ``git
+       clone --depth 1`` of c0a919f (run 045)
    * - R27
      - Port budgets count from the block's mean ``clk`` arrival, and 2.0 has
        a new synthesis, regions and tree, with the capture registers moved by

@@ -2,12 +2,13 @@ Diopside releases
 =================
 
 Diopside, the floating-point datapath of our lattice-QCD node chip, has been
-released as an IHP SG13G2 hard block six times, all of them the 140 MHz part.
+released as an IHP SG13G2 hard block seven times: six times as the 140 MHz
+part, and once as its 160 MHz speed grade.
 Every release is one commit, signed off with the release bars
 (``--release``) from a clean checkout. Its layout, GDS and views are rebuilt
 from the commit and are not committed. The sky130 reference is synthesized
-only and has no release of its own. Main now carries release 2.0, the
-160 MHz speed grade, which is not released yet (Release 2.0, below).
+only and has no release of its own. Main carries release 2.0, the 160 MHz
+speed grade (Release 2.0, below).
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,11 @@ only and has no release of its own. Main now carries release 2.0, the
      - Commit
      - Signed off by
      - Change
+   * - 2.0
+     - c0a919f (tag ``v2.0``)
+     - run 045
+     - the 160 MHz speed grade, level ``diopside_f160``: release 1.3's
+       function, outline and pins closed at 6.25 ns
    * - 1.3.2
      - 030bdb9 (tag ``v1.3.2``)
      - run 041
@@ -51,10 +57,14 @@ frozen layout, and release 1.3 changes only its Metal1, Via1, Metal2, Via2
 and Metal3. The RTL of commit a8e711b is frozen, and release 1.3's
 specification change is the one change after it.
 
-Release 2.0, in development
----------------------------
+Release 2.0
+-----------
 
-Release 2.0 is release 1.3's block closed at 6.25 ns, under the sign-off
+Release 2.0 is commit c0a919f (tag ``v2.0``), signed off by run 045 from a
+shallow clone in 52 minutes: SIGNOFF PASS with the release bars for
+``diopside_f160`` (31 passed, the layout rebuilt byte for byte equal to its
+checksum view), the sky130 reference's checks without a layout passed, and
+every own check passed. It is release 1.3's block closed at 6.25 ns, under the sign-off
 level ``diopside_f160``. It keeps release 1.3's function (STATUS bit 5, ID
 0x44500003), the latency of every operation, the outline, the pins and pin
 order and the eight SRAMs in their rows. Its plan is doc/plan.rst, A 160 MHz
@@ -95,8 +105,15 @@ clocks that routing had made early. On that layout ``signoff`` with the
 release bars passed every check but ``record``, which a new level fails until
 its figures are recorded: setup +0.064 ns at slow, hold +0.011 ns at fast,
 152.2 mW, 0.157% IR drop, DRC and LVS clean. The RTL of 2.0 is frozen from
-that pass on. The release run from a shallow clone, the tag and the
-integration figures are still to come.
+that pass on, and run 045 rebuilt the same layout from the release commit.
+A shallow clone of c0a919f rebuilds it:
+
+.. code-block:: sh
+
+   git clone --depth 1 --branch v2.0 $REPOSITORY diopside && cd diopside
+   git log -1 --format=%h                      # c0a919f
+   ln -sfn /var/cache/diopside-build build     # any empty folder
+   make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
 The 140 MHz releases and this main
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,18 +24,19 @@ The shipped part has **release 1.3's masks** at 140 MHz. Its latest release,
 `git clone --depth 1` with the release bars. doc/releases.rst holds every
 release, its figures and how to rebuild it from its commit.
 
-Release 2.0, the 160 MHz part, has its **first full layout at 6.25 ns, and
-its RTL is frozen** at the commit that lands run 044 (every later change is
-to the layout flow or an ECO). Run 044 ran `signoff` with the release bars on
-that layout in the working build: every check passed (30 of 30) once its
-figures were recorded, and every own check passed. The release run from a
-shallow clone, the tag and the hand-off figures of R27 are still open (Open,
-below), so release 2.0 is **not released yet**.
+**Release 2.0, the 160 MHz part, is commit c0a919f (tag `v2.0`)**, signed off
+by run 045 from `git clone --depth 1` of that commit with the release bars:
+SIGNOFF PASS for `diopside_f160` (31 passed, the layout rebuilt byte for byte
+equal to its committed checksum view), the sky130 reference's checks without
+a layout passed, and every own check passed, in 52 minutes. Its RTL is
+frozen. Later commits change only documents and run records. What is still
+open stands at the end.
 
 ## Targets and figures
 
 Figures of release 2.0 come from run 044 (the layout of commit c61be81's
-flow, signed off in the working build). The last column is release 1.3's
+flow, signed off in the working build), which run 045 rebuilt byte for byte
+from the release commit c0a919f and signed off again. The last column is release 1.3's
 signed-off figure at 7.14 ns (run 034, signed off again by runs 035, 038 and
 041).
 
@@ -65,10 +66,10 @@ level and signs it off:
     ln -sfn /var/cache/diopside-build build     # any empty folder
     make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6
 
-make builds the IHP layout in `build/diopside_f160` and the sky130 reference
+In a shallow clone of release 2.0 this took 52 minutes (run 045). make builds the IHP layout in `build/diopside_f160` and the sky130 reference
 synthesis in `build/diopside_sky130`, runs `signoff` on both levels and then
-the own checks of the layout. Until 2.0 is closed this run fails, and the
-open items are listed below.
+the own checks of the layout, the cycle compare of the final netlist with
+release 1.3's RTL and the 140 MHz timing among them.
 
 ## Layout of the repository
 
@@ -116,12 +117,11 @@ the kits is copied into the repository.
 
 Open on release 2.0:
 
-- The release run from `git clone --depth 1` with the release bars, the tag `v2.0` and its record are not done.
 - R27 is answered in part: doc/integration.rst gives 2.0's `clk` means and each port group's fast hold margin beside release 1.2's, but its insertion ranges only beside release 1.1's, since no range was measured on release 1.2 or 1.3. Most other tables of the integration notes still give 140 MHz figures, each with its release.
 - The regions only seed the placement (doc/plan.rst, Placement): the placer moved the send queue's entries to the middle of the band and lane 1's pipe to the east end, since the placer's own region groups diverge in this build.
 - Setup margin is thin: +0.064 ns on the SRAM read and +0.082 ns on the memory inputs into the syndrome register, against the plan's aim of about +0.15 ns at global route (+0.140 ns reached).
 - Sign-off's equivalence rests on 20,000 random cycles for 5 of 22,527 compare points (`mem_wcheck`), up from 2 in release 1.3.
-- The layout of run 044 was built in the working build; a second build of the commit has not yet reproduced its checksum view, and the repeat runs of each stage were not made for the new steps (regions, capture clocks, SRAM clock trims).
+- The clean build of run 045 reproduced run 044's layout, but the repeat runs of single stages from one input (`tests/repeat_stage.py`) were not made for the new steps (regions, capture clocks, SRAM clock trims).
 - The FMA change reached about half of its 1.5 ns estimate, and the SRAM read about 0.12 ns of the 0.3 ns clock offset (doc/plan.rst, Measured gains).
 - The sky130 reference now carries STATUS bit 5 and ID 0x44500003, so it differs there from the sky130 parts already built.
 - `tests/clock_pins.tcl` runs without a base layout, so it checks that the views agree with the layout but not the 0.03 pF pin load against release 1.0.
