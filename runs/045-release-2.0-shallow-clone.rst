@@ -48,6 +48,4 @@ Not run
 -------
 
 The kit's extra DRC rules, which sign-off leaves out in release mode for a
-block of this size, and the repeat runs of single stages from one input
-(``tests/repeat_stage.py``); the clean build above is the one rebuild of
-the new stages (regions, capture clocks, SRAM clock trims).
+block of this size. The repeat runs of single stages are run 046.

@@ -121,7 +121,7 @@ Open on release 2.0:
 - The regions only seed the placement (doc/plan.rst, Placement): the placer moved the send queue's entries to the middle of the band and lane 1's pipe to the east end, since the placer's own region groups diverge in this build.
 - Setup margin is thin: +0.064 ns on the SRAM read and +0.082 ns on the memory inputs into the syndrome register, against the plan's aim of about +0.15 ns at global route (+0.140 ns reached).
 - Sign-off's equivalence rests on 20,000 random cycles for 5 of 22,527 compare points (`mem_wcheck`), up from 2 in release 1.3.
-- The clean build of run 045 reproduced run 044's layout, but the repeat runs of single stages from one input (`tests/repeat_stage.py`) were not made for the new steps (regions, capture clocks, SRAM clock trims).
+- The clean build of run 045 reproduced run 044's layout, and the stages with new steps gave one result again from one input (run 046: place and cts 4 of 4, grt and eco1 2 of 2, two variants only for time); the other stages were not repeated beyond run 045.
 - The FMA change reached about half of its 1.5 ns estimate, and the SRAM read about 0.12 ns of the 0.3 ns clock offset (doc/plan.rst, Measured gains).
 - The sky130 reference now carries STATUS bit 5 and ID 0x44500003, so it differs there from the sky130 parts already built.
 - `tests/clock_pins.tcl` runs without a base layout, so it checks that the views agree with the layout but not the 0.03 pF pin load against release 1.0.
