@@ -422,6 +422,11 @@ clock, so neither release needs to be timed to a clock edge. At power-up we
 hold both low with both clocks running, as the testbench does for eight
 cycles, and release them together.
 
+``rst_n`` takes effect at once, so the ``clk`` outputs fall to their reset
+values at any point of the cycle in which it is asserted. The memory
+controller, the link block and the sequencer must be reset with the same
+``rst_n``.
+
 .. list-table:: Ports during and after each reset
    :header-rows: 1
    :widths: 14 43 43
@@ -436,16 +441,14 @@ cycles, and release them together.
        and send register are lost. An APB access to STATUS, CORRECTED or
        UNCORRECTABLE completes with ``apb_pslverr`` and read data 0. MODE
        is kept.
-     - After the synchronizer's two ``clk`` edges the register file is
-       cleared, one address a cycle for 256 cycles, and READY rises when
-       that is done. Words on ``seq_cw`` before READY are no-ops.
-       ``tor_rx_ready`` rises at the first edge after the synchronizer, but
-       the bench keeps the link quiet until READY, so the link block should
-       wait for it too.
+     - The register file is cleared and READY rises as the interface
+       specification gives. ``tor_rx_ready`` rises at the first edge after
+       the synchronizer, and every word taken from then on is kept, also
+       while the register file is cleared.
    * - ``presetn``
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. MODE returns
-       to its reset value (ECC_CORRECT 1) in both clocks, and loads use it
-       from a few cycles after ``presetn`` falls. The core keeps running.
+       to its reset value in both clocks, and loads use it as the interface
+       specification gives. The core keeps running.
      - A transfer may start in the first ``pclk`` cycle after the release,
        as in the bench's resets run, which reads MODE there.
 

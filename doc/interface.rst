@@ -6,7 +6,8 @@ lanes. This document gives everything that is visible at the ports and in the
 registers, and is the reference for the testbench and the Python model
 (``model/diopside_model.py``). Cycle numbers count from the cycle in which a
 word is on ``seq_cw`` (cycle 0). Every port is registered at the block edge,
-except the clocks, resets, test pins and ``tor_tx_ready``.
+except the clocks, resets, test pins, ``tor_tx_ready``, and ``mem_rdata`` and
+``mem_rcheck``, whose syndrome is formed ahead of the input register.
 
 Ports
 -----
@@ -22,7 +23,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 140 MHz
+     - Core clock, 160 MHz (140 MHz for release 1.3)
    * - ``rst_n``
      - in
      -
@@ -471,9 +472,11 @@ APB registers
 -------------
 
 Each transfer has at least one wait state, because the APB inputs and outputs
-are registered. Registers in ``pclk`` answer after one wait state. Registers
-kept in ``clk`` are read and written through a handshake and answer after
-several. Unmapped addresses read 0 and answer with ``apb_pslverr``.
+are registered. Registers in ``pclk`` answer after one wait state, or after
+two for a transfer set up in the first ``pclk`` cycle after ``presetn`` rises.
+Registers kept in ``clk`` are read and written through a handshake and answer
+after at most six wait states, with ``clk`` at 85 to 160 MHz. Unmapped
+addresses read 0 and answer with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +491,8 @@ several. Unmapped addresses read 0 and answer with ``apb_pslverr``.
      - ID
      - RO
      - pclk
-     - 0x44500003
+     - 0x44500003. A write to ID is ignored and answered without
+       ``apb_pslverr``.
    * - 0x04
      - MODE
      - RW
@@ -517,13 +521,15 @@ ID 0x44500001 (IHP release 1.2 and earlier, and the sky130 parts built
 before it) read STATUS bit 5 as 0, so software checks ID before it relies on
 the bit.
 
-A MODE write completes after one wait state, and the new value reaches the core
-through a handshake. Every load whose cycle 0 begins at the fourth rising edge
-of ``clk`` after the end of the write's transfer (the ``pclk`` edge at which
-``apb_pready`` is 1 in the access phase), or later, uses the new value, provided
-that the previous MODE write ended at least 10 ``pclk`` cycles before.
-A second write during the handshake is sent when the first has completed, so
-the core always ends with the last value written.
+The value of a MODE write reaches the core through a handshake. Every load
+whose cycle 0 begins at the fourth rising edge of ``clk`` after the end of the
+write's transfer (the ``pclk`` edge at which ``apb_pready`` is 1 in the access
+phase), or later, uses the new value, provided that the previous MODE write
+ended at least 10 ``pclk`` cycles before. A write that ends less than 10
+``pclk`` cycles after the previous one is used by every load whose cycle 0
+begins at the fourth rising edge of ``clk`` after the tenth ``pclk`` edge after
+its own end, or later. The block holds one pending value and sends it when the
+handshake is idle, so the core always ends with the last value written.
 
 Resets
 ------
@@ -539,18 +545,25 @@ Resets
        send register, STATUS and error counts. READY, the grants, TEST and
        ERROR are 0, and ACTIVE is 3 (empty stacks). ``tor_rx_ready``,
        ``tor_tx_valid`` and ``mem_wstrb`` are 0. The core's copy of MODE is
-       kept. After release the register file is cleared to zero, and READY
-       rises when that is done (256 cycles). An APB access to a ``clk``
-       register that is waiting when ``rst_n`` falls, or that starts during
-       the reset, completes with ``apb_pslverr`` and read data 0. An access
-       whose acknowledge has already crossed to ``pclk`` when the reset
-       arrives there completes normally.
+       kept. After release the register file is cleared to zero, one
+       address a cycle. READY is 1 from the 258th rising edge of ``clk``
+       after ``rst_n`` rises (the 256th in ``test_mode``). During the clear
+       the grants follow their formulas, and words issued on them are
+       no-ops. An APB access to a ``clk`` register that is waiting when
+       ``rst_n`` falls, or that starts during the reset, completes with
+       ``apb_pslverr`` and read data 0. An access that starts in the first
+       four ``pclk`` cycles after ``rst_n`` rises may also complete with
+       ``apb_pslverr`` and read data 0. An access whose acknowledge has
+       already crossed to ``pclk`` when the reset arrives there completes
+       normally.
    * - ``presetn`` alone
      - Clears MODE in ``pclk`` and the core's copy of it, both to their reset
        value, and ends any handshake. ``apb_pready`` is 0 during the reset.
-       STATUS and the error counts are kept.
-       The core pipeline is not disturbed, except that loads use the reset
-       MODE from a few cycles after ``presetn`` falls.
+       STATUS and the error counts are kept. A write to STATUS, CORRECTED or
+       UNCORRECTABLE whose transfer ``presetn`` ends may or may not take
+       effect. The core pipeline is not disturbed, except that every load
+       whose cycle 0 begins at the fourth rising edge of ``clk`` after
+       ``presetn`` falls, or later, uses the reset MODE.
    * - both
      - Everything above.
 

@@ -561,7 +561,9 @@ limit, not cut.
 Ports
 ~~~~~
 
-Every port is registered at the block edge, so each port path is one flip-flop
+Every port is registered at the block edge, except the clocks, resets, test
+pins, ``tor_tx_ready``, and ``mem_rdata`` and ``mem_rcheck``, whose syndrome is
+formed ahead of the input register, so each other port path is one flip-flop
 and a short wire.
 
 .. list-table::

@@ -53,3 +53,4 @@ run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,core_ut
 044-first-full-pass,2026-12-22,c61be81,final,0.064,0.000,0.011,0,0,53.4% of 2.66 mm2 at the start,"first full pass at 6.25 ns: detailed route 0 markers; first sign-off passed slack but the own skew check failed at 0.629 ns (SRAM clocks 2.389-2.505 ns after routing); routed ECO trims 11 buffers before the SRAM clock buffers, spread 0.470 ns; signoff --release: 30 passed, record failed until recorded (--record run wrote the level's rows); setup +0.064 ns, hold +0.011 ns fast, 152.2 mW, IR 0.157%, DRC main deck 0, LVS pass; own checks pass; final netlist equal to release 1.3's RTL on 1,003,675 cycles; 140 MHz constraints +0.662 ns setup"
 045-release-2.0-shallow-clone,2026-12-22,c0a919f,final,0.064,0.000,0.011,0,0,53.4% of 2.66 mm2 at the start,"git clone --depth 1 of c0a919f, empty build, empty environment, make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6 in one pass, 52 min 31 s: SIGNOFF PASS diopside_f160 (31 passed, rebuilt 5 of 5: layout byte for byte run 044's); sky130 checks without a layout pass; every own check passes, the final netlist's compare with release 1.3's RTL among them; tagged v2.0; CI passed in 6 min 11 s beside it"
 046-stage-repeats,2026-12-22,331bd3e,eco1,,,,,,,"tests/repeat_stage.py on the stages with new steps from run 044's build: place and cts 4 of 4 (plain, setarch -R, other path, empty environment), grt and eco1 2 of 2 (plain, empty environment), each output with the build's MD5"
+047-apb-reset-timing,2026-12-23,15a985a,rtl,,,,,,,"locked bench apb and resets runs with trace at 6.25, 7.14 and 11.76 ns, all pass, clk registers 4 to 5 wait states; probe runs/047-apb-probe.sv: 2 waits for the first transfer after presetn, ID write without pslverr, clk registers back to back at most 6 waits (11.76 ns), tor_rx_ready at edge 3 and READY at edge 258 after rst_n, pslverr up to 3.04 pclk periods after rst_n; MODE load timings not measured"

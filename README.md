@@ -124,6 +124,7 @@ Open on release 2.0:
 - The clean build of run 045 reproduced run 044's layout, and the stages with new steps gave one result again from one input (run 046: place and cts 4 of 4, grt and eco1 2 of 2, two variants only for time); the other stages were not repeated beyond run 045.
 - The FMA change reached about half of its 1.5 ns estimate, and the SRAM read about 0.12 ns of the 0.3 ns clock offset (doc/plan.rst, Measured gains).
 - The sky130 reference now carries STATUS bit 5 and ID 0x44500003, so it differs there from the sky130 parts already built.
+- Of the interface specification's APB and reset timings, run 047 measured the wait states, the first transfer after `presetn`, the ID write, the READY and `tor_rx_ready` edges after `rst_n` and the `apb_pslverr` window after it, on the RTL. The MODE timings after a close second write and after `presetn`, a STATUS or count write cut short by `presetn`, and READY's edge in `test_mode` rest on the RTL's handshakes without a run of their own. The bench asserts none of these figures except the single wait state of the `pclk` registers.
 - `tests/clock_pins.tcl` runs without a base layout, so it checks that the views agree with the layout but not the 0.03 pF pin load against release 1.0.
 
 Carried over from the 140 MHz part (doc/releases.rst, Open and not covered):
